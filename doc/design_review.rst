@@ -1,0 +1,66 @@
+=====================================================
+fbc_chip: Fail-Bitmap Signature Classifier
+=====================================================
+
+Design Review
+=============
+
+1 Findings
+==========
+
+Before design work the architecture was worked through concrete cases: area and pins against the floorplan, timing
+across boundaries and corners, clocking, power and the design's own hazards. Findings 1 to 11 are serious and 12 to
+15 minor. Section references are to the *fbc_chip Specification* (S) and the *fbc_chip Interface* (I). The following
+table gives each finding with its fix and the bench run or sign-off run that covers it.
+
+=== ========================================  ========  ========================================  ==========================
+#   Failing case                              Severity  Fix                                       Covered by
+=== ========================================  ========  ========================================  ==========================
+1   33 V-shaped clusters of 3 bits ask for    serious   A merge folds the absorbed record into    ``+test=classes``: 33 Vs,
+    a 65th label and fail as a block,                   the root, and a label is free once no     33 Us, a comb, and blocks
+    with only 33 clusters                               buffered row refers to it. The limit      at and one over the limit
+                                                        counts labels in use (S 2.3).
+2   Reading 224 empty-row summaries before    serious   Occupancy vector in flops with a          ``+test=workload``, the
+    256 bits gives 2,070 cycles                         priority encoder, empty rows cost         cascade block, cycles held
+                                                        nothing (S 2.3).                          to 2,000
+3   A fourth-pass column line leaves 249      serious   The labeler counts remaining bits as it   ``+test=classes`` against
+    stale rows and a false bits fail from               visits them, and the budget carries the   the model's records and
+    summary totals                                      stale rows (S 9.1).                       cycles
+4   Back-to-back joining single-bit runs      serious   Run statistics in registers, the root     ``+test=classes``:
+    read a stale cluster record, count 2                read in the second start cycle, written   diagonal lines, joining
+    for 3 bits                                          back through a one-entry buffer that      single-bit runs
+                                                        the next run reads past (S 2.3).
+5   97 records cannot be queued at the        serious   6-byte records, 582 bytes a block         ``+test=workload`` at full
+    port's pace, and 4 bytes cannot carry               against 682 byte periods. Records are     rate with worst-case
+    a box                                               fetched at the port's pace (S 9.2).       records
+6   Clusters of 3 bits or more fit no         serious   Block signature class with box and        ``+test=classes``, every
+    class                                               count (I 4.2).                            class
+7   8 column lines make every row a run of    serious   A masked line bridges a run between two   ``+test=classes``, that
+    8 and the block fails the line cap                  unmasked fails and never starts or ends   pattern and two joined
+                                                        one (S 2.2).                              segments
+8   Scan shift clears the chains through      serious   In ``test_mode`` resets come from the     Scan shift simulation of
+    the reset synchronizers and the                     ``rst_n`` pad past the synchronizers,     every chain on the final
+    datapath reset                                      and the datapath reset is blocked.        netlist, 0/1 flush
+9   BIST started at word 600 of a block       serious   Capture closes at the next block          ``+test=mbist``, a start
+    erases two blocks without a flag                    boundary, BIST runs when all is idle,     in each phase of a block
+                                                        capture reopens after a datapath reset.
+10  A datapath reset at word 502 misframes    serious   Only ``rst_n`` clears the word counter,   ``+test=resets``, resets at
+    every later block                                   and words are discarded up to the next    word 502 and other phases
+                                                        boundary (I 7.2).
+11  Disabling engine 1 in mid-stream hangs    serious   Blocks go to enabled engines in turn,     ``+test=enables``
+    the result port                                     enables sampled at word 0, an order
+                                                        queue leads the result unit (I 4.3).
+12  Data and ``res_clk`` launched on one      minor     ``res_clk`` toggles on the falling edge   Sign-off timing, func,
+    edge race at the pins (-0.5 ns hold)                and rises 11.25 ns after each launch,     slow and fast
+                                                        with a multicycle (S 8).
+13  One register behind the bank select       minor     Every SRAM output has its own register    ``+test=mbist`` with a
+    lets BIST compare only two of four                  before any select (S 6).                  fault in each bank, BIST
+    bitmap SRAMs                                                                                  simulation of the final
+                                                                                                  netlist
+14  One engine at 56% gives a core            minor     No change, the design has two engines.    None while
+    narrower than a row of two bitmap                   The one-engine floorplan is given in      ``NUM_ENGINES`` is 2
+    SRAMs                                               S 4.
+15  4 free entries leave no FIFO slack for    minor     ``cap_ready`` falls at 6 free entries,    ``+test=flow``, a sender
+    4 words in flight                                   2 entries spare (S 9.3).                  one cycle late and a
+                                                                                                  stalled engine
+=== ========================================  ========  ========================================  ==========================
