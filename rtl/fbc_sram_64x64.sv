@@ -53,8 +53,10 @@ module fbc_sram_64x64 (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_pending) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rdata <= '0;
+        end else if (read_pending) begin
             rdata <= sram_dout;
         end
     end

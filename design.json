@@ -1,0 +1,51 @@
+{
+  "top": "fbc_chip",
+  "files": [
+    "rtl/fbc_sync.sv",
+    "rtl/fbc_reset_sync.sv",
+    "rtl/fbc_clock_gate.sv",
+    "rtl/fbc_clock_mux.sv",
+    "rtl/fbc_sram_256x64.sv",
+    "rtl/fbc_sram_256x16.sv",
+    "rtl/fbc_sram_64x64.sv",
+    "rtl/fbc_equiv_table.sv",
+    "rtl/fbc_labeler.sv",
+    "rtl/fbc_rule_unit.sv",
+    "rtl/fbc_row_unit.sv",
+    "rtl/fbc_column_accumulators.sv",
+    "rtl/fbc_pass_control.sv",
+    "rtl/fbc_bitmap_buffer.sv",
+    "rtl/fbc_mbist.sv",
+    "rtl/fbc_engine.sv",
+    "rtl/fbc_capture_fifo.sv",
+    "rtl/fbc_dispatch.sv",
+    "rtl/fbc_result.sv",
+    "rtl/fbc_ring_station.sv",
+    "rtl/fbc_ring.sv",
+    "rtl/fbc_clock_reset.sv",
+    "rtl/fbc_core.sv",
+    "rtl/fbc_chip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "cap_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "fbc_tb",
+    "files": ["tb/fbc_sram_models.sv", "tb/fbc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fbc_model.py",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/fbc_func.sdc"]},
+  "goal": {"figure": "bench_engine_block_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

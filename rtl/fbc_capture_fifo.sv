@@ -1,0 +1,211 @@
+// ============================================================================
+// fbc_capture_fifo.sv : capture framing and dual-clock word FIFO
+// ============================================================================
+
+module fbc_capture_fifo (
+    // Capture side
+    input  logic        cap_clk,
+    input  logic        cap_rst_n,
+    input  logic        cap_datapath_rst_n,
+    input  logic        cap_valid,
+    input  logic [31:0] cap_data,
+    input  logic        close_request,
+    output logic        cap_ready,
+    output logic        closed,
+    output logic        overflow,
+
+    // Core side
+    input  logic        clk,
+    input  logic        rst_n,
+    output logic        read_valid,
+    output logic [9:0]  read_index,
+    output logic [31:0] read_data,
+    input  logic        read_ready,
+    output logic        empty
+);
+
+    // ------------------------------------------------------------------------
+    // Capture side
+    // ------------------------------------------------------------------------
+
+    logic        input_valid;
+    logic [31:0] input_data;
+    logic [9:0]  word_counter;
+    logic        waiting;
+    logic        write_side_active;
+    logic        close_request_cap;
+    logic        read_side_active_cap;
+    logic [4:0]  write_pointer;
+    logic [4:0]  write_gray;
+    logic [4:0]  read_gray_cap;
+    logic [4:0]  read_pointer_cap;
+    logic [41:0] memory [16];
+    logic        read_side_active;
+    logic [4:0]  read_gray;
+
+    // Port registers
+    always_ff @(posedge cap_clk or negedge cap_rst_n) begin
+        if (!cap_rst_n) begin
+            input_valid <= 1'b0;
+            input_data  <= 32'd0;
+        end else begin
+            input_valid <= cap_valid;
+            input_data  <= cap_data;
+        end
+    end
+
+    // Word counter, cleared by rst_n alone so block framing survives a datapath reset
+    always_ff @(posedge cap_clk or negedge cap_rst_n) begin
+        if (!cap_rst_n) begin
+            word_counter <= 10'd0;
+        end else if (input_valid) begin
+            word_counter <= word_counter + 10'd1;
+        end
+    end
+
+    // Synchronizers into the capture domain
+    fbc_sync u_sync_close_request (
+        .clk   (cap_clk),
+        .rst_n (cap_datapath_rst_n),
+        .d     (close_request),
+        .q     (close_request_cap)
+    );
+
+    fbc_sync u_sync_read_side_active (
+        .clk   (cap_clk),
+        .rst_n (cap_datapath_rst_n),
+        .d     (read_side_active),
+        .q     (read_side_active_cap)
+    );
+
+    fbc_sync #(.WIDTH(5)) u_sync_read_gray (
+        .clk   (cap_clk),
+        .rst_n (cap_datapath_rst_n),
+        .d     (read_gray),
+        .q     (read_gray_cap)
+    );
+
+    assign read_pointer_cap[4] = read_gray_cap[4];
+    assign read_pointer_cap[3] = read_pointer_cap[4] ^ read_gray_cap[3];
+    assign read_pointer_cap[2] = read_pointer_cap[3] ^ read_gray_cap[2];
+    assign read_pointer_cap[1] = read_pointer_cap[2] ^ read_gray_cap[1];
+    assign read_pointer_cap[0] = read_pointer_cap[1] ^ read_gray_cap[0];
+
+    // Word classification
+    logic       boundary;
+    logic       closing;
+    logic       accept;
+    logic       full;
+    logic       write_enable;
+    logic [4:0] write_next;
+    logic [4:0] used;
+    logic [4:0] occupied;
+
+    assign boundary     = (word_counter == 10'd0);
+    assign closing      = close_request_cap & boundary;
+    assign used         = write_pointer - read_pointer_cap;
+    assign full         = used[4];
+    assign accept       = input_valid & read_side_active_cap & ~closed & ~closing & (boundary | ~waiting);
+    assign write_enable = accept & ~full;
+    assign write_next   = write_pointer + 5'd1;
+
+    // The word in the port register counts as held, so ready falls with 6 entries free
+    assign occupied = used + {4'd0, input_valid};
+
+    always_ff @(posedge cap_clk or negedge cap_datapath_rst_n) begin
+        if (!cap_datapath_rst_n) begin
+            write_side_active <= 1'b0;
+            waiting           <= 1'b1;
+            closed            <= 1'b0;
+            overflow          <= 1'b0;
+            cap_ready         <= 1'b0;
+            write_pointer     <= 5'd0;
+            write_gray        <= 5'd0;
+        end else begin
+            write_side_active <= 1'b1;
+            cap_ready         <= read_side_active_cap & ~closed & ~closing & (occupied <= 5'd9);
+
+            // Framing
+            if (closing) begin
+                closed <= 1'b1;
+            end
+            if (accept && boundary) begin
+                waiting <= 1'b0;
+            end
+
+            // Write or drop
+            if (accept && full) begin
+                overflow <= 1'b1;
+            end
+            if (write_enable) begin
+                write_pointer <= write_next;
+                write_gray    <= write_next ^ (write_next >> 1);
+            end
+        end
+    end
+
+    // Storage
+    always_ff @(posedge cap_clk or negedge cap_rst_n) begin
+        if (!cap_rst_n) begin
+            for (int i = 0; i < 16; i++) begin
+                memory[i] <= 42'd0;
+            end
+        end else if (write_enable) begin
+            memory[write_pointer[3:0]] <= {word_counter, input_data};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Core side
+    // ------------------------------------------------------------------------
+
+    logic       write_side_active_core;
+    logic [4:0] write_gray_core;
+    logic [4:0] read_pointer;
+    logic [4:0] read_next;
+    logic       available;
+    logic       load;
+
+    fbc_sync u_sync_write_side_active (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (write_side_active),
+        .q     (write_side_active_core)
+    );
+
+    fbc_sync #(.WIDTH(5)) u_sync_write_gray (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (write_gray),
+        .q     (write_gray_core)
+    );
+
+    assign available = write_side_active_core & (write_gray_core != read_gray);
+    assign load      = available & (~read_valid | read_ready);
+    assign read_next = read_pointer + 5'd1;
+    assign empty     = ~available & ~read_valid;
+
+    // Memory entries are stable once their pointer has crossed, so they are read directly
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_side_active <= 1'b0;
+            read_pointer     <= 5'd0;
+            read_gray        <= 5'd0;
+            read_valid       <= 1'b0;
+            read_index       <= 10'd0;
+            read_data        <= 32'd0;
+        end else begin
+            read_side_active <= 1'b1;
+            if (load) begin
+                read_pointer <= read_next;
+                read_gray    <= read_next ^ (read_next >> 1);
+                read_valid   <= 1'b1;
+                read_index   <= memory[read_pointer[3:0]][41:32];
+                read_data    <= memory[read_pointer[3:0]][31:0];
+            end else if (read_ready) begin
+                read_valid <= 1'b0;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,747 @@
+// ============================================================================
+// fbc_labeler.sv : raster labeler of the remaining fail bits
+// ============================================================================
+
+module fbc_labeler (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         test_mode,
+    input  logic         start,
+    input  logic [255:0] row_mask,
+    input  logic [127:0] col_mask,
+    input  logic [255:0] occupancy,
+    input  logic [127:0] row_data,
+    input  logic [63:0]  cluster_rdata,
+    output logic         row_read,
+    output logic [7:0]   row_address,
+    output logic         cluster_en,
+    output logic         cluster_we,
+    output logic [5:0]   cluster_address,
+    output logic [63:0]  cluster_wdata,
+    output logic         done,
+    output logic         busy,
+    output logic [63:0]  root_valid,
+    output logic [6:0]   cluster_count,
+    output logic [8:0]   bit_count,
+    output logic         fail_bits,
+    output logic         fail_clusters
+);
+
+    // ------------------------------------------------------------------------
+    // Constants
+    // ------------------------------------------------------------------------
+
+    // The start wait covers the rule unit's row-line table (32 summary reads),
+    // so the engine never waits for table_ready and K_LABEL stays fixed.
+    localparam int START_WAIT  = 30;
+    localparam int QUEUE_DEPTH = 4;
+    localparam int MAX_BITS    = 256;
+
+    localparam logic [1:0] STATE_IDLE  = 2'd0;
+    localparam logic [1:0] STATE_START = 2'd1;
+    localparam logic [1:0] STATE_RUN   = 2'd2;
+    localparam logic [1:0] STATE_DRAIN = 2'd3;
+
+    localparam logic [1:0] SLOT_START  = 2'd0;
+    localparam logic [1:0] SLOT_SECOND = 2'd1;
+    localparam logic [1:0] SLOT_NEXT   = 2'd2;
+    localparam logic [1:0] SLOT_MERGE  = 2'd3;
+
+    // ------------------------------------------------------------------------
+    // Helper functions
+    // ------------------------------------------------------------------------
+
+    // Lowest set bit as a balanced tree, {found, index}
+    function automatic logic [8:0] lowest_set(input logic [255:0] value);
+        logic [255:0] found;
+        logic [7:0]   index [256];
+        found = value;
+        for (int i = 0; i < 256; i++) begin
+            index[i] = '0;
+        end
+        for (int level = 0; level < 8; level++) begin
+            for (int i = 0; i < (128 >> level); i++) begin
+                index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | 8'(1 << level));
+                found[i] = found[2*i] | found[2*i+1];
+            end
+        end
+        return {found[0], index[0]};
+    endfunction
+
+    // Positions above a 7-bit column, split into two 4-bit and 3-bit halves
+    function automatic logic [127:0] columns_after(input logic [6:0] column);
+        logic [15:0] high_after;
+        logic [15:0] high_equal;
+        logic [7:0]  low_after;
+        logic [127:0] result;
+        for (int i = 0; i < 16; i++) begin
+            high_after[i] = 4'(i) > column[6:3];
+            high_equal[i] = 4'(i) == column[6:3];
+        end
+        for (int i = 0; i < 8; i++) begin
+            low_after[i] = 3'(i) > column[2:0];
+        end
+        for (int i = 0; i < 128; i++) begin
+            result[i] = high_after[i/8] | (high_equal[i/8] & low_after[i%8]);
+        end
+        return result;
+    endfunction
+
+    // Rows above an 8-bit row, split into two 4-bit halves
+    function automatic logic [255:0] rows_after(input logic [7:0] row);
+        logic [15:0] high_after;
+        logic [15:0] high_equal;
+        logic [15:0] low_after;
+        logic [255:0] result;
+        for (int i = 0; i < 16; i++) begin
+            high_after[i] = 4'(i) > row[7:4];
+            high_equal[i] = 4'(i) == row[7:4];
+            low_after[i]  = 4'(i) > row[3:0];
+        end
+        for (int i = 0; i < 256; i++) begin
+            result[i] = high_after[i/16] | (high_equal[i/16] & low_after[i%16]);
+        end
+        return result;
+    endfunction
+
+    // Record fields: [7:0] row_min, [14:8] col_min, [22:15] row_max,
+    // [29:23] col_max, [38:30] count
+    function automatic logic [38:0] record_union(input logic [38:0] first, input logic [38:0] second);
+        logic [38:0] result;
+        result[7:0]   = (second[7:0]   < first[7:0])   ? second[7:0]   : first[7:0];
+        result[14:8]  = (second[14:8]  < first[14:8])  ? second[14:8]  : first[14:8];
+        result[22:15] = (second[22:15] > first[22:15]) ? second[22:15] : first[22:15];
+        result[29:23] = (second[29:23] > first[29:23]) ? second[29:23] : first[29:23];
+        result[38:30] = first[38:30] + second[38:30];
+        return result;
+    endfunction
+
+    function automatic logic [38:0] record_of_bit(input logic [7:0] row, input logic [6:0] column);
+        return {9'd1, column, row, column, row};
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Registers
+    // ------------------------------------------------------------------------
+
+    logic [1:0]   state;
+    logic [5:0]   timer;
+
+    // row requests and queue
+    logic [7:0]   request_last;
+    logic         request_any;
+    logic [2:0]   outstanding;
+    logic [1:0]   arrive_valid;
+    logic [7:0]   arrive_row [2];
+    logic [127:0] queue_bits [QUEUE_DEPTH];
+    logic [7:0]   queue_row  [QUEUE_DEPTH];
+    logic [1:0]   queue_write;
+    logic [1:0]   queue_read;
+    logic [2:0]   queue_count;
+
+    // current and above rows
+    logic         row_active;
+    logic         row_loaded;
+    logic [7:0]   current_row;
+    logic [127:0] current_bits;
+    logic [127:0] above_bits;
+    logic         pending_valid;
+    logic [6:0]   pending_column;
+
+    // bit under processing
+    logic         head_valid;
+    logic [1:0]   slot;
+    logic [6:0]   head_column;
+    logic [5:0]   look_label;
+    logic         look_valid;
+    logic [5:0]   second_label;
+    logic         second_valid;
+    logic [5:0]   run_root;
+    logic         run_new;
+    logic         run_id;
+    logic [5:0]   compare_root;
+
+    // labels in use and row label buffer
+    logic [63:0]  root_flags;
+    logic [63:0]  current_refs;
+    logic [63:0]  above_refs;
+    logic [5:0]   pair_label [64];
+
+    // cluster records
+    logic [38:0]  active_record;
+    logic         finish_valid;
+    logic         finish_id;
+    logic [1:0]   finish_age;
+    logic [5:0]   finish_address;
+    logic [38:0]  finish_record;
+    logic         writeback_valid;
+    logic [5:0]   writeback_address;
+    logic [38:0]  writeback_record;
+    logic [1:0]   fetch_valid;
+    logic [1:0]   fetch_id;
+    logic [1:0]   fetch_forward;
+    logic [38:0]  fetch_record [2];
+
+    // results
+    logic [8:0]   bits_seen;
+    logic [6:0]   clusters;
+
+    // ------------------------------------------------------------------------
+    // Row requests
+    // ------------------------------------------------------------------------
+
+    logic         running;
+    logic         requesting;
+    logic [255:0] row_candidates;
+    logic [8:0]   next_request;
+    logic         rows_left;
+    logic         issue;
+    logic         load_row;
+
+    assign running    = state == STATE_RUN;
+    assign requesting = (state == STATE_START) || (state == STATE_RUN);
+
+    assign row_candidates = occupancy & ~row_mask & (request_any ? rows_after(request_last) : {256{1'b1}});
+    assign next_request   = lowest_set(row_candidates);
+    assign rows_left      = next_request[8] || (outstanding != 3'd0);
+
+    // At most QUEUE_DEPTH rows are requested and not yet loaded
+    assign issue = requesting && next_request[8] && ((outstanding < 3'(QUEUE_DEPTH)) || load_row);
+
+    // ------------------------------------------------------------------------
+    // Row queue
+    // ------------------------------------------------------------------------
+
+    logic         front_valid;
+    logic [127:0] front_bits;
+    logic [7:0]   front_row;
+    logic [8:0]   front_first;
+    logic         front_adjacent;
+
+    assign front_valid    = queue_count != 3'd0;
+    assign front_bits     = queue_bits[queue_read];
+    assign front_row      = queue_row[queue_read];
+    assign front_first    = lowest_set({128'b0, front_bits});
+    assign front_adjacent = row_loaded && (front_row == current_row + 8'd1);
+
+    // ------------------------------------------------------------------------
+    // Neighbours of the pending bit, selected a cycle ahead
+    // ------------------------------------------------------------------------
+
+    // The label buffer holds one label per column pair, because both columns
+    // of a pair always belong to one run.  The three neighbours above column p
+    // lie in pairs lo = (p-1)/2 and hi = (p+1)/2, one even and one odd.
+    logic [6:0]   high_pair;
+    logic [6:0]   low_pair;
+    logic [5:0]   even_label;
+    logic [5:0]   odd_label;
+    logic [1:0]   even_bits;
+    logic [1:0]   odd_bits;
+    logic [5:0]   high_label;
+    logic [5:0]   low_label;
+    logic [1:0]   high_bits;
+    logic [1:0]   low_bits;
+    logic         above_left;
+    logic         above_middle;
+    logic         above_right;
+    logic         pending_start;
+    logic [5:0]   pending_look_label;
+    logic         pending_look_valid;
+    logic         pending_second_valid;
+
+    assign high_pair = (pending_column + 7'd1) >> 1;
+    assign low_pair  = high_pair - 7'd1;
+
+    assign even_label = pair_label[{high_pair[5:1], 1'b0}];
+    assign odd_label  = pair_label[{low_pair[5:1], 1'b1}];
+    assign even_bits  = above_bits[{high_pair[5:1], 2'b00} +: 2];
+    assign odd_bits   = above_bits[{low_pair[5:1], 2'b10} +: 2];
+
+    always_comb begin
+        if (high_pair[0]) begin
+            high_label = odd_label;
+            low_label  = even_label;
+            high_bits  = odd_bits;
+            low_bits   = even_bits;
+        end else begin
+            high_label = even_label;
+            low_label  = odd_label;
+            high_bits  = even_bits;
+            low_bits   = odd_bits;
+        end
+    end
+
+    always_comb begin
+        if (pending_column[0]) begin
+            above_left   = low_bits[0];
+            above_middle = low_bits[1];
+            above_right  = high_bits[0] && (pending_column != 7'd127);
+        end else begin
+            above_left   = low_bits[1] && (pending_column != 7'd0);
+            above_middle = high_bits[0];
+            above_right  = high_bits[1];
+        end
+    end
+
+    assign pending_start = !(head_valid && ({1'b0, pending_column} == {1'b0, head_column} + 8'd1));
+
+    // A run start looks at c-1, c, c+1 and can merge only c+1 past a gap
+    always_comb begin
+        if (pending_start) begin
+            pending_look_label   = (above_left || (above_middle && pending_column[0])) ? low_label : high_label;
+            pending_look_valid   = above_left || above_middle || above_right;
+            pending_second_valid = above_left && !above_middle && above_right;
+        end else begin
+            pending_look_label   = high_label;
+            pending_look_valid   = above_right;
+            pending_second_valid = 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Equivalence lookup and merge decision
+    // ------------------------------------------------------------------------
+
+    logic [5:0]   lookup_root;
+    logic         lookup_match;
+    logic [63:0]  labels_in_use;
+    logic [8:0]   free_search;
+    logic         all_in_use;
+    logic         slot_first;
+    logic         merge_found;
+    logic         head_last;
+    logic         head_free;
+    logic         advance;
+    logic         row_end;
+    logic         finish;
+    logic         run_continues;
+    logic         run_end;
+    logic         over_bits;
+    logic         over_labels;
+    logic         failing;
+    logic [6:0]   next_column;
+    logic [8:0]   next_search;
+
+    assign labels_in_use = root_flags | current_refs | above_refs;
+    assign free_search   = lowest_set({192'b0, ~labels_in_use});
+    assign all_in_use    = !free_search[8];
+
+    assign slot_first  = head_valid && ((slot == SLOT_START) || (slot == SLOT_NEXT));
+    assign merge_found = look_valid && !lookup_match;
+
+    always_comb begin
+        head_last = 1'b0;
+        if (head_valid) begin
+            case (slot)
+                SLOT_SECOND : head_last = !merge_found;
+                SLOT_NEXT   : head_last = !merge_found;
+                SLOT_MERGE  : head_last = 1'b1;
+                default     : head_last = 1'b0;
+            endcase
+        end
+    end
+
+    // The 257th bit fails the block; a run start needing a label with all 64
+    // in use fails it too, both checked in the bit's first cycle.
+    assign over_bits   = running && slot_first && (bits_seen == 9'(MAX_BITS));
+    assign over_labels = running && head_valid && (slot == SLOT_START) && !look_valid && all_in_use;
+    assign failing     = over_bits || over_labels;
+
+    assign head_free = !head_valid || head_last;
+    assign advance   = running && !failing && row_active && head_free && pending_valid;
+    assign row_end   = running && !failing && (!row_active || (head_free && !pending_valid));
+    assign load_row  = row_end && front_valid;
+    assign finish    = row_end && !front_valid && !rows_left;
+
+    assign run_continues = pending_valid && ({1'b0, pending_column} == {1'b0, head_column} + 8'd1);
+    assign run_end       = running && !failing && head_last && !run_continues;
+
+    assign next_search = lowest_set({128'b0, current_bits & columns_after(pending_column)});
+    assign next_column = next_search[6:0];
+
+    // ------------------------------------------------------------------------
+    // Equivalence table
+    // ------------------------------------------------------------------------
+
+    logic         create;
+    logic         merge;
+
+    assign create = running && head_valid && (slot == SLOT_SECOND) && run_new;
+    assign merge  = running && head_valid && (slot == SLOT_MERGE);
+
+    fbc_equiv_table u_equiv_table (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .lookup_label (look_label),
+        .lookup_root  (lookup_root),
+        .lookup_match (lookup_match),
+        .compare_root (compare_root),
+        .create       (create),
+        .create_label (run_root),
+        .merge        (merge),
+        .merge_root   (run_root)
+    );
+
+    // ------------------------------------------------------------------------
+    // Cluster SRAM access
+    // ------------------------------------------------------------------------
+
+    // A run reads its root in its second start cycle and each absorbed root
+    // in the merge cycle.  Writes take any cycle without a read.
+    logic         read_root;
+    logic         read_now;
+    logic [5:0]   read_address;
+    logic         write_now;
+    logic         hit_writeback;
+    logic         hit_finish;
+    logic         arrival;
+    logic [38:0]  arrival_record;
+    logic         arrival_finish;
+    logic         arrival_active;
+    logic [38:0]  finish_complete;
+    logic         finish_last;
+    logic [38:0]  active_base;
+    logic [38:0]  active_next;
+
+    assign read_root    = running && head_valid && (slot == SLOT_SECOND) && !run_new;
+    assign read_now     = read_root || merge;
+    assign read_address = (slot == SLOT_MERGE) ? compare_root : run_root;
+    assign write_now    = writeback_valid && !read_now;
+
+    assign cluster_en      = read_now || write_now;
+    assign cluster_we      = !read_now;
+    assign cluster_address = read_now ? read_address : writeback_address;
+    assign cluster_wdata   = {25'b0, writeback_record};
+
+    // A record still in the pipeline is newer than the SRAM copy.  The reader
+    // takes it instead, and the pipeline copy is dropped.
+    assign finish_last   = finish_valid && (finish_age == 2'd2);
+    assign hit_writeback = read_now && writeback_valid && (writeback_address == read_address);
+    assign hit_finish    = read_now && finish_last && (finish_address == read_address);
+
+    assign arrival        = fetch_valid[1];
+    assign arrival_record = fetch_forward[1] ? fetch_record[1] : cluster_rdata[38:0];
+    assign arrival_finish = arrival && finish_valid && (finish_id == fetch_id[1]);
+    assign arrival_active = arrival && !arrival_finish;
+
+    assign finish_complete = arrival_finish ? record_union(finish_record, arrival_record) : finish_record;
+
+    always_comb begin
+        active_base = active_record;
+        if (head_valid && (slot == SLOT_START)) begin
+            active_base = record_of_bit(current_row, head_column);
+        end else if (head_valid && (slot == SLOT_NEXT)) begin
+            active_base[29:23] = (head_column > active_record[29:23]) ? head_column : active_record[29:23];
+            active_base[38:30] = active_record[38:30] + 9'd1;
+        end
+        active_next = arrival_active ? record_union(active_base, arrival_record) : active_base;
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequencing
+    // ------------------------------------------------------------------------
+
+    logic [63:0]  root_decode;
+    logic [63:0]  victim_decode;
+    logic [63:0]  refs_next;
+    logic         label_write;
+
+    always_comb begin
+        root_decode   = '0;
+        victim_decode = '0;
+        root_decode[run_root]       = 1'b1;
+        victim_decode[compare_root] = 1'b1;
+    end
+
+    assign refs_next   = (running && head_valid && (slot == SLOT_SECOND)) ? (current_refs | root_decode) : current_refs;
+    assign label_write = running && !failing && head_last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state         <= STATE_IDLE;
+            timer         <= '0;
+            done          <= 1'b0;
+            fail_bits     <= 1'b0;
+            fail_clusters <= 1'b0;
+        end else begin
+            done <= 1'b0;
+            case (state)
+                STATE_IDLE : begin
+                    if (start) begin
+                        state         <= STATE_START;
+                        timer         <= '0;
+                        fail_bits     <= 1'b0;
+                        fail_clusters <= 1'b0;
+                    end
+                end
+                STATE_START : begin
+                    timer <= timer + 6'd1;
+                    if (timer == 6'(START_WAIT - 1)) begin
+                        state <= STATE_RUN;
+                    end
+                end
+                STATE_RUN : begin
+                    if (failing) begin
+                        fail_bits     <= over_bits;
+                        fail_clusters <= over_labels;
+                    end
+                    if (failing || finish) begin
+                        state <= STATE_DRAIN;
+                        timer <= '0;
+                    end
+                end
+                default : begin
+                    timer <= timer + 6'd1;
+                    if (timer == 6'd2) begin
+                        state <= STATE_IDLE;
+                        done  <= 1'b1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Row requests, SRAM read latency two cycles
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_read     <= 1'b0;
+            row_address  <= '0;
+            request_last <= '0;
+            request_any  <= 1'b0;
+            outstanding  <= '0;
+            arrive_valid <= '0;
+            arrive_row   <= '{default: '0};
+        end else begin
+            row_read      <= issue;
+            arrive_valid  <= {arrive_valid[0], row_read};
+            arrive_row[0] <= row_address;
+            arrive_row[1] <= arrive_row[0];
+            if (state == STATE_IDLE) begin
+                request_any <= 1'b0;
+                outstanding <= '0;
+            end else begin
+                outstanding <= outstanding + 3'(issue) - 3'(load_row);
+            end
+            if (issue) begin
+                row_address  <= next_request[7:0];
+                request_last <= next_request[7:0];
+                request_any  <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_bits  <= '{default: '0};
+            queue_row   <= '{default: '0};
+            queue_write <= '0;
+            queue_read  <= '0;
+            queue_count <= '0;
+        end else begin
+            if (state == STATE_IDLE) begin
+                queue_write <= '0;
+                queue_read  <= '0;
+                queue_count <= '0;
+            end else begin
+                if (arrive_valid[1]) begin
+                    queue_bits[queue_write] <= row_data & ~col_mask;
+                    queue_row[queue_write]  <= arrive_row[1];
+                    queue_write             <= queue_write + 2'd1;
+                end
+                if (load_row) begin
+                    queue_read <= queue_read + 2'd1;
+                end
+                queue_count <= queue_count + 3'(arrive_valid[1]) - 3'(load_row);
+            end
+        end
+    end
+
+    // Rows and the bit under processing
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_active     <= 1'b0;
+            row_loaded     <= 1'b0;
+            current_row    <= '0;
+            current_bits   <= '0;
+            above_bits     <= '0;
+            pending_valid  <= 1'b0;
+            pending_column <= '0;
+            head_valid     <= 1'b0;
+            slot           <= SLOT_START;
+            head_column    <= '0;
+            look_label     <= '0;
+            look_valid     <= 1'b0;
+            second_label   <= '0;
+            second_valid   <= 1'b0;
+            run_root       <= '0;
+            run_new        <= 1'b0;
+            run_id         <= 1'b0;
+            compare_root   <= '0;
+        end else begin
+            if (state == STATE_IDLE) begin
+                row_active <= 1'b0;
+                row_loaded <= 1'b0;
+                head_valid <= 1'b0;
+            end
+
+            // next row
+            if (load_row) begin
+                row_active     <= 1'b1;
+                row_loaded     <= 1'b1;
+                current_row    <= front_row;
+                current_bits   <= front_bits;
+                above_bits     <= front_adjacent ? current_bits : '0;
+                pending_valid  <= front_first[8];
+                pending_column <= front_first[6:0];
+                head_valid     <= 1'b0;
+            end else if (running && row_end) begin
+                row_active <= 1'b0;
+                head_valid <= 1'b0;
+            end
+
+            // next bit
+            if (advance) begin
+                head_valid     <= 1'b1;
+                head_column    <= pending_column;
+                slot           <= pending_start ? SLOT_START : SLOT_NEXT;
+                look_label     <= pending_look_label;
+                look_valid     <= pending_look_valid;
+                second_label   <= high_label;
+                second_valid   <= pending_second_valid;
+                pending_valid  <= next_search[8];
+                pending_column <= next_column;
+            end else if (running && head_valid && !head_free) begin
+                if (slot == SLOT_START) begin
+                    slot         <= SLOT_SECOND;
+                    look_label   <= second_label;
+                    look_valid   <= second_valid;
+                    run_root     <= look_valid ? lookup_root : free_search[5:0];
+                    compare_root <= look_valid ? lookup_root : free_search[5:0];
+                    run_new      <= !look_valid;
+                    run_id       <= !run_id;
+                end else begin
+                    slot         <= SLOT_MERGE;
+                    compare_root <= lookup_root;
+                end
+            end
+
+            // the absorbed root is compared only in the merge cycle
+            if (running && head_valid && (slot == SLOT_MERGE)) begin
+                compare_root <= run_root;
+            end
+        end
+    end
+
+    // Labels in use, label buffer and counts
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            root_flags   <= '0;
+            current_refs <= '0;
+            above_refs   <= '0;
+            pair_label   <= '{default: '0};
+            bits_seen    <= '0;
+            clusters     <= '0;
+        end else begin
+            if (state == STATE_IDLE && start) begin
+                root_flags   <= '0;
+                current_refs <= '0;
+                above_refs   <= '0;
+                bits_seen    <= '0;
+                clusters     <= '0;
+            end else begin
+                if (create) begin
+                    root_flags <= root_flags | root_decode;
+                    clusters   <= clusters + 7'd1;
+                end
+                if (merge) begin
+                    root_flags <= root_flags & ~victim_decode;
+                    clusters   <= clusters - 7'd1;
+                end
+                if (running && slot_first) begin
+                    bits_seen <= bits_seen + 9'd1;
+                end
+
+                // the finished row becomes the row above only when adjacent
+                if (load_row) begin
+                    current_refs <= '0;
+                    above_refs   <= front_adjacent ? refs_next : '0;
+                end else begin
+                    current_refs <= refs_next;
+                end
+
+                // The pair is overwritten in place.  Only the next bit can
+                // still need its label from the row above, and that bit's
+                // neighbours are selected in this same cycle.
+                if (label_write) begin
+                    pair_label[head_column[6:1]] <= run_root;
+                end
+            end
+        end
+    end
+
+    // Cluster records: active run, finishing run, write-back buffer
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active_record     <= '0;
+            finish_valid      <= 1'b0;
+            finish_id         <= 1'b0;
+            finish_age        <= '0;
+            finish_address    <= '0;
+            finish_record     <= '0;
+            writeback_valid   <= 1'b0;
+            writeback_address <= '0;
+            writeback_record  <= '0;
+            fetch_valid       <= '0;
+            fetch_id          <= '0;
+            fetch_forward     <= '0;
+            fetch_record      <= '{default: '0};
+        end else begin
+            active_record <= active_next;
+
+            fetch_valid[0]   <= read_now;
+            fetch_id[0]      <= run_id;
+            fetch_forward[0] <= hit_writeback || hit_finish;
+            fetch_record[0]  <= hit_writeback ? writeback_record : finish_complete;
+            fetch_valid[1]   <= fetch_valid[0];
+            fetch_id[1]      <= fetch_id[0];
+            fetch_forward[1] <= fetch_forward[0];
+            fetch_record[1]  <= fetch_record[0];
+
+            if (state == STATE_IDLE) begin
+                finish_valid    <= 1'b0;
+                writeback_valid <= 1'b0;
+            end else begin
+                if (run_end) begin
+                    finish_valid   <= 1'b1;
+                    finish_id      <= run_id;
+                    finish_age     <= 2'd1;
+                    finish_address <= run_root;
+                    finish_record  <= active_next;
+                end else if (finish_last) begin
+                    finish_valid <= 1'b0;
+                end else if (finish_valid) begin
+                    finish_age    <= finish_age + 2'd1;
+                    finish_record <= finish_complete;
+                end
+
+                if (finish_last && !hit_finish) begin
+                    writeback_valid   <= 1'b1;
+                    writeback_address <= finish_address;
+                    writeback_record  <= finish_complete;
+                end else if (write_now || hit_writeback) begin
+                    writeback_valid <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Outputs
+    // ------------------------------------------------------------------------
+
+    assign busy          = state != STATE_IDLE;
+    assign root_valid    = root_flags;
+    assign cluster_count = clusters;
+    assign bit_count     = bits_seen;
+
+endmodule
