@@ -23,7 +23,7 @@ CYCLE_LIMIT  = 2000
 SATURATE     = 255
 
 # K of the analysis cycle formula, fixed by the RTL
-K_CYCLES     = 20
+K_CYCLES     = 36
 
 ROW_FULL     = (1 << COLUMNS) - 1
 

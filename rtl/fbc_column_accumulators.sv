@@ -79,17 +79,29 @@ module fbc_column_accumulators (
     // Shared threshold terms
     // ------------------------------------------------------------------------
 
+    // Registered because the table output fans out to every column. The
+    // thresholds are settled a cycle before the clear that loads them.
     logic       count_limit_open;
     logic       run_limit_open;
     logic       run_start_over;
     logic [7:0] count_load;
     logic [7:0] run_start_load;
 
-    assign count_limit_open = column_count_threshold != 8'hFF;
-    assign run_limit_open   = column_run_threshold != 8'hFF;
-    assign run_start_over   = column_run_threshold == 8'h00;
-    assign count_load       = DISTANCE_STATE[column_count_threshold];
-    assign run_start_load   = DISTANCE_STATE[run_start_over ? 8'h00 : column_run_threshold - 8'd1];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_limit_open <= 1'b0;
+            run_limit_open   <= 1'b0;
+            run_start_over   <= 1'b0;
+            count_load       <= '0;
+            run_start_load   <= '0;
+        end else begin
+            count_limit_open <= column_count_threshold != 8'hFF;
+            run_limit_open   <= column_run_threshold != 8'hFF;
+            run_start_over   <= column_run_threshold == 8'h00;
+            count_load       <= DISTANCE_STATE[column_count_threshold];
+            run_start_load   <= DISTANCE_STATE[(column_run_threshold == 8'h00) ? 8'h00 : column_run_threshold - 8'd1];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Accumulators
@@ -97,21 +109,28 @@ module fbc_column_accumulators (
 
     // A masked row only moves an open run closer to its threshold. The run
     // passes the threshold only when a later fail closes the gap, so masked
-    // rows never start or end a run.
+    // rows never start or end a run. The run distance steps on every row and
+    // is reloaded at each run start, since its value is unused while no run
+    // is open. Reset leaves the counters in the all-zero LFSR state, which is
+    // harmless because each is loaded before it counts.
     for (genvar c = 0; c < 128; c++) begin : g_column
         logic [7:0] count_left;
         logic [7:0] run_left;
         logic       open;
         logic       count_end;
         logic       run_end;
+        logic       fail;
+        logic       run_start;
 
         assign count_end = count_left == DISTANCE_END;
         assign run_end   = run_left == DISTANCE_END;
+        assign fail      = ~fail_row_masked & fail_bits[c];
+        assign run_start = fail & ~open;
 
         always_ff @(posedge accumulate_clk or negedge rst_n) begin
             if (!rst_n) begin
-                count_left     <= DISTANCE_END;
-                run_left       <= DISTANCE_END;
+                count_left     <= '0;
+                run_left       <= '0;
                 open           <= 1'b0;
                 column_line[c] <= 1'b0;
             end else if (clear) begin
@@ -119,33 +138,32 @@ module fbc_column_accumulators (
                 open           <= 1'b0;
                 column_line[c] <= 1'b0;
             end else if (fail_valid) begin
-                if (fail_row_masked) begin
-                    if (open && !run_end) begin
-                        run_left <= lfsr_step(run_left);
-                    end
-                end else if (fail_bits[c]) begin
-                    open <= 1'b1;
+                // Run distance
+                if (run_start) begin
+                    run_left <= run_start_load;
+                end else if (!run_end) begin
+                    run_left <= lfsr_step(run_left);
+                end
 
-                    // Count
-                    if (!count_end) begin
-                        count_left <= lfsr_step(count_left);
-                    end else if (count_limit_open) begin
-                        column_line[c] <= 1'b1;
-                    end
+                // Open run
+                if (!fail_row_masked) begin
+                    open <= fail_bits[c];
+                end
 
-                    // Run
-                    if (!open) begin
-                        run_left <= run_start_load;
-                        if (run_start_over) begin
-                            column_line[c] <= 1'b1;
-                        end
-                    end else if (!run_end) begin
-                        run_left <= lfsr_step(run_left);
-                    end else if (run_limit_open) begin
-                        column_line[c] <= 1'b1;
-                    end
-                end else begin
-                    open <= 1'b0;
+                // Count distance
+                if (fail && !count_end) begin
+                    count_left <= lfsr_step(count_left);
+                end
+
+                // Line
+                if (fail && count_end && count_limit_open) begin
+                    column_line[c] <= 1'b1;
+                end
+                if (run_start && run_start_over) begin
+                    column_line[c] <= 1'b1;
+                end
+                if (fail && open && run_end && run_limit_open) begin
+                    column_line[c] <= 1'b1;
                 end
             end
         end

@@ -497,9 +497,6 @@ module fbc_engine #(
     // ------------------------------------------------------------------------
 
     logic [63:0] label_root_valid;
-    logic [6:0]  label_cluster_count;
-    logic [8:0]  label_bit_count;
-    logic        label_busy;
 
     fbc_labeler u_labeler (
         .clk             (clk),
@@ -518,10 +515,10 @@ module fbc_engine #(
         .cluster_address (label_cluster_address),
         .cluster_wdata   (label_cluster_wdata),
         .done            (label_done),
-        .busy            (label_busy),
+        .busy            (),
         .root_valid      (label_root_valid),
-        .cluster_count   (label_cluster_count),
-        .bit_count       (label_bit_count),
+        .cluster_count   (),
+        .bit_count       (),
         .fail_bits       (label_fail_bits),
         .fail_clusters   (label_fail_clusters)
     );

@@ -45,9 +45,11 @@ module fbc_pass_control (
     // ------------------------------------------------------------------------
 
     // Row r is read in cycle r, reaches the column accumulators in cycle r + 3
-    // and returns its row result in cycle r + 7. The last row result and the
-    // column line count meet in cycle 262, where the pass outcome is
-    // registered for the last cycle.
+    // and returns its row result in cycle r + 7. The accumulators clear in
+    // cycle 2, after the block's thresholds have reached their tables. The
+    // last row result and the column line count meet in cycle 262, where the
+    // pass outcome is registered for the last cycle.
+    localparam logic [8:0] CLEAR_CYCLE     = 9'd2;
     localparam logic [8:0] LAST_READ_CYCLE = 9'd255;
     localparam logic [8:0] DECIDE_CYCLE    = 9'd262;
     localparam logic [2:0] MAXIMUM_PASSES  = 3'd4;
@@ -61,7 +63,15 @@ module fbc_pass_control (
     assign pass_decide          = active & (pass_cycle == DECIDE_CYCLE);
     assign read_valid           = active & (pass_cycle <= LAST_READ_CYCLE);
     assign read_address         = pass_cycle[7:0];
-    assign accumulator_clear    = active & (pass_cycle == 9'd0);
+
+    // Registered, as it reaches every accumulator flop
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accumulator_clear <= 1'b0;
+        end else begin
+            accumulator_clear <= active & (pass_cycle == CLEAR_CYCLE - 9'd1);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Row stream

@@ -129,6 +129,8 @@ module fbc_rule_unit (
     logic [1:0]   summary_pending;
     logic [5:0]   column_slice;
     logic [7:0]   column_lines;
+    logic         table_done;
+    logic         reads_done;
 
     // header fields
     logic         header_engine;
@@ -138,6 +140,7 @@ module fbc_rule_unit (
     logic [15:0]  header_cycles;
     logic [2:0]   reason;
     logic [6:0]   records_following;
+    logic [6:0]   cluster_total;
     logic [6:0]   records_made;
     logic         cross_record;
     logic [7:0]   cross_row;
@@ -156,19 +159,11 @@ module fbc_rule_unit (
     // Search
     // ------------------------------------------------------------------------
 
-    logic         filling;
-    logic         fill_source;
-    logic [511:0] search_source;
     logic [9:0]   search;
     logic         found;
     logic [8:0]   position;
 
-    // The row mask inputs are searched while idle, so the first summary read
-    // is issued in the start cycle.
-    assign fill_source   = (state == STATE_IDLE) || (state == STATE_FILL);
-    assign filling       = (start_lines && (state == STATE_IDLE)) || (state == STATE_FILL);
-    assign search_source = fill_source ? {256'b0, row_mask} : {64'b0, sources};
-    assign search        = lowest_set(search_source & ((search_any && (state != STATE_IDLE)) ? positions_after(search_last) : {512{1'b1}}));
+    assign search   = lowest_set({64'b0, sources} & (search_any ? positions_after(search_last) : {512{1'b1}}));
     assign found         = search[9];
     assign position      = search[8:0];
 
@@ -186,6 +181,7 @@ module fbc_rule_unit (
     logic         table_pop;
     logic         read_more;
     logic         fill_shift;
+    logic         table_full;
 
     assign send_done = rec_pop && current_valid && (byte_index == 3'd5);
     assign next_free = !next_valid || !current_valid || send_done;
@@ -242,9 +238,9 @@ module fbc_rule_unit (
 
     // Exactly 32 shifts put the first row line in entry 0.  Padding shifts
     // follow the last summary word, so the entries stay in row order.
-    assign read_more  = filling && found && ((state == STATE_IDLE) || (reads_issued != 6'(TABLE_DEPTH)));
+    assign read_more  = (state == STATE_FILL) && found && !position[8] && (reads_issued != 6'(TABLE_DEPTH));
     assign fill_shift = (state == STATE_FILL) && (shifts_done != 6'(TABLE_DEPTH))
-                        && (summary_pending[1] || (!read_more && !summary_read && summary_pending == 2'b00));
+                        && (summary_pending[1] || (reads_done && !summary_read && summary_pending == 2'b00));
 
     // ------------------------------------------------------------------------
     // Sequencing
@@ -266,7 +262,8 @@ module fbc_rule_unit (
             summary_pending   <= '0;
             column_slice      <= '0;
             column_lines      <= '0;
-            table_ready       <= 1'b0;
+            table_done        <= 1'b0;
+            reads_done        <= 1'b0;
             header_engine     <= 1'b0;
             header_passes     <= '0;
             header_sequence   <= '0;
@@ -274,8 +271,9 @@ module fbc_rule_unit (
             header_cycles     <= '0;
             reason            <= '0;
             records_following <= '0;
+            cluster_total     <= '0;
             records_made      <= '0;
-            cross_record             <= 1'b0;
+            cross_record      <= 1'b0;
             cross_row         <= '0;
             cluster_read      <= 1'b0;
             cluster_address   <= '0;
@@ -305,11 +303,12 @@ module fbc_rule_unit (
                 STATE_IDLE : begin
                     if (start_lines) begin
                         state        <= STATE_FILL;
-                        table_ready  <= 1'b0;
+                        table_done   <= 1'b0;
                         shifts_done  <= '0;
                         column_slice <= '0;
                         column_lines <= '0;
-                        reads_issued <= 6'(read_more);
+                        reads_issued <= '0;
+                        reads_done   <= 1'b0;
                     end
                 end
                 STATE_FILL : begin
@@ -321,20 +320,29 @@ module fbc_rule_unit (
                                         + 8'(col_mask[{column_slice[4:0], 2'b10}])
                                         + 8'(col_mask[{column_slice[4:0], 2'b11}]);
                     end
-                    if (fill_shift && shifts_done == 6'(TABLE_DEPTH - 1)) begin
-                        table_ready <= 1'b1;
+                    if (!read_more) begin
+                        reads_done <= 1'b1;
+                    end
+                    if (table_full) begin
+                        table_done <= 1'b1;
                     end
                 end
                 STATE_COUNT : begin
-                    cross_record <= (reason == 3'd0) && (reads_issued == 6'd1) && (column_lines == 8'd1);
-                    if (reason != 3'd0) begin
-                        records_following <= 7'd1;
-                    end else if ((reads_issued == 6'd1) && (column_lines == 8'd1)) begin
-                        records_following <= 7'd1 + count_of(sources[447:384]);
+                    // the cluster total takes one cycle after the copy
+                    cluster_total <= count_of(sources[447:384]);
+                    cross_record  <= (reason == 3'd0) && (reads_issued == 6'd1) && (column_lines == 8'd1);
+                    if (cluster_wait != 2'd0) begin
+                        cluster_wait <= cluster_wait - 2'd1;
                     end else begin
-                        records_following <= 7'(reads_issued) + 7'(column_lines) + count_of(sources[447:384]);
+                        if (reason != 3'd0) begin
+                            records_following <= 7'd1;
+                        end else if (cross_record) begin
+                            records_following <= 7'd1 + cluster_total;
+                        end else begin
+                            records_following <= 7'(reads_issued) + 7'(column_lines) + cluster_total;
+                        end
+                        state <= STATE_HEADER;
                     end
-                    state <= STATE_HEADER;
                 end
                 STATE_HEADER : begin
                     records_made <= '0;
@@ -394,10 +402,14 @@ module fbc_rule_unit (
                 end
             endcase
 
-            // copy taken at analysis end; the rule unit owns it until sent
+            // The copy follows the inputs until analysis end, so the table
+            // fill can search the row mask.  The rule unit then owns it.
+            if (capture || (state == STATE_IDLE) || (state == STATE_FILL)) begin
+                sources <= {root_valid, col_mask, row_mask};
+            end
             if (capture) begin
                 state           <= STATE_COUNT;
-                sources         <= {root_valid, col_mask, row_mask};
+                cluster_wait    <= 2'd1;
                 header_engine   <= engine;
                 header_passes   <= 2'(passes - 3'd1);
                 header_sequence <= sequence_number;
@@ -408,7 +420,7 @@ module fbc_rule_unit (
                 step_fresh      <= 1'b0;
             end
             if (start_lines) begin
-                search_any <= read_more;
+                search_any <= 1'b0;
             end
         end
     end
@@ -459,5 +471,10 @@ module fbc_rule_unit (
     assign rec_byte  = current_record[8 * (3'd5 - byte_index) +: 8];
     assign rec_last  = current_valid && current_last && (byte_index == 3'd5);
     assign busy      = (state != STATE_IDLE) && (state != STATE_FILL);
+
+    // Ready is raised in the cycle of the last shift.  A capture in that
+    // cycle is still safe, because the first row record is made later.
+    assign table_full  = (state == STATE_FILL) && fill_shift && (shifts_done == 6'(TABLE_DEPTH - 1));
+    assign table_ready = table_done || table_full;
 
 endmodule
