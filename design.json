@@ -28,24 +28,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "cap_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "cap_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "fbc_tb",
-    "files": ["tb/fbc_sram_models.sv", "tb/fbc_tb.sv"],
+    "files": [
+      "tb/fbc_sram_models.sv",
+      "tb/fbc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=classes",
+      "+test=thresholds",
+      "+test=enables",
+      "+test=ring",
+      "+test=reset_pin +verilator+rand+reset+2 +random_start +capture_period_ns=10.014 +ring_period_ns=40.026",
+      "+test=reset_datapath +capture_period_ns=10.014 +ring_period_ns=40.026",
+      "+test=mbist",
+      "+test=mbist_fault +sram_fault=*g_engine[1]*g_sram[1]*@17:5:1,*g_engine[1]*g_sram[2]*@200:63:0",
+      "+test=stall"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fbc_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/fbc_func.sdc"]},
-  "goal": {"figure": "bench_engine_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/fbc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_engine_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

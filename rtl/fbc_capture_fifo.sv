@@ -54,11 +54,24 @@ module fbc_capture_fifo (
         end
     end
 
-    // Word counter, cleared by rst_n alone so block framing survives a datapath reset
+    // Port open since rst_n: set once the core side is first seen out of reset
+    logic started;
+
+    always_ff @(posedge cap_clk or negedge cap_rst_n) begin
+        if (!cap_rst_n) begin
+            started <= 1'b0;
+        end else if (read_side_active_cap) begin
+            started <= 1'b1;
+        end
+    end
+
+    // Word counter, cleared by rst_n alone so block framing survives a datapath reset.
+    // Words before the port first opens are not counted, so framing starts with the
+    // first word that the sender sends after seeing cap_ready high.
     always_ff @(posedge cap_clk or negedge cap_rst_n) begin
         if (!cap_rst_n) begin
             word_counter <= 10'd0;
-        end else if (input_valid) begin
+        end else if (input_valid && (started || read_side_active_cap)) begin
             word_counter <= word_counter + 10'd1;
         end
     end
