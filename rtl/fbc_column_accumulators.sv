@@ -25,30 +25,13 @@ module fbc_column_accumulators (
 );
 
     // ------------------------------------------------------------------------
-    // Clock gate
-    // ------------------------------------------------------------------------
-
-    // The accumulator flops only change while a pass streams rows
-    logic accumulate_clk;
-    logic accumulate_enable;
-
-    assign accumulate_enable = clear | fail_valid;
-
-    fbc_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (accumulate_enable),
-        .test_enable (test_mode),
-        .gclk        (accumulate_clk)
-    );
-
-    // ------------------------------------------------------------------------
     // Distance counters
     // ------------------------------------------------------------------------
 
     // Count and run are held as the distance left to their thresholds, kept
     // in an 8-bit maximal LFSR rather than a binary down-counter to save a
     // decrementer in each of the 256 counters. A distance d is loaded as the
-    // state that reaches DISTANCE_END after d steps, from one shared table,
+    // state that reaches DISTANCE_END after d steps, from one common table,
     // so a column only steps its register and compares with a constant.
     // The LFSR has 255 states, enough because 254 is the largest distance
     // loaded (threshold 255 can never be passed, as both values saturate).
@@ -76,93 +59,173 @@ module fbc_column_accumulators (
     localparam distance_table_t DISTANCE_STATE = distance_table();
 
     // ------------------------------------------------------------------------
-    // Shared threshold terms
+    // Threshold terms
     // ------------------------------------------------------------------------
 
-    // Registered because the table output fans out to every column. The
-    // thresholds are settled a cycle before the clear that loads them.
-    logic       count_limit_open;
-    logic       run_limit_open;
-    logic       run_start_over;
-    logic [7:0] count_load;
-    logic [7:0] run_start_load;
+    // Registered because they fan out to every column. The thresholds are
+    // settled a cycle before the clear and stay so until the pass ends.
+    logic count_limit_open;
+    logic run_limit_open;
+    logic run_start_over;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count_limit_open <= 1'b0;
             run_limit_open   <= 1'b0;
             run_start_over   <= 1'b0;
-            count_load       <= '0;
-            run_start_load   <= '0;
         end else begin
             count_limit_open <= column_count_threshold != 8'hFF;
             run_limit_open   <= column_run_threshold != 8'hFF;
             run_start_over   <= column_run_threshold == 8'h00;
-            count_load       <= DISTANCE_STATE[column_count_threshold];
-            run_start_load   <= DISTANCE_STATE[(column_run_threshold == 8'h00) ? 8'h00 : column_run_threshold - 8'd1];
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Load states
+    // ------------------------------------------------------------------------
+
+    // One table serves both loads. It converts the count threshold until the
+    // clear, which loads the count distance, and the run threshold in the
+    // clear cycle, as the first run can start no earlier than the next row.
+    // A run starts at distance threshold - 1, one step past the table state.
+    // Threshold 0 is decided by run_start_over, so its run load is unused.
+    logic [7:0] threshold_select;
+    logic [7:0] table_state;
+    logic       count_load_clk;
+    logic       run_load_clk;
+    logic [7:0] count_load;
+    logic [7:0] run_start_load;
+
+    assign threshold_select = clear ? column_run_threshold : column_count_threshold;
+    assign table_state      = DISTANCE_STATE[threshold_select];
+
+    fbc_clock_gate u_count_load_gate (
+        .clk         (clk),
+        .enable      (~clear),
+        .test_enable (test_mode),
+        .gclk        (count_load_clk)
+    );
+
+    fbc_clock_gate u_run_load_gate (
+        .clk         (clk),
+        .enable      (clear),
+        .test_enable (test_mode),
+        .gclk        (run_load_clk)
+    );
+
+    always_ff @(posedge count_load_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_load <= '0;
+        end else begin
+            count_load <= table_state;
+        end
+    end
+
+    always_ff @(posedge run_load_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_start_load <= '0;
+        end else begin
+            run_start_load <= lfsr_step(table_state);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Row terms
+    // ------------------------------------------------------------------------
+
+    logic row_step;
+    logic row_live;
+    logic live_clk;
+
+    assign row_step = fail_valid & ~clear;
+    assign row_live = row_step & ~fail_row_masked;
+
+    // Open and line flags change only at a clear or an unmasked row
+    fbc_clock_gate u_live_gate (
+        .clk         (clk),
+        .enable      (clear | row_live),
+        .test_enable (test_mode),
+        .gclk        (live_clk)
+    );
 
     // ------------------------------------------------------------------------
     // Accumulators
     // ------------------------------------------------------------------------
 
-    // A masked row only moves an open run closer to its threshold. The run
-    // passes the threshold only when a later fail closes the gap, so masked
-    // rows never start or end a run. The run distance steps on every row and
-    // is reloaded at each run start, since its value is unused while no run
-    // is open. Reset leaves the counters in the all-zero LFSR state, which is
-    // harmless because each is loaded before it counts.
+    // Each column gates its own count and run registers, which leaves only
+    // the load multiplexer in front of their flops. The count stops being
+    // read once it has passed its threshold, because the line is then set
+    // for the rest of the pass, so it steps on every fail without a hold.
+    // The run distance steps on every row of an open run, masked or not,
+    // and holds at its end, as masked rows bridge a run without ending it.
+    // Its value is unused while no run is open.
     for (genvar c = 0; c < 128; c++) begin : g_column
         logic [7:0] count_left;
         logic [7:0] run_left;
         logic       open;
-        logic       count_end;
-        logic       run_end;
         logic       fail;
         logic       run_start;
+        logic       count_end;
+        logic       run_end;
+        logic       count_over;
+        logic       run_over;
+        logic       count_clk;
+        logic       run_clk;
 
-        assign count_end = count_left == DISTANCE_END;
-        assign run_end   = run_left == DISTANCE_END;
-        assign fail      = ~fail_row_masked & fail_bits[c];
-        assign run_start = fail & ~open;
+        assign fail       = row_live & fail_bits[c];
+        assign run_start  = fail & ~open;
+        assign count_end  = count_left == DISTANCE_END;
+        assign run_end    = run_left == DISTANCE_END;
+        assign count_over = count_end & count_limit_open;
+        assign run_over   = open ? (run_end & run_limit_open) : run_start_over;
 
-        always_ff @(posedge accumulate_clk or negedge rst_n) begin
+        // Count distance
+        fbc_clock_gate u_count_gate (
+            .clk         (clk),
+            .enable      (clear | fail),
+            .test_enable (test_mode),
+            .gclk        (count_clk)
+        );
+
+        always_ff @(posedge count_clk or negedge rst_n) begin
             if (!rst_n) begin
-                count_left     <= '0;
-                run_left       <= '0;
+                count_left <= '0;
+            end else if (clear) begin
+                count_left <= count_load;
+            end else begin
+                count_left <= lfsr_step(count_left);
+            end
+        end
+
+        // Run distance
+        fbc_clock_gate u_run_gate (
+            .clk         (clk),
+            .enable      (run_start | (row_step & open & ~run_end)),
+            .test_enable (test_mode),
+            .gclk        (run_clk)
+        );
+
+        always_ff @(posedge run_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                run_left <= '0;
+            end else if (run_start) begin
+                run_left <= run_start_load;
+            end else begin
+                run_left <= lfsr_step(run_left);
+            end
+        end
+
+        // Open run and line
+        always_ff @(posedge live_clk or negedge rst_n) begin
+            if (!rst_n) begin
                 open           <= 1'b0;
                 column_line[c] <= 1'b0;
             end else if (clear) begin
-                count_left     <= count_load;
                 open           <= 1'b0;
                 column_line[c] <= 1'b0;
-            end else if (fail_valid) begin
-                // Run distance
-                if (run_start) begin
-                    run_left <= run_start_load;
-                end else if (!run_end) begin
-                    run_left <= lfsr_step(run_left);
-                end
-
-                // Open run
-                if (!fail_row_masked) begin
-                    open <= fail_bits[c];
-                end
-
-                // Count distance
-                if (fail && !count_end) begin
-                    count_left <= lfsr_step(count_left);
-                end
-
-                // Line
-                if (fail && count_end && count_limit_open) begin
-                    column_line[c] <= 1'b1;
-                end
-                if (run_start && run_start_over) begin
-                    column_line[c] <= 1'b1;
-                end
-                if (fail && open && run_end && run_limit_open) begin
+            end else begin
+                open <= fail_bits[c];
+                if (fail && (count_over || run_over)) begin
                     column_line[c] <= 1'b1;
                 end
             end

@@ -1,0 +1,61 @@
+# ============================================================================
+# Makefile : build, test and sign-off targets of fbc_chip
+# ============================================================================
+
+SHELL       := /bin/bash
+PYTHON      ?= python3
+NUM_CORES   ?= 4
+CONFIG      := signoff/fbc_chip.toml
+BUILD       := build
+
+.PHONY: all ci model cases cases-check unit bench mutants early signoff clean
+
+all: bench
+
+# ----------------------------------------------------------------------------
+# Reference model and bench data
+# ----------------------------------------------------------------------------
+
+model:
+	$(PYTHON) -m pytest -q tests/model
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# The committed cases must equal a fresh generation
+cases-check:
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
+	diff -r -x '.*' tests/cases $(BUILD)/cases
+
+# ----------------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------------
+
+unit:
+	bash tests/unit/infra/run.sh
+	bash tests/unit/labeler/run.sh
+	bash tests/unit/engine/run.sh tb_row_unit
+	bash tests/unit/engine/run.sh tb_column_accumulators
+	bash tests/unit/engine/run.sh tb_engine
+
+# ----------------------------------------------------------------------------
+# Sign-off groups run while working
+# ----------------------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+-include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: model cases-check mutants
+
+clean:
+	rm -rf $(BUILD)/*
