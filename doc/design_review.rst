@@ -20,47 +20,51 @@ table gives each finding with its fix and the bench run or sign-off run that cov
     a 65th label and fail as a block,                   the root, and a label is free once no     33 Us, a comb, and blocks
     with only 33 clusters                               buffered row refers to it. The limit      at and one over the limit
                                                         counts labels in use (S 2.3).
-2   Reading 224 empty-row summaries before    serious   Occupancy vector in flops with a          ``+test=workload``, the
-    256 bits gives 2,070 cycles                         priority encoder, empty rows cost         cascade block, cycles held
-                                                        nothing (S 2.3).                          to 2,000
+2   Reading 224 empty-row summaries before    serious   Occupancy vector in flops with a          ``+test=classes``, a block
+    256 bits gives 2,070 cycles                         priority encoder, empty rows cost         that clears rows 0 to 223
+                                                        nothing (S 2.3).                          ahead of 256 bits, exact
+                                                                                                  cycles
 3   A fourth-pass column line leaves 249      serious   The labeler counts remaining bits as it   ``+test=classes`` against
     stale rows and a false bits fail from               visits them, and the budget carries the   the model's records and
-    summary totals                                      stale rows (S 9.1).                       cycles
+    summary totals                                      stale rows (S 9.1).                       cycles, 250 and 247 stale
+                                                                                                  rows
 4   Back-to-back joining single-bit runs      serious   Run statistics in registers, the root     ``+test=classes``:
     read a stale cluster record, count 2                read in the second start cycle, written   diagonal lines, joining
     for 3 bits                                          back through a one-entry buffer that      single-bit runs
                                                         the next run reads past (S 2.3).
-5   97 records cannot be queued at the        serious   6-byte records, 582 bytes a block         ``+test=workload`` at full
-    port's pace, and 4 bytes cannot carry               against 682 byte periods. Records are     rate with worst-case
-    a box                                               fetched at the port's pace (S 9.2).       records
+5   97 records cannot be queued at the        serious   6-byte records, 582 bytes a block         ``+test=classes``, a
+    port's pace, and 4 bytes cannot carry               against 682 byte periods. Records are     block of 97 records.
+    a box                                               fetched at the port's pace (S 9.2).       Full rate with such
+                                                                                                  blocks is not yet covered
 6   Clusters of 3 bits or more fit no         serious   Block signature class with box and        ``+test=classes``, every
     class                                               count (I 4.2).                            class
 7   8 column lines make every row a run of    serious   A masked line bridges a run between two   ``+test=classes``, that
     8 and the block fails the line cap                  unmasked fails and never starts or ends   pattern and two joined
                                                         one (S 2.2).                              segments
-8   Scan shift clears the chains through      serious   In ``test_mode`` resets come from the     Scan shift simulation of
-    the reset synchronizers and the                     ``rst_n`` pad past the synchronizers,     every chain on the final
-    datapath reset                                      and the datapath reset is blocked.        netlist, 0/1 flush
-9   BIST started at word 600 of a block       serious   Capture closes at the next block          ``+test=mbist``, a start
-    erases two blocks without a flag                    boundary, BIST runs when all is idle,     in each phase of a block
-                                                        capture reopens after a datapath reset.
-10  A datapath reset at word 502 misframes    serious   Only ``rst_n`` clears the word counter,   ``+test=resets``, resets at
-    every later block                                   and words are discarded up to the next    word 502 and other phases
-                                                        boundary (I 7.2).
-11  Disabling engine 1 in mid-stream hangs    serious   Blocks go to enabled engines in turn,     ``+test=enables``
-    the result port                                     enables sampled at word 0, an order
-                                                        queue leads the result unit (I 4.3).
+8   Scan shift clears the chains through      serious   In ``test_mode`` resets come from the     Not yet covered
+    the reset synchronizers and the                     ``rst_n`` pad past the synchronizers,
+    datapath reset                                      and the datapath reset is blocked.
+9   BIST started at word 600 of a block       serious   Capture closes at the next block          ``+test=mbist``, starts at
+    erases two blocks without a flag                    boundary, BIST runs when all is idle,     words 10, 600 and 850 of
+                                                        capture reopens after a datapath reset.   a block
+10  A datapath reset at word 502 misframes    serious   Only ``rst_n`` clears the word counter,   ``+test=reset_datapath``,
+    every later block                                   and words are discarded up to the next    writes at words 20, 387,
+                                                        boundary (I 7.2).                         700 and 300 to 307
+11  Disabling engine 1 in mid-stream hangs    serious   Blocks go to enabled engines in turn,     ``+test=enables``, enables
+    the result port                                     enables sampled at word 0, an order       changed in mid-block, down
+                                                        queue leads the result unit (I 4.3).      to none
 12  Data and ``res_clk`` launched on one      minor     ``res_clk`` toggles on the falling edge   Sign-off timing, func,
-    edge race at the pins (-0.5 ns hold)                and rises 11.25 ns after each launch,     slow and fast
-                                                        with a multicycle (S 8).
-13  One register behind the bank select       minor     Every SRAM output has its own register    ``+test=mbist`` with a
-    lets BIST compare only two of four                  before any select (S 6).                  fault in each bank, BIST
-    bitmap SRAMs                                                                                  simulation of the final
-                                                                                                  netlist
-14  One engine at 56% gives a core            minor     No change, the design has two engines.    None while
-    narrower than a row of two bitmap                   The one-engine floorplan is given in      ``NUM_ENGINES`` is 2
+    edge race at the pins (-0.5 ns hold)                and rises 11.25 ns after each launch,     slow and fast. Every
+                                                        with a multicycle (S 8).                  bench run checks the
+                                                                                                  launch phase
+13  One register behind the bank select       minor     Every SRAM output has its own register    ``+test=mbist_fault``,
+    lets BIST compare only two of four                  before any select (S 6).                  faults in SRAMs 1 and 2
+    bitmap SRAMs                                                                                  of engine 1, one in each
+                                                                                                  bank
+14  One engine at 56% gives a core            minor     No change, the design has two engines.    Not yet covered
+    narrower than a row of two bitmap                   The one-engine floorplan is given in      (``NUM_ENGINES`` is 2)
     SRAMs                                               S 4.
-15  4 free entries leave no FIFO slack for    minor     ``cap_ready`` falls at 6 free entries,    ``+test=flow``, a sender
-    4 words in flight                                   2 entries spare (S 9.3).                  one cycle late and a
-                                                                                                  stalled engine
+15  4 free entries leave no FIFO slack for    minor     ``cap_ready`` falls at 6 free entries,    ``+test=stall``, one
+    4 words in flight                                   the word in the port register counted,    engine, dense blocks, a
+                                                        1 entry spare (S 9.3).                    sender 4 words late
 === ========================================  ========  ========================================  ==========================

@@ -39,37 +39,50 @@ Every output drives a 10 pF board load. ``rst_n`` should change away from the ri
 2.1 Transfer and framing
 ------------------------
 
-A word is taken at a rising ``cap_clk`` edge at which ``cap_valid`` is 1. ``cap_ready`` is not part of the transfer
-condition. Bit i of word w of row r holds the fail bit of column 32*w + i of row r. Rows come in ascending order, 4
-words a row, 1,024 words a block.
+A word is taken at a rising ``cap_clk`` edge at which ``cap_valid`` is 1. ``cap_valid`` and ``cap_data`` are
+registered at the port, and the word is counted and written into the FIFO one cycle later. ``cap_ready`` is not part
+of the transfer condition. Bit i of word w of row r holds the fail bit of column 32*w + i of row r. Rows come in
+ascending order, 4 words a row, 1,024 words a block.
 
-A 10-bit word counter frames the blocks. It counts every word taken while the capture domain is out of ``rst_n``
-reset, and only ``rst_n`` clears it. The datapath reset, a closed capture port and a full FIFO never stop it. Word
-index i is the counter's value when the word is taken, so row = i[9:2] and w = i[1:0]. A block boundary is the point at
-which the counter reads 0. The first word taken after ``rst_n`` is word 0 of a block.
+After ``rst_n`` the port is closed until the capture side has seen the core side of the FIFO out of reset, and
+``cap_ready`` rises one cycle after that. Words are ignored and not counted while the port is closed. The sender must
+therefore keep ``cap_valid`` at 0 after ``rst_n`` until it has sampled ``cap_ready`` high, and the first word it sends
+after that is word 0 of the first block.
+
+A 10-bit word counter frames the blocks. From the time the port first opens it counts every word taken, and only
+``rst_n`` clears it. The datapath reset, a closed capture port and a full FIFO never stop it. Word index i is the
+counter's value when the word is taken, so row = i[9:2] and w = i[1:0]. A block boundary is the point at which the
+counter reads 0.
 
 2.2 Flow control
 ----------------
 
-``cap_ready`` is a register on the capture clock. It is 1 when neither side of the capture FIFO is in reset, capture
-is not closed for BIST, and the FIFO has at least 7 free entries as seen on the capture side. It falls at the rising
-edge at which a write leaves 6 free entries. The sender samples ``cap_ready`` one cycle late and may send up to 4 more
-words after the edge at which it fell. A sender that keeps to this and then sends no word until it has sampled
-``cap_ready`` high again never loses a word. A word that arrives while all 16 entries are full is dropped and sets the
-overflow flag (``STATUS[0]``).
+``cap_ready`` is a register on the capture clock. It is 1 when neither side of the capture FIFO is in reset, the
+capture side has seen the core side out of reset, capture is not closed for BIST, and at least 7 entries are free as
+seen on the capture side. The word in the port register counts as held, so ``cap_ready`` falls at the rising edge at
+which the FIFO and the port register together leave 6 entries free. The sender samples ``cap_ready`` one cycle late and
+may send up to 4 more words after the edge at which it fell. A sender that keeps to this and then sends no word until
+it has sampled ``cap_ready`` high again never loses a word.
 
-The following table shows a fall of ``cap_ready`` with no word read from the FIFO, starting with 9 entries in use.
+The following table shows a fall of ``cap_ready`` with no word read from the FIFO, starting with 9 entries in use and
+a word in the port register.
 
-====================  =====  =====  =====  =====  =====  =====
-Rising edge           k      k+1    k+2    k+3    k+4    k+5
-====================  =====  =====  =====  =====  =====  =====
-``cap_valid``         1      1      1      1      1      0
-Entries in use after  10     11     12     13     14     14
-``cap_ready`` after   0      0      0      0      0      0
-====================  =====  =====  =====  =====  =====  =====
+=========================  =====  =====  =====  =====  =====  =====
+Rising edge                k      k+1    k+2    k+3    k+4    k+5
+=========================  =====  =====  =====  =====  =====  =====
+``cap_valid``              1      1      1      1      1      0
+Entries in use after       10     11     12     13     14     15
+Port register held after   1      1      1      1      1      0
+``cap_ready`` after        0      0      0      0      0      0
+=========================  =====  =====  =====  =====  =====  =====
 
-``cap_ready`` rises again once reads have freed 7 entries and the read pointer has crossed the two-flop synchronizer,
-within 4 capture cycles after the read.
+``cap_ready`` rises again once reads have brought the entries in use, with the port register, down to 9 and the read
+pointer has crossed the two-flop synchronizer, within 4 capture cycles after the read.
+
+Once the port has opened, words are dropped but still counted while the core side of the FIFO is in a datapath
+reset or has not yet been seen out of it. A word that arrives while all 16 entries are full is dropped and sets the overflow flag (``STATUS[0]``).
+The counter still counts it, so the framing is kept and the block that lost the word is received with a gap
+(section 10).
 
 2.3 Timing
 ----------
@@ -89,8 +102,9 @@ each rising ``res_clk`` edge.
 
 One byte is sent per ``res_clk`` cycle with ``res_valid`` at 1. The six bytes of a record always go out in six
 consecutive cycles, byte 0 first. ``res_valid`` can be 0 between records and between blocks. The port has no flow
-control, so the host must take every byte. While the core domain is in ``rst_n`` reset ``res_clk`` is held at 0, and
-it toggles from the first falling ``clk`` edge after the reset ends. In ``test_mode`` ``res_data`` carries the scan
+control, so the host must take every byte. A record starts only when all six of its bytes are buffered in the result
+unit. While ``res_valid`` is 0, ``res_data`` keeps the last byte sent. While the core domain is in ``rst_n`` reset
+``res_clk`` is held at 0, and it toggles from the first falling ``clk`` edge after the reset ends. In ``test_mode`` ``res_data`` carries the scan
 chain outputs.
 
 4 Records
@@ -130,22 +144,27 @@ follows:
 - A block with exactly one row line and exactly one column line gives one cross record in place of the two line
   records.
 - A block fail gives the header, with 1 record after it, and one block signature that covers the whole bitmap, with
-  box (0, 0) to (255, 127) and count 0. Its reason bits are [0] for bits, [1] for clusters and [2] for lines.
+  box (0, 0) to (255, 127) and count 0. Its reason bits are [0] for bits, [1] for clusters and [2] for lines. Bits
+  [0] and [1] are both set when the 257th remaining bit also needs a 65th label.
 
 The records of a block leave in this order: the header, the row lines in ascending row order, the column lines in
-ascending column order (or the cross), then the clusters in an order that the host must not rely on. A block has at
-most 96 records after its header.
+ascending column order (or the cross), then the clusters. The clusters leave in ascending order of their root label,
+but the host must not rely on that order. A block has at most 96 records after its header.
 
 4.3 Blocks
 ----------
 
 A block that starts while no engine is enabled is discarded whole, up to the next word 0, and gets no sequence
-number and no records. Every other block is dispatched and gives records. The dispatcher reads word 0 of a block,
-picks the next enabled engine after the one that took the previous block (engine 0 first after a reset), and waits
-until that engine has a free bank and the order queue has room. The engine enables are sampled when word 0 is read
-and the settings of section 6 when the wait ends, and both hold for the whole block. The sequence number is 0 for
-the first dispatched block after ``rst_n`` or a datapath reset and counts up by 1, wrapping at 256. Records leave in
-sequence order. Words that arrive after a reset and before the first word 0 are discarded.
+number and no records. Every other block is dispatched and gives records. When word 0 of a block reaches the head of
+the FIFO, the dispatcher samples the engine enables and picks the next enabled engine after the one that took the
+previous block (engine 0 first after a reset). It then waits until that engine has a free bank and the order queue
+has room. The thresholds of that engine and the line cap are taken when word 0 is handed to the engine, at the end of
+the wait. Enables and settings hold for the whole block. The sequence number is 0 for the first dispatched block
+after ``rst_n`` or a datapath reset and counts up by 1, wrapping at 256. Records leave in sequence order. Words that
+arrive after a reset and before the first word 0 are discarded.
+
+A block ends in its engine at word 1023. When word 1023 was lost, the block ends when its engine receives its next
+word 0.
 
 5 Register ring
 ===============
@@ -168,7 +187,8 @@ Bits       Field   Meaning
 
 ``ring_in`` is registered once and then passes three stations (station 0 for the chip registers, stations 1 and 2
 for engines 0 and 1), each of which delays the stream by one ``ring_clk`` cycle. ``ring_out`` is the last station's
-register. A bit sampled from ``ring_in`` at rising edge n is thus sampled back from ``ring_out`` at rising edge n+4.
+register. A bit sampled from ``ring_in`` at rising edge n is thus sampled back from ``ring_out`` at rising edge n+4,
+or n+3 with one engine.
 
 On a read the addressed station replaces the data bits with the register's value and sets ack. On a write it sets ack,
 passes the data bits on unchanged and takes them into the register as the ack bit passes. An unknown address leaves
@@ -190,14 +210,16 @@ this gives two bounds:
 - A write whose frame starts after word 32 of a block has been taken, with no overflow since, does not apply to that
   block.
 
-Between these bounds either outcome is possible. Every other effect of a ring write is likewise complete 1 us after
-the frame has left ``ring_out``.
+Between these bounds either outcome is possible. The requests of CONTROL[8] and CONTROL[9] likewise reach the core
+and capture domains within 1 us after the frame has left ``ring_out``. In the other direction, STATUS, E0_MAX_CYCLES,
+E0_BIST and their engine 1 counterparts are copied from the core and capture domains continuously, and a read shows
+values that are less than 1 us old.
 
 6 Registers
 ===========
 
-Registers are 16 bits. Bits not listed read 0, and writes to them are ignored. The ring registers are reset by
-``rst_n`` only. The following table gives the register map.
+Registers are 16 bits. Bits not listed read 0, and writes to them are ignored, so CONTROL stores only bits [1:0].
+The ring registers are reset by ``rst_n`` only. The following table gives the register map.
 
 ==========  =================  ======  ========  ==============================================================
 Address     Name               Access  Reset     Bits
@@ -217,8 +239,12 @@ Address     Name               Access  Reset     Bits
 A line is found when its value exceeds the threshold. CONTROL[8] and CONTROL[9] act when written with 1 and read
 as 0, and a CONTROL write also writes the enables, so the host writes the enables it wants with them. The overflow
 flag is sticky and is cleared by ``rst_n`` and by the datapath reset. STATUS[1] is 1 from the block boundary at which
-capture closes for BIST until a datapath reset. STATUS[2] is 1 while either engine runs BIST. STATUS[3] is set when
-both engines have finished BIST and is cleared by the next BIST start.
+capture closes for BIST until a datapath reset.
+
+The ring keeps its own copy of E0_BIST and E1_BIST. A BIST start write clears the copy and the running BIST updates
+it. A datapath reset keeps it, apart from clearing bit 15. STATUS[2] is 1 while the BIST of any engine runs. STATUS[3]
+is 1 once every SRAM of every engine is done, and it is cleared by the next BIST start. The six done bits of an engine
+are set together when its BIST ends.
 
 The following table gives the SRAM index used by the E0_BIST and E1_BIST bits.
 
@@ -241,14 +267,16 @@ Index  SRAM
 
 ``rst_n`` clears every flop asynchronously. Its minimum low time is 2 ``ring_clk`` cycles (80 ns), and the clocks may
 run or stop meanwhile. Each of the core, capture and ring domains leaves reset at the second rising edge of its own
-clock after ``rst_n`` rises, in any order between the domains. The first access is possible at the third rising edge:
+clock after ``rst_n`` rises, in any order between the domains. The first accesses are then as follows:
 
-- the capture port can take its first word, word 0 of the first block, at the third rising ``cap_clk`` edge,
-- the ring samples the first frame bit at the third rising ``ring_clk`` edge,
+- ``cap_ready`` rises once the capture side has seen the core side out of reset, within 8 capture cycles after
+  ``rst_n`` rises with ``clk`` running, and the sender starts the first block as given in section 2.1,
+- the first frame may start at the third rising ``ring_clk`` edge, and the host waits that long, because a frame that
+  overlaps the reset release can be misread,
 - ``res_clk`` starts toggling at the first falling ``clk`` edge after the core domain leaves reset.
 
-After ``rst_n`` the registers hold their reset values, both engines are enabled, nothing is discarded, and the
-dispatcher starts with engine 0 and sequence number 0.
+After ``rst_n`` the registers hold their reset values, both engines are enabled, and the dispatcher starts with
+engine 0 and sequence number 0.
 
 7.2 Datapath reset
 ------------------
@@ -256,15 +284,21 @@ dispatcher starts with engine 0 and sequence number 0.
 Writing CONTROL[8] = 1 starts a datapath reset as the ack bit passes station 0. It holds the core datapath in reset
 for 8 core cycles (dispatch, engines, BIST controllers, result unit, FIFO read side, order queue, sequence counter)
 and the capture datapath for 8 capture cycles (FIFO write side, overflow flag, closed state). Each side times its own
-reset from a synchronized request, and the ring side holds the request until both sides have acknowledged it. The
-ring registers, the settings and the word counter are kept, so blocks after the reset use the settings in the ring
-registers and stay framed. The reset has ended in both domains 1 us after the write frame has left ``ring_out``.
+reset from a synchronized request, and the ring side holds the request until both sides have acknowledged it, so the
+reset completes only while ``clk`` and ``cap_clk`` run. The ring registers, the settings and the word counter are
+kept, so blocks after the reset use the settings in the ring registers and stay framed. A pending BIST request is
+cleared. With all clocks running, the reset has ended in both domains 1 us after the write frame has left
+``ring_out``.
 
-After the capture datapath's reset, words are discarded up to the next block boundary, and capture resumes with the
-first block that starts after the reset has ended. A block whose word 0 is sent 1 us or more after the write frame has
-left ``ring_out`` is taken whole and gets sequence number 0. Blocks in the FIFO or the engines are lost, and a record
-that is being sent can be cut short. The host drops any run of fewer than six bytes with ``res_valid`` at 1, since a
-whole record is always six consecutive bytes.
+Words are discarded from the reset up to the next block boundary, so the block in which the reset lands is lost, as
+are the blocks in the FIFO and the engines. Capture resumes with the first block whose word 0 arrives after the reset
+has ended in both domains. A block whose word 0 is sent 1 us or more after the write frame has left ``ring_out`` is
+taken whole and gets sequence number 0.
+
+The result port registers and ``res_clk`` run on the chip reset and keep going through a datapath reset, so a record
+that is being sent can be cut short. Records can follow each other with no gap, so the bytes of a cut record can come
+straight after whole records. The host takes the bytes of each run with ``res_valid`` at 1 in groups of six and drops
+a last group of fewer than six bytes.
 
 7.3 Behaviour in reset
 ----------------------
@@ -275,16 +309,18 @@ is in reset.
 =========  ================================================  ================================================
 Domain     In ``rst_n`` reset                                In datapath reset
 =========  ================================================  ================================================
-Core       ``res_clk``, ``res_valid`` and ``res_data`` at 0  ``res_valid`` and ``res_data`` at 0,
-                                                             ``res_clk`` toggles, BIST stops
+Core       ``res_clk``, ``res_valid`` and ``res_data`` at 0  ``res_valid`` at 0 from the next byte slot,
+                                                             ``res_data`` kept, ``res_clk`` toggles,
+                                                             BIST stops
 Capture    ``cap_ready`` at 0, words ignored and not         ``cap_ready`` at 0, words discarded and counted
            counted
 Ring       ``ring_out`` at 0, frames lost                    Not affected, frames pass and registers keep
                                                              their values
 =========  ================================================  ================================================
 
-``cap_ready`` is 0 while either side of the FIFO is in either reset, and it rises within 4 capture cycles after both
-sides have left reset, once the capture side has seen the core side's release through its synchronizer.
+``cap_ready`` is 0 while either side of the FIFO is in either reset, and it rises within 5 capture cycles after both
+sides have left reset, once the capture side has seen the core side's release through its synchronizer. After a
+datapath reset it can therefore be 1 while words are still discarded up to the next block boundary.
 
 When ``rst_n`` falls during a datapath reset, the chip reset takes over and no datapath reset remains after it.
 
@@ -292,22 +328,25 @@ When ``rst_n`` falls during a datapath reset, the chip reset takes over and no d
 =============
 
 BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) at the core clock on all six SRAMs of
-each engine in parallel, through their BIST ports. A 256-word SRAM takes 10 operations per address, about 2,600 core
-cycles. The host runs it as follows:
+each engine in parallel, through their BIST ports, whether the engine is enabled or not. It takes 2,565 core cycles
+(19.2 us), 10 operations at each of 256 addresses and the compare pipeline. The 64-word cluster SRAM sits out
+addresses 64 to 255. The host runs it as follows:
 
-1. Write CONTROL with bit 9 set and the enables unchanged.
-2. Capture closes at the next block boundary, or at once when no block is partly received. From then on ``cap_ready``
-   is 0, every word is discarded, and STATUS[1] is 1. Blocks received before that point are analysed and reported.
-   If the sender stops within a block, capture stays open and BIST waits.
-3. Once both engines and the result unit are idle, BIST starts in both engines. E0_BIST[15], E1_BIST[15] and
-   STATUS[2] are 1 while it runs. The previous results are cleared at the start.
-4. Poll STATUS until bit 3 is 1. With no block waiting, this happens within 100 us of the write frame.
+1. Write CONTROL with bit 9 set and the enables unchanged. The write clears E0_BIST, E1_BIST and STATUS[3:2].
+2. Capture closes when the word counter next reads 0, or at once when it reads 0 already, also with no traffic. From
+   then on ``cap_ready`` is 0, every word is discarded, and STATUS[1] is 1. Blocks received before that point are
+   analysed and reported. If the sender stops within a block, capture stays open and BIST waits.
+3. BIST starts in both engines once capture is closed, the FIFO is empty, and dispatch, both engines and the result
+   unit are idle. E0_BIST[15], E1_BIST[15] and STATUS[2] are 1 while it runs.
+4. Poll STATUS until bit 3 is 1. With no block waiting, this happens within 100 us of the write frame. The BIST
+   request clears when BIST finishes.
 5. Read E0_BIST and E1_BIST. Bits [13:8] read 0x3F, and a 1 in bits [5:0] marks a failing SRAM.
 6. Write CONTROL with bit 8 set to reopen capture, and clear the enable of an engine whose SRAMs failed. Capture
    resumes at the next block boundary after the reset, and STATUS[1] clears.
 
-The BIST results stay in the ring registers until the next BIST start. BIST overwrites the banks, which is why capture
-reopens only after a datapath reset.
+The BIST results stay in the ring registers until the next BIST start, also over the datapath reset of step 6. BIST
+overwrites the banks, which is why capture reopens only after a datapath reset. A BIST start written after step 4 and
+before step 6 runs BIST again.
 
 9 Scan
 ======
@@ -332,22 +371,33 @@ Enable cleared during a block          The block finishes on its engine. Later b
                                        it holds.
 No engine enabled at word 0            The block is discarded whole and gets no sequence number.
                                        Enabling an engine during it does not recover it.
-Datapath reset and BIST start in one   The datapath reset is carried out first, then the BIST start, so
-write                                  capture stays closed and BIST runs.
-BIST start during a datapath reset     The BIST start is taken when the reset has ended.
-Datapath reset while BIST is           The reset cancels BIST. Done bits of the unfinished SRAMs stay 0,
-requested or running                   STATUS[3] stays 0, and capture resumes at the next boundary.
+Datapath reset and BIST start in one   Both act. The datapath reset is carried out and discards words up to
+write                                  the next block boundary, capture closes at that boundary, and BIST
+                                       then runs.
+BIST start during a datapath reset     The request is kept and acts once the reset has ended.
+Datapath reset while BIST is           The reset clears the request and stops BIST, and capture resumes at
+requested or running                   the next boundary. Within 1 us E0_BIST[15], E1_BIST[15] and
+                                       STATUS[2] are 0. The done bits read 0 and STATUS[3] stays 0, while
+                                       the fail bits are not defined.
 BIST start and a block in flight       The block is received, analysed and reported, then capture closes at
                                        its end. BIST waits until then.
-BIST start while BIST is requested     Ignored. The results are not cleared.
-or running
-Word while the FIFO is full            The word is dropped and STATUS[0] is set. The records of the block
-                                       that lost it, and of the block after it, are not defined. A
-                                       datapath reset restores the stream.
+BIST start while BIST is requested     BIST runs once. The write clears E0_BIST, E1_BIST and STATUS[3:2],
+or running                             and a running BIST shows in them again within 1 us. A write that
+                                       arrives within 1 us of the end of BIST can lose its results, and
+                                       STATUS[3] then stays 0 and BIST stays requested until a datapath
+                                       reset.
+Word while the FIFO is full            The word is dropped, STATUS[0] is set and the word counter keeps
+                                       the framing. The records of the block that lost the word are not
+                                       defined, and a block that lost word 0 gives none. A block that lost
+                                       word 1023 sends its records, and holds back those of every later
+                                       block, only when its engine receives its next word 0. A datapath
+                                       reset restores the stream.
 Engine bank busy or order queue full   Dispatch waits, the FIFO fills and ``cap_ready`` falls. No word is
 at word 0                              lost.
-Two datapath resets                    A second one that arrives while the first is in progress is merged
-                                       into it. A later one is a new reset with the same outcome.
+Two datapath resets                    A second one written before the first has closed its handshake in
+                                       both domains is merged into it. With all clocks running the handshake
+                                       closes within 8 ring cycles, well inside one frame, so every later
+                                       write is a new reset with the same outcome.
 Datapath reset and a record on the     The record can be cut short (section 7.2).
 result port
 Datapath reset and a settings write    The write applies. Settings are not reset.

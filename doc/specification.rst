@@ -127,6 +127,8 @@ Labeling stops with a block fail in two cases:
 - for clusters, when a run needs a new label while all 64 labels are in use,
 - for bits, when the labeler visits the 257th remaining bit.
 
+When the 257th remaining bit also starts a run that needs a 65th label, both reasons are set.
+
 Note that a block can reach the label limit and still end with fewer than 64 clusters, because provisional labels
 of open clusters count until their merge.
 
@@ -142,10 +144,15 @@ runs and m the number of merges. For a block without block fail, the analysis ta
 
     cycles = 264 * P + SUM over visited rows (1 + b + u + m) + K
 
-where P is the number of passes (1 to 4) and K is a constant of the RTL (K = 20). The count runs from the first
-cycle of analysis to the cycle in which the cluster table and the line lists are final and the bank is freed. Cycles
-in which labeling waits for the engine's previous block's records to leave are not counted. For a block fail the count
-is reported but only bounded by 2,000. The count saturates at 65,535, and the header record carries it.
+where P is the number of passes (1 to 4) and K is a constant of the RTL, K = 36. K is the cycle in which the engine
+starts labeling plus 35 cycles of the labeler, which include a 30-cycle wait at the start. The wait lets the rule unit
+read the summaries of up to 32 row lines into its row-line table during labeling, so the engine never waits for the
+table and K stays fixed. The count runs from the first cycle of analysis to the cycle in which the cluster table and
+the line lists are final and the bank is freed. Cycles in which labeling waits for the engine's previous block's
+records to leave are not counted.
+
+A block fail for lines counts exactly 264 * P + 1 cycles. For a block fail for bits or clusters the count is reported
+but only bounded by 2,000. The count saturates at 65,535, and the header record carries it.
 
 An engine keeps a block's cluster table and a 384-bit copy of its line masks until the block's records are out, so
 its next labeling waits for that.
@@ -255,11 +262,11 @@ East   ``res_clk``, ``res_valid``, ``res_data[7:0]``, ``ring_clk``,        VDD, 
        ``ring_in``, ``ring_out``
 =====  ==================================================================  ======================
 
-Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA`` or ``sg13g2_IOPadOut30mA``, whichever meets the
-output budget at the 10 pF board load. Pad instances are named ``u_pad_<port>`` for a scalar and
-``u_pad_<port>_<bit>`` for a bus bit. The supply pads are ``u_pad_vdd_<side>``, ``u_pad_vss_<side>``,
-``u_pad_iovdd_west``, ``u_pad_iovdd_east``, ``u_pad_iovss_north`` and ``u_pad_iovss_south``. The core instance is
-``u_core``.
+Inputs use ``sg13g2_IOPadIn`` and every output uses ``sg13g2_IOPadOut16mA``. Into the 10 pF board load this pad
+takes about 4.3 ns at the slow corner, which fits every output budget of section 8. ``sg13g2_IOPadOut30mA`` would save
+only 0.15 ns. Pad instances are named ``u_pad_<port>`` for a scalar and ``u_pad_<port>_<bit>`` for a bus bit. The
+supply pads are ``u_pad_vdd_<side>``, ``u_pad_vss_<side>``, ``u_pad_iovdd_west``, ``u_pad_iovdd_east``,
+``u_pad_iovss_north`` and ``u_pad_iovss_south``. The core instance is ``u_core``.
 
 6 Memories
 ==========
@@ -329,24 +336,35 @@ the full period applies, 7.5 ns less 0.25 ns in ``core_clk``.
 At full capture rate a block arrives every 1,024 capture cycles (10.24 us). Each engine takes every second block, so
 it has 20.48 us, or 2,730 core cycles, per block. Every analysis must finish within 2,000 core cycles.
 
+A line that is new in a pass needs a line of the other orientation found in the pass before, because masking a row
+changes only column statistics and masking a column only row statistics. Four passes therefore find at least a row,
+a column, a row and a column line in turn, so at least two rows are masked and at most 254 rows are visited.
+
 A block holds at most 256 remaining bits, because the 257th is a block fail, so b and u each sum to at most 256 over
-the block. Every merge removes a root and roots are made only by new labels, so with n new labels m is at most n-1. A
-new run cannot merge at its first bit, and every other bit merges at most once, so m is also at most b-n. Hence m is
-at most (b-1)/2, which is 127. The following table gives the worst case of the formula in section 2.4.
+the block. Every merge removes a root and roots are made only by new labels, so the merges of a block are the new
+labels less the clusters left at the end. A run of L bits makes at most ceil(L/2) merges and a run with a new label
+makes none, so the remaining bits number at least the new labels plus the merges. Together these bound the merges at
+(256 - 1) / 2, which is 127. Reaching 127 needs chains of single bits over two rows, in which every new
+label of a chain is still held when its second row is labeled. The 64-label limit then allows 64 new labels in the
+first chain and 63 in the next, so the merges are at most 126. The argument is given in full in the reference model's
+README, section 3.
+
+The following table gives the worst case of the formula in section 2.4.
 
 ==================  =========  =============================================
 Step                Cycles     Basis
 ==================  =========  =============================================
 Projection          1,056      4 passes of 264
-Visited rows        256        every row occupied, stale rows included
+Visited rows        254        two rows masked, stale rows included
 Remaining bits      256        b, the 257th bit is a block fail
 Runs                256        u, every bit a run of its own
-Merges              127        m, at most (b-1)/2
-Constant            K = 20     pipeline and last write-back
-Total               1,971      against 2,000, margin 29
+Merges              126        m, new labels less final clusters
+Constant            K = 36     labeling start and labeler
+Total               1,984      against 2,000, margin 16
 ==================  =========  =============================================
 
-The bound holds for any K up to 49.
+The bound holds for any K up to 52. In the testbench's workload run, which holds blocks that reach this bound, every
+block took 1,024 capture cycles and the longest analysis took 1,984 core cycles.
 
 9.2 Result port bytes
 ---------------------
@@ -359,10 +377,12 @@ spare per block. Sending a block's records overlaps the engine's next projection
 9.3 Capture FIFO slack
 ----------------------
 
-The FIFO has 16 entries. ``cap_ready`` is a register that falls in the cycle in which the free entries seen on the
-capture side drop to 6. The sender samples ``cap_ready`` one cycle late and may send up to 4 further words, so at most
-14 entries are filled with no read at all, and 2 are left unused. The read pointer reaches the capture side through
-a two-flop synchronizer, so the free count seen there is never above the true one and the slack only grows.
+The FIFO has 16 entries. The capture inputs are registered at the port, and a word waits one cycle in the port
+register before it is written. ``cap_ready`` is a register that falls when the entries seen on the capture side, with
+the word in the port register counted as held, leave 6 free. The port register takes one more word at that edge, and
+the sender samples ``cap_ready`` one cycle late and may send up to 4 further words. At most 15 entries are therefore
+filled with no read at all, and 1 is left unused. The read pointer reaches the capture side through a two-flop
+synchronizer, so the free count seen there is never above the true one and the slack only grows.
 
 9.4 Size and outline
 --------------------

@@ -24,6 +24,7 @@ SATURATE     = 255
 
 # K of the analysis cycle formula, fixed by the RTL
 K_CYCLES     = 36
+LINE_FAIL_CYCLES = 1
 
 ROW_FULL     = (1 << COLUMNS) - 1
 
@@ -167,6 +168,9 @@ class Analysis:
 
     @property
     def cycles(self):
+        # A line-cap fail ends one cycle after its last pass, with no labeling
+        if self.fail_reason == REASON_LINES:
+            return self.projection_cycles + LINE_FAIL_CYCLES
         return min(self.projection_cycles + self.labeling_cycles + K_CYCLES, 0xFFFF)
 
 
