@@ -8,7 +8,7 @@ NUM_CORES   ?= 4
 CONFIG      := signoff/fbc_chip.toml
 BUILD       := build
 
-.PHONY: all ci model cases cases-check unit bench mutants early signoff clean
+.PHONY: all ci model cases cases-check unit bench mutants early clean
 
 all: bench
 
@@ -49,13 +49,17 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
 
--include flow/flow.mk
+include flow/flow.mk
+
+# Constraints and taps of the placed design in every mode and corner
+early: $(FLOW_RESULTS)/3_2_place_detail.odb
+	signoff run $(CONFIG) -j $(NUM_CORES) --early $(FLOW_RESULTS)/3_2_place_detail.odb --out $(BUILD)/signoff/early
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model cases-check mutants
+ci: model cases-check unit mutants place check_place check_place_bad check_floorplan check_floorplan_bad early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -74,20 +74,52 @@ module fbc_rule_unit (
         return {found[0], index[0]};
     endfunction
 
-    function automatic logic [511:0] positions_after(input logic [8:0] position);
-        logic [31:0]  high_after;
-        logic [31:0]  high_equal;
-        logic [15:0]  low_after;
-        logic [511:0] result;
-        for (int i = 0; i < 32; i++) begin
-            high_after[i] = 5'(i) > position[8:4];
-            high_equal[i] = 5'(i) == position[8:4];
+    // Set bits above the lowest one, from two levels of 16-bit prefix OR
+    function automatic logic [255:0] above_lowest(input logic [255:0] value);
+        logic [255:0] below;
+        logic [15:0]  group_any;
+        logic [15:0]  group_below;
+        logic [255:0] result;
+        for (int group = 0; group < 16; group++) begin
+            below[16*group] = 1'b0;
+            for (int i = 1; i < 16; i++) begin
+                below[16*group+i] = value[16*group+i-1];
+            end
+            for (int span = 1; span < 16; span = span * 2) begin
+                for (int i = 15; i >= span; i--) begin
+                    below[16*group+i] = below[16*group+i] | below[16*group+i-span];
+                end
+            end
+            group_any[group] = below[16*group+15] | value[16*group+15];
         end
-        for (int i = 0; i < 16; i++) begin
-            low_after[i] = 4'(i) > position[3:0];
+        group_below[0] = 1'b0;
+        for (int group = 1; group < 16; group++) begin
+            group_below[group] = group_any[group-1];
         end
-        for (int i = 0; i < 512; i++) begin
-            result[i] = high_after[i/16] | (high_equal[i/16] & low_after[i%16]);
+        for (int span = 1; span < 16; span = span * 2) begin
+            for (int group = 15; group >= span; group--) begin
+                group_below[group] = group_below[group] | group_below[group-span];
+            end
+        end
+        for (int i = 0; i < 256; i++) begin
+            result[i] = value[i] & (below[i] | group_below[i/16]);
+        end
+        return result;
+    endfunction
+
+    // One-hot of a position from three predecoded 3-bit fields
+    function automatic logic [447:0] one_hot(input logic enable, input logic [8:0] position);
+        logic [7:0]   high;
+        logic [7:0]   middle;
+        logic [7:0]   low;
+        logic [447:0] result;
+        for (int i = 0; i < 8; i++) begin
+            high[i]   = enable && (position[8:6] == 3'(i));
+            middle[i] = position[5:3] == 3'(i);
+            low[i]    = position[2:0] == 3'(i);
+        end
+        for (int i = 0; i < 448; i++) begin
+            result[i] = high[i/64] & middle[(i/8)%8] & low[i%8];
         end
         return result;
     endfunction
@@ -106,18 +138,31 @@ module fbc_rule_unit (
         return partial[0];
     endfunction
 
+    // Sum of eight 4-bit counts as an adder tree
+    function automatic logic [6:0] sum_of(input logic [31:0] counts);
+        logic [6:0] partial [8];
+        for (int i = 0; i < 8; i++) begin
+            partial[i] = 7'(counts[4*i +: 4]);
+        end
+        for (int level = 0; level < 3; level++) begin
+            for (int i = 0; i < (4 >> level); i++) begin
+                partial[i] = partial[2*i] + partial[2*i+1];
+            end
+        end
+        return partial[0];
+    endfunction
+
     // ------------------------------------------------------------------------
     // Registers
     // ------------------------------------------------------------------------
 
     logic [2:0]   state;
 
-    // The line and root copy is searched as one vector, so rows, columns and
-    // clusters come out in record order: rows at 0-255, columns at 256-383,
-    // roots at 384-447.
-    logic [447:0] sources;
-    logic [8:0]   search_last;
-    logic         search_any;
+    // Lines and roots still to be sent, searched as one vector, so rows,
+    // columns and clusters come out in record order: rows at 0-255, columns
+    // at 256-383, roots at 384-447.  Every step clears the bit it found.
+    logic [447:0] pending;
+    logic         row_taken;
     logic         step_fresh;
     logic         step_found;
     logic [8:0]   step_position;
@@ -127,7 +172,8 @@ module fbc_rule_unit (
     logic [5:0]   reads_issued;
     logic [5:0]   shifts_done;
     logic [1:0]   summary_pending;
-    logic [5:0]   column_slice;
+    logic [4:0]   column_slice;
+    logic [7:0]   column_bits;
     logic [7:0]   column_lines;
     logic         table_done;
     logic         reads_done;
@@ -140,6 +186,7 @@ module fbc_rule_unit (
     logic [15:0]  header_cycles;
     logic [2:0]   reason;
     logic [6:0]   records_following;
+    logic [31:0]  root_counts;
     logic [6:0]   cluster_total;
     logic [6:0]   records_made;
     logic         cross_record;
@@ -163,9 +210,9 @@ module fbc_rule_unit (
     logic         found;
     logic [8:0]   position;
 
-    assign search   = lowest_set({64'b0, sources} & (search_any ? positions_after(search_last) : {512{1'b1}}));
-    assign found         = search[9];
-    assign position      = search[8:0];
+    assign search   = lowest_set({64'b0, pending});
+    assign found    = search[9];
+    assign position = search[8:0];
 
     // ------------------------------------------------------------------------
     // Records
@@ -174,6 +221,7 @@ module fbc_rule_unit (
     logic         next_free;
     logic         send_done;
     logic         make;
+    logic         step;
     logic [47:0]  made_record;
     logic         made_last;
     logic [8:0]   cluster_bits;
@@ -184,7 +232,11 @@ module fbc_rule_unit (
     logic         table_full;
 
     assign send_done = rec_pop && current_valid && (byte_index == 3'd5);
-    assign next_free = !next_valid || !current_valid || send_done;
+
+    // A record is made only into an empty slot, so the pop from the result
+    // unit never reaches the search.  The slot refills long before the
+    // current record's six bytes are out.
+    assign next_free = !next_valid;
 
     assign cluster_bits  = cluster_rdata[38:30];
     assign cluster_class = (cluster_bits == 9'd1) ? CLASS_SINGLE : ((cluster_bits == 9'd2) ? CLASS_PAIR : CLASS_BLOCK);
@@ -201,7 +253,7 @@ module fbc_rule_unit (
                                1'b0, records_following, header_lines, header_cycles};
             end
             STATE_CROSS : begin
-                make        = next_free && search_any && step_fresh;
+                make        = next_free && row_taken && step_fresh;
                 made_record = {CLASS_CROSS, 4'd0, cross_row, 1'b0, step_position[6:0],
                                line_table[0][7:0], line_table[0][15:8], 8'd0};
             end
@@ -230,6 +282,11 @@ module fbc_rule_unit (
         endcase
     end
 
+    // Search step, clearing the position found
+    assign step = ((state == STATE_CROSS) && ((!row_taken && step_fresh) || make))
+                  || ((state == STATE_BODY) && (reason == 3'd0) && step_fresh && step_found
+                      && ((step_position[8:7] == 2'b11) || make));
+
     assign made_last = (state == STATE_HEADER) ? (records_following == 7'd0) : (records_made + 7'd1 == records_following);
 
     // ------------------------------------------------------------------------
@@ -249,9 +306,8 @@ module fbc_rule_unit (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state             <= STATE_IDLE;
-            sources           <= '0;
-            search_last       <= '0;
-            search_any        <= 1'b0;
+            pending           <= '0;
+            row_taken         <= 1'b0;
             step_fresh        <= 1'b0;
             step_found        <= 1'b0;
             step_position     <= '0;
@@ -261,6 +317,7 @@ module fbc_rule_unit (
             summary_address   <= '0;
             summary_pending   <= '0;
             column_slice      <= '0;
+            column_bits       <= '0;
             column_lines      <= '0;
             table_done        <= 1'b0;
             reads_done        <= 1'b0;
@@ -271,6 +328,7 @@ module fbc_rule_unit (
             header_cycles     <= '0;
             reason            <= '0;
             records_following <= '0;
+            root_counts       <= '0;
             cluster_total     <= '0;
             records_made      <= '0;
             cross_record      <= 1'b0;
@@ -292,8 +350,6 @@ module fbc_rule_unit (
                 summary_read    <= 1'b1;
                 summary_address <= position[7:0];
                 reads_issued    <= reads_issued + 6'd1;
-                search_last     <= position;
-                search_any      <= 1'b1;
             end
             if (fill_shift) begin
                 shifts_done <= shifts_done + 6'd1;
@@ -306,20 +362,21 @@ module fbc_rule_unit (
                         table_done   <= 1'b0;
                         shifts_done  <= '0;
                         column_slice <= '0;
+                        column_bits  <= '0;
                         column_lines <= '0;
                         reads_issued <= '0;
                         reads_done   <= 1'b0;
                     end
                 end
                 STATE_FILL : begin
-                    // column lines counted four a cycle
-                    if (!column_slice[5]) begin
-                        column_slice <= column_slice + 6'd1;
-                        column_lines <= column_lines + 8'(col_mask[{column_slice[4:0], 2'b00}])
-                                        + 8'(col_mask[{column_slice[4:0], 2'b01}])
-                                        + 8'(col_mask[{column_slice[4:0], 2'b10}])
-                                        + 8'(col_mask[{column_slice[4:0], 2'b11}]);
+                    // column lines counted eight a cycle, selection registered
+                    if (!column_slice[4]) begin
+                        column_slice <= column_slice + 5'd1;
+                        column_bits  <= col_mask[{column_slice[3:0], 3'b000} +: 8];
+                    end else begin
+                        column_bits  <= '0;
                     end
+                    column_lines <= column_lines + 8'(count_of({56'd0, column_bits}));
                     if (!read_more) begin
                         reads_done <= 1'b1;
                     end
@@ -329,7 +386,7 @@ module fbc_rule_unit (
                 end
                 STATE_COUNT : begin
                     // the cluster total takes one cycle after the copy
-                    cluster_total <= count_of(sources[447:384]);
+                    cluster_total <= sum_of(root_counts);
                     cross_record  <= (reason == 3'd0) && (reads_issued == 6'd1) && (column_lines == 8'd1);
                     if (cluster_wait != 2'd0) begin
                         cluster_wait <= cluster_wait - 2'd1;
@@ -352,14 +409,12 @@ module fbc_rule_unit (
                 end
                 STATE_CROSS : begin
                     // first the row, then the column after it
-                    if (!search_any && step_fresh) begin
-                        step_fresh  <= 1'b0;
-                        cross_row   <= step_position[7:0];
-                        search_last <= step_position;
-                        search_any  <= 1'b1;
+                    if (!row_taken && step_fresh) begin
+                        step_fresh <= 1'b0;
+                        cross_row  <= step_position[7:0];
+                        row_taken  <= 1'b1;
                     end else if (make) begin
                         step_fresh   <= 1'b0;
-                        search_last  <= step_position;
                         records_made <= records_made + 7'd1;
                         state        <= STATE_BODY;
                     end
@@ -377,13 +432,9 @@ module fbc_rule_unit (
                         cluster_read    <= 1'b1;
                         cluster_address <= step_position[5:0];
                         cluster_wait    <= 2'd2;
-                        search_last     <= step_position;
-                        search_any      <= 1'b1;
                         state           <= STATE_CLUSTER;
                     end else if (make) begin
                         step_fresh   <= 1'b0;
-                        search_last  <= step_position;
-                        search_any   <= 1'b1;
                         records_made <= records_made + 7'd1;
                     end
                 end
@@ -402,25 +453,29 @@ module fbc_rule_unit (
                 end
             endcase
 
-            // The copy follows the inputs until analysis end, so the table
-            // fill can search the row mask.  The rule unit then owns it.
-            if (capture || (state == STATE_IDLE) || (state == STATE_FILL)) begin
-                sources <= {root_valid, col_mask, row_mask};
+            // The copy follows the inputs while idle.  The table fill then
+            // takes one row line a cycle, and analysis end reloads it.
+            if (capture || (state == STATE_IDLE)) begin
+                pending <= {root_valid, col_mask, row_mask};
+            end else if (state == STATE_FILL) begin
+                pending[255:0] <= above_lowest(pending[255:0]);
+            end else begin
+                pending <= pending & ~one_hot(step, step_position);
             end
             if (capture) begin
                 state           <= STATE_COUNT;
                 cluster_wait    <= 2'd1;
+                for (int group = 0; group < 8; group++) begin
+                    root_counts[4*group +: 4] <= 4'(count_of({56'd0, root_valid[8*group +: 8]}));
+                end
                 header_engine   <= engine;
                 header_passes   <= 2'(passes - 3'd1);
                 header_sequence <= sequence_number;
                 header_lines    <= lines_found;
                 header_cycles   <= cycles;
                 reason          <= fail_reason;
-                search_any      <= 1'b0;
+                row_taken       <= 1'b0;
                 step_fresh      <= 1'b0;
-            end
-            if (start_lines) begin
-                search_any <= 1'b0;
             end
         end
     end

@@ -1,0 +1,163 @@
+# ============================================================================
+# flow.mk : implementation stages through placement
+# ============================================================================
+
+# FLOW_BUILD and FLOW_VERILOG_FILES may be given on the command line to run
+# the stages on another netlist in a folder of its own, and FLOW_CORE_SIDE
+# to size the core of a trial run before RTL freeze
+NUM_CORES          ?= 4
+BUILD              ?= build
+FLOW_BUILD         ?= $(BUILD)/flow
+FLOW_VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+FLOW_CORE_SIDE     ?=
+
+FLOW_RESULTS := $(FLOW_BUILD)/results
+FLOW_REPORTS := $(FLOW_BUILD)/reports
+FLOW_LOGS    := $(FLOW_BUILD)/logs
+FLOW_STAMPS  := $(FLOW_BUILD)/stamps
+ORFS_WORK    := $(FLOW_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/fbc_chip/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/fbc_chip/base
+
+FLOW_ENV := FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
+            FLOW_NETLIST=$(abspath $(FLOW_RESULTS))/1_synth.v FLOW_CORE_SIDE=$(FLOW_CORE_SIDE) \
+            NUM_CORES=$(NUM_CORES)
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+FLOW_SETTINGS := flow/config.mk flow/settings.tcl flow/scripts/load.tcl
+FLOW_SDC      := $(wildcard flow/constraints/*.sdc)
+
+.PHONY: synth floorplan macro_place scan_replace pdn global_place detail_place place \
+        place_timing place_image check_floorplan check_floorplan_bad FORCE
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the checksums of its inputs (and a line of
+# settings from the command line) change, so a stage reruns on a changed
+# file and not on a touched one
+define content_stamp
+$(FLOW_STAMPS)/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@echo "$(3)" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(FLOW_VERILOG_FILES) flow/config.mk))
+$(eval $(call content_stamp,floorplan,flow/scripts/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC),core side $(FLOW_CORE_SIDE)))
+$(eval $(call content_stamp,macro_place,flow/scripts/macro_place.tcl $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,scan_replace,flow/scripts/scan_replace.tcl $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,pdn,flow/scripts/pdn.tcl $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,global_place,flow/scripts/global_place.tcl $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,detail_place,flow/scripts/detail_place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
+
+# One stage: script, stamp, previous database, log
+define flow_stage
+$(FLOW_RESULTS)/$(1).odb: $(FLOW_STAMPS)/$(2).sum $(3)
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	$(FLOW_ENV) $(OPENROAD) flow/scripts/$(2).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+	    || (tail -20 $(FLOW_LOGS)/$(1).log; exit 1)
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.sum
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) \
+	    NUM_CORES=$(NUM_CORES) FLOW_VERILOG_FILES="$(abspath $(FLOW_VERILOG_FILES))" \
+	    do-yosys-canonicalize do-yosys > $(FLOW_LOGS)/1_synth.log 2>&1 \
+	    || (tail -20 $(FLOW_LOGS)/1_synth.log; exit 1)
+	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_REPORTS)/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+synth: $(FLOW_RESULTS)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros, scan replacement and grid
+# ----------------------------------------------------------------------------
+
+$(eval $(call flow_stage,2_1_floorplan,floorplan,$(FLOW_RESULTS)/1_synth.v))
+$(eval $(call flow_stage,2_2_macro_place,macro_place,$(FLOW_RESULTS)/2_1_floorplan.odb))
+$(eval $(call flow_stage,2_3_scan_replace,scan_replace,$(FLOW_RESULTS)/2_2_macro_place.odb))
+$(eval $(call flow_stage,2_4_pdn,pdn,$(FLOW_RESULTS)/2_3_scan_replace.odb))
+
+floorplan:    $(FLOW_RESULTS)/2_1_floorplan.odb
+macro_place:  $(FLOW_RESULTS)/2_2_macro_place.odb
+scan_replace: $(FLOW_RESULTS)/2_3_scan_replace.odb
+pdn:          $(FLOW_RESULTS)/2_4_pdn.odb
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+$(eval $(call flow_stage,3_1_place_global,global_place,$(FLOW_RESULTS)/2_4_pdn.odb))
+$(eval $(call flow_stage,3_2_place_detail,detail_place,$(FLOW_RESULTS)/3_1_place_global.odb))
+
+global_place: $(FLOW_RESULTS)/3_1_place_global.odb
+detail_place: $(FLOW_RESULTS)/3_2_place_detail.odb
+place:        detail_place
+
+$(FLOW_REPORTS)/place_timing.rpt: $(FLOW_RESULTS)/3_2_place_detail.odb flow/scripts/report_timing.tcl
+	$(FLOW_ENV) $(OPENROAD) flow/scripts/report_timing.tcl > $(FLOW_LOGS)/place_timing.log 2>&1 \
+	    || (tail -20 $(FLOW_LOGS)/place_timing.log; exit 1)
+
+place_timing: $(FLOW_REPORTS)/place_timing.rpt
+
+# The picture needs the GUI build of openroad, run without a display
+$(FLOW_BUILD)/placed.png: $(FLOW_RESULTS)/3_2_place_detail.odb flow/scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) openroad -no_init -no_splash -gui flow/scripts/save_image.tcl \
+	    > $(FLOW_LOGS)/placed_image.log 2>&1
+	test -s $@
+
+place_image: $(FLOW_BUILD)/placed.png
+
+# ----------------------------------------------------------------------------
+# Floorplan targets
+# ----------------------------------------------------------------------------
+
+check_floorplan: $(FLOW_RESULTS)/3_2_place_detail.odb
+	$(FLOW_ENV) $(OPENROAD) flow/check_floorplan.tcl
+
+# The checker must fail on a database that breaks the targets: an SRAM
+# turned, the clock pad on the west edge and a cell inside a keep-out. Each
+# of the three must be listed, so a crash is no pass.
+check_floorplan_bad: $(FLOW_RESULTS)/3_2_place_detail.odb
+	$(FLOW_ENV) $(OPENROAD) flow/scripts/make_bad_floorplan.tcl > $(FLOW_LOGS)/bad_floorplan.log 2>&1
+	! $(FLOW_ENV) FLOW_CHECK_DB=$(abspath $(FLOW_RESULTS))/bad_floorplan.odb \
+	    $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_REPORTS)/bad_floorplan.rpt 2>&1
+	grep '^FAIL  macro orientation' $(FLOW_REPORTS)/bad_floorplan.rpt
+	grep '^FAIL  pad side .*clk.*west' $(FLOW_REPORTS)/bad_floorplan.rpt
+	grep '^FAIL  keep-out cells' $(FLOW_REPORTS)/bad_floorplan.rpt
+
+# ----------------------------------------------------------------------------
+# Placement gate
+# ----------------------------------------------------------------------------
+
+# Fails on an unconstrained endpoint, a constraint that matches nothing (any
+# timer warning while the constraints are read), an illegal macro or an
+# unconnected supply pin of the globally placed design
+check_place: $(FLOW_RESULTS)/3_1_place_global.odb
+	@mkdir -p $(FLOW_REPORTS)
+	$(FLOW_ENV) $(OPENROAD) flow/scripts/check_place.tcl > $(FLOW_REPORTS)/check_place.rpt 2>&1 \
+	    || (grep -v '^\[INFO' $(FLOW_REPORTS)/check_place.rpt | tail -20; exit 1)
+	! grep -n 'WARNING STA-\|ERROR' $(FLOW_REPORTS)/check_place.rpt
+	grep -v '^\[INFO' $(FLOW_REPORTS)/check_place.rpt | grep '^PASS\|^FAIL\|^CHECK'
+
+# The gate must refuse a database with an SRAM on its neighbour, a register
+# without clock, a cell without ground and a constraint on a missing port,
+# and list each of them
+check_place_bad: $(FLOW_RESULTS)/3_1_place_global.odb
+	@mkdir -p $(FLOW_REPORTS)
+	$(FLOW_ENV) $(OPENROAD) flow/scripts/make_bad_place.tcl > $(FLOW_LOGS)/bad_place.log 2>&1
+	! $(FLOW_ENV) FLOW_CHECK_STAGE=bad_place FLOW_CHECK_SDC=$(abspath flow/constraints/bad_extra.sdc) \
+	    $(OPENROAD) flow/scripts/check_place.tcl > $(FLOW_REPORTS)/bad_place.rpt 2>&1
+	grep '^FAIL  macro placement .*overlaps' $(FLOW_REPORTS)/bad_place.rpt
+	grep '^FAIL  unconstrained endpoints' $(FLOW_REPORTS)/bad_place.rpt
+	grep '^FAIL  supply pins' $(FLOW_REPORTS)/bad_place.rpt
+	grep 'WARNING STA-.*cap_strobe' $(FLOW_REPORTS)/bad_place.rpt

@@ -1,0 +1,55 @@
+# ============================================================================
+# detail_place.tcl : electrical repair and legal placement
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage 3_1_place_global
+
+set_dont_use [concat [flow_config DONT_USE_CELLS] {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+set_routing_layers -signal [flow_config MIN_ROUTING_LAYER]-[flow_config MAX_ROUTING_LAYER]
+
+# ----------------------------------------------------------------------------
+# Slew, capacitance and fanout
+# ----------------------------------------------------------------------------
+
+proc count_clock_gates {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set gates_before [count_clock_gates]
+estimate_parasitics -placement
+repair_design
+if {[count_clock_gates] != $gates_before} {
+    error "repair changed the clock gates from $gates_before to [count_clock_gates]"
+}
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Setup repair on placement parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -repair_tns 30 -verbose
+if {[count_clock_gates] != $gates_before} {
+    error "timing repair changed the clock gates from $gates_before to [count_clock_gates]"
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+
+save_stage 3_2_place_detail

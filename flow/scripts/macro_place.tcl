@@ -1,0 +1,157 @@
+# ============================================================================
+# macro_place.tcl : SRAM rows facing the engine and central bands
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage 2_1_floorplan
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# SRAMs by master, engine and bitmap index from the hierarchy
+# ----------------------------------------------------------------------------
+
+# The bitmap buffer numbers its SRAMs bank0 low, bank0 high, bank1 low,
+# bank1 high, so bank = index / 2 and half = index % 2
+set bitmap  {}
+set summary {}
+set cluster {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $sram_masters} {
+        continue
+    }
+    set name [$inst getName]
+    if {![regexp {engine\D{0,4}(\d+)} $name -> engine]} {
+        error "$name belongs to no engine"
+    }
+    if {$master eq $bitmap_master} {
+        if {![regexp {sram\D{0,4}(\d+)} $name -> index]} {
+            error "$name has no bitmap index"
+        }
+        dict set bitmap $engine [expr {$index / 2}] [expr {$index % 2}] $inst
+    } elseif {$master eq $summary_master} {
+        dict set summary $engine $inst
+    } else {
+        dict set cluster $engine $inst
+    }
+}
+
+foreach engine {0 1} {
+    foreach bank {0 1} {
+        foreach half {0 1} {
+            if {![dict exists $bitmap $engine $bank $half]} {
+                error "engine $engine has no bitmap SRAM for bank $bank half $half"
+            }
+        }
+    }
+    if {![dict exists $summary $engine] || ![dict exists $cluster $engine]} {
+        error "engine $engine lacks its summary or cluster SRAM"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Rows and bands
+# ----------------------------------------------------------------------------
+
+set core   [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_w [expr {[$core dx] / double($dbu)}]
+set core_h [expr {[$core dy] / double($dbu)}]
+set core_top [expr {$core_y + $core_h}]
+
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+lassign [master_size $bitmap_master]  bitmap_w  bitmap_h
+lassign [master_size $summary_master] summary_w summary_h
+lassign [master_size $cluster_master] cluster_w cluster_h
+
+# Channels at both core edges and between the two SRAMs of a row carry the
+# vertical routes between bands
+set channel [expr {($core_w - 2 * $bitmap_w) / 3.0}]
+set column_x [list [expr {$core_x + $channel}] [expr {$core_x + 2 * $channel + $bitmap_w}]]
+
+set free_h       [expr {$core_h - 4 * $bitmap_h - 2 * $summary_h - 2 * $back_gap}]
+set engine_band  [expr {$engine_band_share * $free_h}]
+set central_band [expr {$free_h - 2 * $engine_band}]
+if {$channel < 2 * $macro_keepout || $central_band < $engine_band} {
+    error "core of $core_w um leaves channels of $channel um and a central band of $central_band um"
+}
+
+# Engine 0 from the north edge down: bank 0 (pins down), its band, bank 1
+# (pins up), then the cluster row back to back with it (pins down)
+set bank0_y   [expr {$core_top - $bitmap_h}]
+set bank1_y   [expr {$bank0_y - $engine_band - $bitmap_h}]
+set cluster_y [expr {$bank1_y - $back_gap - $summary_h}]
+
+set north_places {}
+foreach half {0 1} {
+    lappend north_places [list bitmap 0 $half [lindex $column_x $half] $bank0_y   R0]
+    lappend north_places [list bitmap 1 $half [lindex $column_x $half] $bank1_y   MX]
+}
+lappend north_places [list cluster - - [lindex $column_x 0] $cluster_y R0]
+lappend north_places [list summary - - [lindex $column_x 1] $cluster_y R0]
+
+# ----------------------------------------------------------------------------
+# Placement, engine 1 mirrored about the horizontal centre line
+# ----------------------------------------------------------------------------
+
+# Onto the site and row grid, kept inside the core
+proc snap {value origin pitch low high} {
+    set value [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
+    while {$value > $high} {
+        set value [expr {$value - $pitch}]
+    }
+    while {$value < $low} {
+        set value [expr {$value + $pitch}]
+    }
+    return $value
+}
+
+set blockage_count 0
+foreach engine {0 1} {
+    foreach place $north_places {
+        lassign $place kind bank half x y orient
+        switch $kind {
+            bitmap  { set inst [dict get $bitmap $engine $bank $half] }
+            cluster { set inst [dict get $cluster $engine] }
+            summary { set inst [dict get $summary $engine] }
+        }
+        lassign [master_size [[$inst getMaster] getName]] w h
+        if {$engine == 1} {
+            set y [expr {2 * $core_y + $core_h - $y - $h}]
+            set orient [expr {$orient eq "R0" ? "MX" : "R0"}]
+        }
+        # The pin edge goes on the row grid, so the cluster and summary SRAMs
+        # of a row face the band on one line
+        set x [snap $x $core_x $site_width $core_x [expr {$core_x + $core_w - $w}]]
+        if {$orient eq "R0"} {
+            set y [snap $y $core_y $row_height $core_y [expr {$core_top - $h}]]
+        } else {
+            set y [expr {[snap [expr {$y + $h}] $core_y $row_height [expr {$core_y + $h}] $core_top] - $h}]
+        }
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+
+        set x0 [expr {round(($x - $macro_keepout) * $dbu)}]
+        set y0 [expr {round(($y - $macro_keepout) * $dbu)}]
+        set x1 [expr {round(($x + $w + $macro_keepout) * $dbu)}]
+        set y1 [expr {round(($y + $h + $macro_keepout) * $dbu)}]
+        odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+        incr blockage_count
+        puts [format "%-70s %-3s %9.2f %9.2f" [$inst getName] $orient $x $y]
+    }
+}
+
+puts [format "channels %.1f um, engine bands %.1f um, central band %.1f um" \
+    $channel $engine_band $central_band]
+
+# Rows end at the keep-outs
+cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
+
+save_stage 2_2_macro_place

@@ -1,0 +1,14 @@
+# ============================================================================
+# save_image.tcl : picture of the placed chip
+# ============================================================================
+
+read_db $::env(FLOW_RESULTS)/3_2_place_detail.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/names" visible false
+save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -width 1200 \
+    [file join [file dirname $::env(FLOW_RESULTS)] placed.png]
+exit

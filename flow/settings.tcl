@@ -1,0 +1,95 @@
+# ============================================================================
+# settings.tcl : floorplan, pad ring and grid figures
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Core and die
+# ----------------------------------------------------------------------------
+
+# Macros 0.90 mm2 and about 1.0 mm2 of scan-inserted cells at 56% give a
+# core of about 3.4 mm2. The outline is fixed at RTL freeze. FLOW_CORE_SIDE
+# sizes a trial run until then.
+set core_side        1840.0
+if {[info exists ::env(FLOW_CORE_SIDE)] && $::env(FLOW_CORE_SIDE) ne ""} {
+    set core_side $::env(FLOW_CORE_SIDE)
+}
+
+# From the core edge outwards: core ring gap, pad, bond pad, seal ring gap
+set core_ring_gap      35.0
+set pad_depth         180.0
+set bondpad_size       70.0
+set sealring_offset    70.0
+set io_offset        [expr {$bondpad_size + $sealring_offset}]
+set core_margin      [expr {$io_offset + $pad_depth + $core_ring_gap}]
+set die_side         [expr {$core_side + 2 * $core_margin}]
+
+set site_width          0.48
+set row_height          3.78
+
+# ----------------------------------------------------------------------------
+# Pad ring
+# ----------------------------------------------------------------------------
+
+set pads_per_side      16
+set pad_width          80.0
+set corner_master      sg13g2_Corner
+set bondpad_master     bondpad_70x70
+set io_filler_masters  {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+                        sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# ----------------------------------------------------------------------------
+# Macro rows
+# ----------------------------------------------------------------------------
+
+set bitmap_master      RM_IHPSG13_1P_256x64_c2_bm_bist
+set summary_master     RM_IHPSG13_1P_256x16_c2_bm_bist
+set cluster_master     RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# Placement keep-out around every SRAM, and the gap where the backs of an
+# engine's bank 1 row and its cluster row meet
+set macro_keepout      10.0
+set back_gap           [expr {2 * $macro_keepout}]
+
+# Share of the height left by the macro rows that each engine band takes;
+# the central band gets the rest
+set engine_band_share   0.30
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width          0.44
+set core_ring_width    10.0
+set core_ring_spacing   3.0
+set core_ring_offset    4.0
+set top_strap_width     2.2
+set top_strap_pitch    75.6
+set top_strap_offset   13.6
+set sram_strap_width    2.0
+set sram_strap_pitch   20.0
+set sram_strap_offset   6.0
+set pad_strap_width_um 10.0
+
+# ----------------------------------------------------------------------------
+# Pad order, west and east from south to north, north and south from west
+# to east. Core supply sits at each side's centre with a filler between.
+# ----------------------------------------------------------------------------
+
+set pad_order {
+    west  {cap_data[0] cap_data[1] cap_data[2] cap_data[3] cap_data[4] cap_data[5] cap_data[6]
+           VDD VSS IOVDD cap_data[7] cap_data[8] cap_data[9] cap_valid cap_ready cap_clk}
+    north {cap_data[10] cap_data[11] cap_data[12] cap_data[13] cap_data[14] cap_data[15] cap_data[16]
+           VDD VSS IOVSS cap_data[17] cap_data[18] cap_data[19] cap_data[20] cap_data[21] cap_data[22]}
+    south {cap_data[23] cap_data[24] cap_data[25] cap_data[26] cap_data[27] cap_data[28] cap_data[29]
+           VDD VSS IOVSS cap_data[30] cap_data[31] clk rst_n test_mode scan_en}
+    east  {res_clk res_valid res_data[0] res_data[1] res_data[2] res_data[3] res_data[4]
+           VDD VSS IOVDD res_data[5] res_data[6] res_data[7] ring_clk ring_in ring_out}
+}
+
+# ----------------------------------------------------------------------------
+# Utilization target, held by the floorplan check from RTL freeze on
+# ----------------------------------------------------------------------------
+
+set utilization_target 56.0
+set utilization_margin  2.0
+set rtl_frozen          0
