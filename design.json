@@ -69,8 +69,9 @@
       "+test=reset_pin +verilator+rand+reset+2 +random_start +capture_period_ns=10.014 +ring_period_ns=40.026",
       "+test=reset_datapath +capture_period_ns=10.014 +ring_period_ns=40.026",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=*g_engine[1]*g_sram[1]*@17:5:1,*g_engine[1]*g_sram[2]*@200:63:0",
-      "+test=stall"
+      "+test=mbist_fault +sram_fault=*g_engine[1]*g_sram[1]*@17:5:1,*g_engine[1]*g_sram[2]*@200:63:0,*g_engine[0]*u_cluster_sram*@63:63:1",
+      "+test=stall",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

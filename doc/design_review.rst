@@ -49,7 +49,7 @@ table gives each finding with its fix and the bench run or sign-off run that cov
                                                         capture reopens after a datapath reset.   a block
 10  A datapath reset at word 502 misframes    serious   Only ``rst_n`` clears the word counter,   ``+test=reset_datapath``,
     every later block                                   and words are discarded up to the next    writes at words 20, 387,
-                                                        boundary (I 7.2).                         700 and 300 to 307
+                                                        boundary (I 7.2).                         700 and 300 to 303
 11  Disabling engine 1 in mid-stream hangs    serious   Blocks go to enabled engines in turn,     ``+test=enables``, enables
     the result port                                     enables sampled at word 0, an order       changed in mid-block, down
                                                         queue leads the result unit (I 4.3).      to none

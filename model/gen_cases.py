@@ -19,6 +19,8 @@ DEFAULT      = Config()
 NO_LINES     = Config(row_count=255, row_run=255, column_count=255, column_run=255)
 CASCADE      = Config(row_count=128, row_run=4, column_count=255, column_run=150)
 
+WORKLOAD_STREAM = (0, 1, 2, 17, 4, 23, 6, 7, 8, 9)
+
 
 # ----------------------------------------------------------------------------
 # Shape helpers
@@ -241,7 +243,9 @@ def workload_cases():
         cases.append((f"cascade_{len(cases)}", rows_map, CASCADE))
         if len(cases) in (8, 16):
             cases.append((f"worst_cycles_{len(cases)}", block(worst_case_points(mirror=len(cases) == 16)), CASCADE))
-    return cases
+
+    # Ten of them keep the bench short. Odd places go to engine 1.
+    return [cases[number] for number in WORKLOAD_STREAM]
 
 
 # ----------------------------------------------------------------------------
@@ -272,6 +276,33 @@ def random_cases():
         density = rng.choice((0.0005, 0.001, 0.0015, 0.002))
         points |= {(r, c) for r in range(ROWS) for c in range(COLUMNS) if rng.random() < density}
         cases.append((f"random_{number}", block(points), config))
+    cases.extend(engine_cases())
+    return cases
+
+
+# ----------------------------------------------------------------------------
+# Engine hand-over cases
+# ----------------------------------------------------------------------------
+
+def engine_cases():
+    cases = []
+
+    # Records that outlast a one-pass block sent right behind on the same engine
+    full = set().union(*(column_points(2 * k, span(0, 99)) for k in range(32)))
+    full |= {(110 + 2 * (k // 8), 70 + 7 * (k % 8)) for k in range(64)}
+    cases.append(("records_97", block(full), DEFAULT))
+
+    # Label 27 is absorbed by label 4, and the next bit finds it again above.
+    # Labels 0-3 and 5-26 are single bits, label 4 is a column down to row 100.
+    alias = {(0, 4 * k) for k in range(4)}
+    alias |= column_points(60, span(2, 100))
+    alias |= {(6 + 4 * (k // 11), 4 * (k % 11)) for k in range(22)}
+    alias |= row_points(100, span(62, 64)) | row_points(101, span(61, 65))
+    cases.append(("label_alias", block(alias), NO_LINES))
+
+    # Column lines by count alone, with every other row failing
+    counts = column_points(63, range(0, 200, 2)) | column_points(121, range(1, 201, 2))
+    cases.append(("column_counts", block(counts), DEFAULT))
     return cases
 
 

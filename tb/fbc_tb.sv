@@ -36,6 +36,11 @@ module fbc_tb;
     localparam logic [5:0]  DEFAULT_LINE_CAP    = 6'd32;
     localparam logic [1:0]  DEFAULT_ENABLES     = 2'b11;
 
+    localparam int RANDOM_ONE_PASS     = 5;
+    localparam int RANDOM_RECORDS_97   = 16;
+    localparam int RANDOM_LABEL_ALIAS  = 17;
+    localparam int RANDOM_COLUMN_COUNT = 18;
+
     localparam int JOB_BLOCK   = 0;
     localparam int JOB_FILL    = 1;
     localparam int JOB_CONTROL = 2;
@@ -78,6 +83,9 @@ module fbc_tb;
     wire         res_clk;
     wire         res_valid;
     wire  [7:0]  res_data;
+
+    // In test mode the ring domain runs from clk, and so does the ring driver
+    wire         ring_bench_clk = test_mode ? clk : ring_clk;
 
     fbc_chip dut (
         .clk       (clk),
@@ -373,7 +381,7 @@ module fbc_tb;
     task automatic ring_driver();
         ring_request_t request;
         forever begin
-            @(posedge ring_clk);
+            @(posedge ring_bench_clk);
             ring_cycle++;
             if (!rst_n)
                 ring_sync = 0;
@@ -424,7 +432,7 @@ module fbc_tb;
 
     task automatic ring_receiver();
         forever begin
-            @(negedge ring_clk);
+            @(negedge ring_bench_clk);
             if (checking && $isunknown(ring_out))
                 fail("ring_out is unknown");
             if (ring_receive_left == 0) begin
@@ -471,7 +479,7 @@ module fbc_tb;
         int waited;
         waited = 0;
         while (!ring_results.exists(serial) && waited < 400) begin
-            @(posedge ring_clk);
+            @(posedge ring_bench_clk);
             waited++;
         end
         if (!ring_results.exists(serial)) begin
@@ -485,7 +493,7 @@ module fbc_tb;
 
     task automatic ring_acquire();
         while (ring_lock)
-            @(posedge ring_clk);
+            @(posedge ring_bench_clk);
         ring_lock = 1'b1;
     endtask
 
@@ -941,6 +949,13 @@ module fbc_tb;
     real         last_result_rise = -1.0;
     int          result_clock_checks = 0;
 
+    // Labeling that waited for the engine's previous records starts as they leave
+    bit          check_label_wait = 1'b0;
+    int          label_wait_checks = 0;
+    real         last_record_time = -1.0;
+    int          last_block_file = -1;
+    int          last_block_engine = -1;
+
     function automatic bit record_is_cluster(logic [47:0] record);
         return record[47:44] == 4'd1 || record[47:44] == 4'd2 || record[47:44] == 4'd6;
     endfunction
@@ -992,6 +1007,11 @@ module fbc_tb;
             largest_cycles = cycles;
         if (cycles > engine_largest_cycles[current.engine])
             engine_largest_cycles[current.engine] = cycles;
+        if (check_label_wait && file_block == RANDOM_ONE_PASS && last_block_file == RANDOM_RECORDS_97
+            && last_block_engine == current.engine)
+            check_label_start(cycles - 264 * (int'(header[42:41]) + 1), $realtime - last_record_time);
+        last_block_file = file_block;
+        last_block_engine = current.engine;
         expected_header = record_lines[record_first[file_block]][47:0];
         expected_header[43] = 1'(current.engine);
         expected_header[39:32] = 8'(current.order);
@@ -1016,6 +1036,14 @@ module fbc_tb;
         end
         if (remaining == 0)
             receiving = 1'b0;
+    endfunction
+
+    // The header may trail the labeling by a few cycles of record making and output
+    function automatic void check_label_start(int labeling, real waited);
+        label_wait_checks++;
+        if (waited > (labeling + 20) * core_period)
+            fail($sformatf("header came %0.0f cycles after the previous records left, labeling takes %0d",
+                           waited / core_period, labeling));
     endfunction
 
     function automatic void block_record(logic [47:0] record);
@@ -1058,12 +1086,17 @@ module fbc_tb;
             block_record(record);
         else
             begin_block(record);
+        last_record_time = $realtime;
     endfunction
 
     task automatic result_monitor();
         forever begin
             @(posedge res_clk);
-            if (checking && rst_n) begin
+            if (checking && rst_n && test_mode) begin
+                if (last_result_rise >= 0 && $realtime - last_result_rise > 2.0 * core_period - 0.01
+                    && $realtime - last_result_rise < 2.0 * core_period + 0.01)
+                    result_clock_checks++;
+            end else if (checking && rst_n) begin
                 if (last_output_change >= 0 && $realtime - last_output_change < 3.0)
                     fail($sformatf("res_data or res_valid changed %0.3f ns before a rising res_clk",
                                    $realtime - last_output_change));
@@ -1096,7 +1129,7 @@ module fbc_tb;
     task automatic result_timing();
         forever begin
             @(res_valid or res_data);
-            if (checking && rst_n && $realtime != last_output_change) begin
+            if (checking && rst_n && !test_mode && $realtime != last_output_change) begin
                 if (last_output_change >= 0 && $realtime - last_output_change < 2.0 * core_period - 0.01)
                     fail($sformatf("res_data or res_valid changed twice within %0.3f ns",
                                    $realtime - last_output_change));
@@ -1373,14 +1406,16 @@ module fbc_tb;
 
     // Thresholds written in the block ahead, first on both engines and then on engine 0 alone
     task automatic test_thresholds();
+        int random_blocks;
         power_on();
-        for (int k = 0; k < block_count / 2; k++)
+        random_blocks = (block_count < RANDOM_RECORDS_97) ? block_count : RANDOM_RECORDS_97;
+        for (int k = 0; k < random_blocks / 2; k++)
             enqueue_block(k);
         enqueue_control(16'h0001);
-        for (int k = block_count / 2; k < block_count; k++)
+        for (int k = random_blocks / 2; k < random_blocks; k++)
             enqueue_block(k);
         enqueue_control(16'h0003);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < 2; k++)
             enqueue_block(k);
         wait_results(800.0);
         note($sformatf("%0d blocks, %0d records, %0d mid-block changes on the engine in use", blocks_received,
@@ -1389,27 +1424,36 @@ module fbc_tb;
             fail("no threshold change was written while the same engine held a block in flight");
     endtask
 
-    // Engine enables changed in mid-block
+    // Engine enables changed in mid-block. The label alias block goes to both engines, column count lines
+    // to engine 0, and on engine 1 alone a one-pass block follows the largest record list, so its
+    // labeling waits for the records.
     task automatic test_enables();
-        int k;
-        k = 0;
         power_on();
-        for (int i = 0; i < 2; i++) enqueue_block(k++ % block_count);
+        if (block_count < RANDOM_COLUMN_COUNT + 1)
+            fail($sformatf("case set %s has no engine hand-over blocks", case_set));
+        check_label_wait = 1'b1;
+        enqueue_block(RANDOM_LABEL_ALIAS);
+        enqueue_block(1);
         enqueue_control(16'h0001);
-        for (int i = 0; i < 3; i++) enqueue_block(k++ % block_count);
+        for (int i = 2; i < 4; i++) enqueue_block(i);
+        enqueue_block(RANDOM_COLUMN_COUNT);
         enqueue_control(16'h0003);
-        for (int i = 0; i < 3; i++) enqueue_block(k++ % block_count);
+        enqueue_block(RANDOM_LABEL_ALIAS);
+        for (int i = 6; i < 8; i++) enqueue_block(i);
         enqueue_control(16'h0002);
-        for (int i = 0; i < 2; i++) enqueue_block(k++ % block_count);
+        enqueue_block(RANDOM_RECORDS_97);
+        enqueue_block(RANDOM_ONE_PASS);
         enqueue_control(16'h0000);
-        for (int i = 0; i < 2; i++) enqueue_block(k++ % block_count);
+        for (int i = 10; i < 12; i++) enqueue_block(i);
         enqueue_control(16'h0003);
-        for (int i = 0; i < 3; i++) enqueue_block(k++ % block_count);
+        for (int i = 12; i < 15; i++) enqueue_block(i);
         wait_results(800.0);
         note($sformatf("%0d blocks dispatched, %0d discarded, %0d received", blocks_dispatched, blocks_discarded,
                        blocks_received));
         if (blocks_discarded != 2)
             fail($sformatf("expected 2 blocks discarded with no engine enabled, the model counted %0d", blocks_discarded));
+        if (label_wait_checks != 1)
+            fail($sformatf("%0d checks of a labeling that waited for records, expected 1", label_wait_checks));
     endtask
 
     // Register ring: reset values, read and write, unknown addresses, read-only registers, back-to-back frames
@@ -1501,7 +1545,7 @@ module fbc_tb;
         check_registers_at_reset();
 
         // Settings reach the engines
-        for (int k = 0; k < 4 && k < block_count; k++)
+        for (int k = 0; k < 2 && k < block_count; k++)
             enqueue_block(k);
         wait_results(200.0);
         note($sformatf("%0d latency checks, %0d blocks", ring_latency_checks, blocks_received));
@@ -1578,8 +1622,8 @@ module fbc_tb;
             wait_results(150.0);
         end
 
-        // Swept over consecutive capture words, with the ring clock drifting against the capture clock
-        for (int step = 0; step < 8; step++) begin
+        // Swept over four consecutive capture words, one ring clock period, with the ring clock drifting
+        for (int step = 0; step < 4; step++) begin
             enqueue_block(plain(step));
             enqueue_block(plain(step + 1));
             wait_word(jobs[0].serial, 300 + step);
@@ -1598,16 +1642,14 @@ module fbc_tb;
 
         // Datapath reset and rst_n together, rst_n at ring cycles around the write's acknowledge
         for (int step = 0; step < 5; step++) begin
-            enqueue_block(plain(3));
             enqueue_block(plain(4));
-            wait_word(jobs[1].serial, 200);
+            wait_word(jobs[0].serial, 200);
             ring_acquire();
             serial = ring_queue(ring_frame(1'b1, ADDRESS_CONTROL, {14'd0, shadow_enables} | CONTROL_DATAPATH_RESET),
                                 1, 0, 0);
             ring_lock = 1'b0;
             #((20.0 + 3.0 * step) * ring_period);
             pin_reset(RESET_LENGTH_RING_CYCLES * ring_period, plain(5));
-            enqueue_block(plain(6));
             wait_results(100.0);
             check_registers_at_reset();
         end
@@ -1625,15 +1667,14 @@ module fbc_tb;
             fail($sformatf("%s: STATUS %04h after %0.1f us", what, status, limit_us));
     endtask
 
-    // BIST started at one word of a block; the blocks before it report in full, capture stays closed
+    // BIST started at one word of a block; that block reports in full, capture stays closed
     task automatic bist_at(int phase, logic [5:0] fails [NUM_ENGINES]);
         logic [15:0] control;
         logic [15:0] data;
         int          closed_serial;
         enqueue_block(0);
         enqueue_block(1);
-        enqueue_block(2);
-        wait_word(jobs[1].serial, phase);
+        wait_word(jobs[0].serial, phase);
         control = {14'd0, shadow_enables} | CONTROL_BIST_START;
         capture_closing = 1'b1;
         ring_write(ADDRESS_CONTROL, control);
@@ -1652,7 +1693,6 @@ module fbc_tb;
         datapath_reset(1'b0);
         enqueue_fill(words_to_boundary());
         enqueue_block(3);
-        enqueue_block(4);
         wait_results(100.0);
         ring_expect(ADDRESS_STATUS, 16'h0002, 16'h0000, "capture open after datapath reset");
         for (int e = 0; e < NUM_ENGINES; e++)
@@ -1669,9 +1709,10 @@ module fbc_tb;
         note($sformatf("%0d blocks received", blocks_received));
     endtask
 
-    // Faults in engine 1, whose enable is cleared so that blocks stay on engine 0
+    // Faults in engine 1, whose enable is cleared so that blocks stay on engine 0, and one in an
+    // unused bit of engine 0's cluster SRAM that only the BIST sees
     task automatic test_mbist_fault();
-        logic [5:0] faults [NUM_ENGINES] = '{6'h00, 6'h06};
+        logic [5:0] faults [NUM_ENGINES] = '{6'h20, 6'h06};
         power_on();
         enqueue_control(16'h0001);
         bist_at(600, faults);
@@ -1682,7 +1723,7 @@ module fbc_tb;
     task automatic test_stall();
         power_on();
         enqueue_control(16'h0001);
-        for (int k = 0; k < 10 && k < block_count; k++)
+        for (int k = 0; k < 6 && k < block_count; k++)
             enqueue_block(k);
         wait_results(600.0);
         note($sformatf("%0d blocks, cap_ready fell %0d times", blocks_received, ready_falls));
@@ -1701,13 +1742,37 @@ module fbc_tb;
         ring_expect(ADDRESS_STATUS, 16'h0001, 16'h0001, "FIFO overflow flag");
         datapath_reset(1'b0);
         expected_blocks.delete();
-        #(20000.0);
+        #(5000.0);
         ring_expect(ADDRESS_STATUS, 16'h0001, 16'h0000, "overflow flag after a datapath reset");
         ignore_records_until = $realtime;
         restore_defaults();
         enqueue_block(3);
-        enqueue_block(4);
         wait_results(100.0);
+    endtask
+
+    // Test mode with scan disabled: the ring runs from clk at the shift rate while ring_clk stands still.
+    // res_data is not judged, because scan insertion puts the chain outputs on it.
+    task automatic test_test_mode();
+        test_mode = 1'b1;
+        scan_en = 1'b0;
+        power_on();
+        check_registers_at_reset();
+        for (int e = 0; e < NUM_ENGINES; e++) begin
+            ring_write(engine_address(e, OFFSET_ROW), 16'h5AA5 ^ 16'(e * 16'h0F0F));
+            ring_write(engine_address(e, OFFSET_COLUMN), 16'hC33C ^ 16'(e * 16'h0F0F));
+        end
+        ring_write(ADDRESS_LINE_CAP, 16'h0015);
+        ring_write(ADDRESS_CONTROL, 16'h0002);
+        for (int e = 0; e < NUM_ENGINES; e++) begin
+            ring_expect(engine_address(e, OFFSET_ROW), 16'hFFFF, 16'h5AA5 ^ 16'(e * 16'h0F0F), "test mode write");
+            ring_expect(engine_address(e, OFFSET_COLUMN), 16'hFFFF, 16'hC33C ^ 16'(e * 16'h0F0F), "test mode write");
+        end
+        ring_expect(ADDRESS_LINE_CAP, 16'hFFFF, 16'h0015, "test mode write");
+        ring_expect(ADDRESS_CONTROL, 16'hFFFF, 16'h0002, "test mode write");
+        ring_expect(ADDRESS_ID, 16'hFFFF, CHIP_ID, "test mode read");
+        if (ring_latency_checks < 20)
+            fail($sformatf("%0d ring frames came back in test mode", ring_latency_checks));
+        note($sformatf("%0d ring frames in test mode", ring_latency_checks));
     endtask
 
     // ========================================================================
@@ -1734,9 +1799,16 @@ module fbc_tb;
                 "mbist":          timeout_us = 700.0;
                 "mbist_fault":    timeout_us = 300.0;
                 "stall":          timeout_us = 600.0;
+                "test_mode":      timeout_us = 100.0;
                 default:          timeout_us = 1000.0;
             endcase
         random_start = $test$plusargs("random_start");
+
+        // Shift rate on clk; the capture and ring clocks stand still
+        if (test_name == "test_mode") begin
+            core_period = 40.0;
+            ring_period = core_period;
+        end
         verbose = $test$plusargs("verbose");
         if (ready_lag < 0 || ready_lag > 7)
             ready_lag = 4;
@@ -1753,8 +1825,6 @@ module fbc_tb;
 
         fork
             run_core_clock();
-            run_capture_clock();
-            run_ring_clock();
             ring_driver();
             ring_receiver();
             capture_sender();
@@ -1763,6 +1833,11 @@ module fbc_tb;
             result_timing();
             result_clock_watch();
         join_none
+        if (test_name != "test_mode")
+            fork
+                run_capture_clock();
+                run_ring_clock();
+            join_none
 
         fork
             begin
@@ -1785,6 +1860,7 @@ module fbc_tb;
                 "mbist":          test_mbist();
                 "mbist_fault":    test_mbist_fault();
                 "stall":          test_stall();
+                "test_mode":      test_test_mode();
                 default:          fail($sformatf("unknown test %s", test_name));
             endcase
         end

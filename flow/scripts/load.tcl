@@ -8,7 +8,7 @@ source [file join $flow_root flow settings.tcl]
 # Value of an exported variable of the flow configuration
 proc flow_config {name} {
     set file [open [file join $::flow_root flow config.mk]]
-    set text [read $file]
+    set text [string map [list "\\\n" " "] [read $file]]
     close $file
     if {![regexp -line "^export\\s+$name\\s*\\??=\\s*(.*?)\\s*$" $text -> value]} {
         error "flow/config.mk sets no $name"

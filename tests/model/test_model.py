@@ -206,7 +206,7 @@ def read_set(name):
     return blocks, configs, lines
 
 
-@pytest.mark.parametrize("name, count", [("classes", 31), ("workload", 24), ("random", 16)])
+@pytest.mark.parametrize("name, count", [("classes", 31), ("workload", 10), ("random", 19)])
 def test_case_set(name, count):
     blocks, configs, lines = read_set(name)
     assert len(blocks) == count and len(configs) == count
