@@ -37,6 +37,9 @@ module fbc_labeler (
     localparam int QUEUE_DEPTH = 4;
     localparam int MAX_BITS    = 256;
 
+    // One read select copy per 32 row bits, and one for the row number
+    localparam int SELECT_COPIES = 5;
+
     localparam logic [1:0] STATE_IDLE  = 2'd0;
     localparam logic [1:0] STATE_START = 2'd1;
     localparam logic [1:0] STATE_RUN   = 2'd2;
@@ -133,15 +136,17 @@ module fbc_labeler (
     logic [2:0]   outstanding;
     logic [1:0]   arrive_valid;
     logic [7:0]   arrive_row [2];
-    logic [127:0] queue_bits [QUEUE_DEPTH];
-    logic [7:0]   queue_row  [QUEUE_DEPTH];
+    logic [1:0]   arrive_adjacent;
+    logic         request_adjacent;
+    logic [127:0] queue_bits     [QUEUE_DEPTH];
+    logic [7:0]   queue_row      [QUEUE_DEPTH];
+    logic         queue_adjacent [QUEUE_DEPTH];
     logic [1:0]   queue_write;
-    logic [1:0]   queue_read;
     logic [2:0]   queue_count;
+    logic [QUEUE_DEPTH-1:0] read_select [SELECT_COPIES];
 
     // current and above rows
     logic         row_active;
-    logic         row_loaded;
     logic [7:0]   current_row;
     logic [127:0] current_bits;
     logic [127:0] above_bits;
@@ -218,11 +223,28 @@ module fbc_labeler (
     logic [8:0]   front_first;
     logic         front_adjacent;
 
-    assign front_valid    = queue_count != 3'd0;
-    assign front_bits     = queue_bits[queue_read];
-    assign front_row      = queue_row[queue_read];
-    assign front_first    = lowest_set({128'b0, front_bits});
-    assign front_adjacent = row_loaded && (front_row == current_row + 8'd1);
+    // Rows load in request order, so a row follows the loaded row exactly
+    // when it follows the previous request.  The flag is set at the request,
+    // which keeps the row compare off the load path.
+    always_comb begin
+        front_bits     = '0;
+        front_row      = '0;
+        front_adjacent = 1'b0;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            for (int slice = 0; slice < 4; slice++) begin
+                if (read_select[slice][i]) begin
+                    front_bits[32*slice +: 32] = front_bits[32*slice +: 32] | queue_bits[i][32*slice +: 32];
+                end
+            end
+            if (read_select[4][i]) begin
+                front_row      = front_row | queue_row[i];
+                front_adjacent = front_adjacent | queue_adjacent[i];
+            end
+        end
+    end
+
+    assign front_valid = queue_count != 3'd0;
+    assign front_first = lowest_set({128'b0, front_bits});
 
     // ------------------------------------------------------------------------
     // Neighbours of the pending bit, selected a cycle ahead
@@ -504,18 +526,21 @@ module fbc_labeler (
     // Row requests, SRAM read latency two cycles
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            row_read     <= 1'b0;
-            row_address  <= '0;
-            request_last <= '0;
-            request_any  <= 1'b0;
-            outstanding  <= '0;
-            arrive_valid <= '0;
-            arrive_row   <= '{default: '0};
+            row_read         <= 1'b0;
+            row_address      <= '0;
+            request_last     <= '0;
+            request_any      <= 1'b0;
+            request_adjacent <= 1'b0;
+            outstanding      <= '0;
+            arrive_valid     <= '0;
+            arrive_row       <= '{default: '0};
+            arrive_adjacent  <= '0;
         end else begin
-            row_read      <= issue;
-            arrive_valid  <= {arrive_valid[0], row_read};
-            arrive_row[0] <= row_address;
-            arrive_row[1] <= arrive_row[0];
+            row_read        <= issue;
+            arrive_valid    <= {arrive_valid[0], row_read};
+            arrive_row[0]   <= row_address;
+            arrive_row[1]   <= arrive_row[0];
+            arrive_adjacent <= {arrive_adjacent[0], request_adjacent};
             if (state == STATE_IDLE) begin
                 request_any <= 1'b0;
                 outstanding <= '0;
@@ -523,33 +548,41 @@ module fbc_labeler (
                 outstanding <= outstanding + 3'(issue) - 3'(load_row);
             end
             if (issue) begin
-                row_address  <= next_request[7:0];
-                request_last <= next_request[7:0];
-                request_any  <= 1'b1;
+                row_address      <= next_request[7:0];
+                request_last     <= next_request[7:0];
+                request_any      <= 1'b1;
+                request_adjacent <= request_any && (next_request[7:0] == request_last + 8'd1);
             end
         end
     end
 
+    // The read select is one-hot and kept in several copies, each driving
+    // a 32-bit slice.  Every copy rotates its own value, so the copies have
+    // distinct logic and synthesis keeps them apart.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            queue_bits  <= '{default: '0};
-            queue_row   <= '{default: '0};
-            queue_write <= '0;
-            queue_read  <= '0;
-            queue_count <= '0;
+            queue_bits     <= '{default: '0};
+            queue_row      <= '{default: '0};
+            queue_adjacent <= '{default: '0};
+            queue_write    <= '0;
+            queue_count    <= '0;
+            read_select    <= '{default: QUEUE_DEPTH'(1)};
         end else begin
             if (state == STATE_IDLE) begin
                 queue_write <= '0;
-                queue_read  <= '0;
                 queue_count <= '0;
+                read_select <= '{default: QUEUE_DEPTH'(1)};
             end else begin
                 if (arrive_valid[1]) begin
-                    queue_bits[queue_write] <= row_data & ~col_mask;
-                    queue_row[queue_write]  <= arrive_row[1];
-                    queue_write             <= queue_write + 2'd1;
+                    queue_bits[queue_write]     <= row_data & ~col_mask;
+                    queue_row[queue_write]      <= arrive_row[1];
+                    queue_adjacent[queue_write] <= arrive_adjacent[1];
+                    queue_write                 <= queue_write + 2'd1;
                 end
                 if (load_row) begin
-                    queue_read <= queue_read + 2'd1;
+                    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+                        read_select[copy] <= {read_select[copy][QUEUE_DEPTH-2:0], read_select[copy][QUEUE_DEPTH-1]};
+                    end
                 end
                 queue_count <= queue_count + 3'(arrive_valid[1]) - 3'(load_row);
             end
@@ -560,7 +593,6 @@ module fbc_labeler (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             row_active     <= 1'b0;
-            row_loaded     <= 1'b0;
             current_row    <= '0;
             current_bits   <= '0;
             above_bits     <= '0;
@@ -580,14 +612,12 @@ module fbc_labeler (
         end else begin
             if (state == STATE_IDLE) begin
                 row_active <= 1'b0;
-                row_loaded <= 1'b0;
                 head_valid <= 1'b0;
             end
 
             // next row
             if (load_row) begin
                 row_active     <= 1'b1;
-                row_loaded     <= 1'b1;
                 current_row    <= front_row;
                 current_bits   <= front_bits;
                 above_bits     <= front_adjacent ? current_bits : '0;

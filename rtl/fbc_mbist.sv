@@ -142,12 +142,14 @@ module fbc_mbist (
 
     logic [5:0] mismatch;
 
-    assign mismatch[0] = (sram_rdata[0]       != {64{expect_read}});
-    assign mismatch[1] = (sram_rdata[1]       != {64{expect_read}});
-    assign mismatch[2] = (sram_rdata[2]       != {64{expect_read}});
-    assign mismatch[3] = (sram_rdata[3]       != {64{expect_read}});
-    assign mismatch[4] = (sram_rdata[4][15:0] != {16{expect_read}});
-    assign mismatch[5] = (sram_rdata[5]       != {64{expect_read}});
+    // Each word is reduced both ways and the expected value picks one, so
+    // the expected bit drives six selects instead of 336 compare gates.
+    assign mismatch[0] = expect_read ? ~&sram_rdata[0]       : |sram_rdata[0];
+    assign mismatch[1] = expect_read ? ~&sram_rdata[1]       : |sram_rdata[1];
+    assign mismatch[2] = expect_read ? ~&sram_rdata[2]       : |sram_rdata[2];
+    assign mismatch[3] = expect_read ? ~&sram_rdata[3]       : |sram_rdata[3];
+    assign mismatch[4] = expect_read ? ~&sram_rdata[4][15:0] : |sram_rdata[4][15:0];
+    assign mismatch[5] = expect_read ? ~&sram_rdata[5]       : |sram_rdata[5];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

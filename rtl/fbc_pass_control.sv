@@ -78,6 +78,9 @@ module fbc_pass_control (
     // ------------------------------------------------------------------------
 
     logic       read_delay_valid;
+    logic [3:0] clear_row;
+    logic [3:0] clear_occupancy;
+    logic [1:0] clear_column;
     logic [7:0] read_delay_index;
     logic       read_delay_masked;
 
@@ -92,7 +95,7 @@ module fbc_pass_control (
         end else begin
             read_delay_valid  <= read_valid;
             read_delay_index  <= read_address;
-            read_delay_masked <= row_mask[read_address];
+            read_delay_masked <= row_mask[read_address] & ~clear_row[0];
             row_valid         <= read_delay_valid;
             row_index         <= read_delay_index;
             row_masked        <= read_delay_masked;
@@ -189,30 +192,65 @@ module fbc_pass_control (
     // Masks and occupancy
     // ------------------------------------------------------------------------
 
+    // The masks clear one cycle after start, so the start pulse drives only
+    // these copies and not 640 flops.  Row 0 is read in that cycle, so its
+    // mask read is forced clear.  Each copy serves 64 flops.  A copy is set
+    // only while active, so its hold term is always zero.  The term feeds
+    // back each copy's own output, which keeps synthesis from merging them.
+    logic [3:0] clear_row_copy;
+    logic [3:0] clear_occupancy_copy;
+    logic [1:0] clear_column_copy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_row_copy       <= '0;
+            clear_occupancy_copy <= '0;
+            clear_column_copy    <= '0;
+        end else begin
+            clear_row_copy       <= {4{start}} | (clear_row_copy & {4{~active}});
+            clear_occupancy_copy <= {4{start}} | (clear_occupancy_copy & {4{~active}});
+            clear_column_copy    <= {2{start}} | (clear_column_copy & {2{~active}});
+        end
+    end
+
+    assign clear_row       = clear_row_copy;
+    assign clear_occupancy = clear_occupancy_copy;
+    assign clear_column    = clear_column_copy;
+
     // A row line is masked as soon as its result returns. Every row is read
     // once a pass, so no later row of the same pass can see the change.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             row_mask  <= '0;
             occupancy <= '0;
-        end else if (start) begin
-            row_mask  <= '0;
-            occupancy <= '0;
-        end else if (result_valid) begin
-            if (result_line) begin
-                row_mask[result_index] <= 1'b1;
+        end else begin
+            for (int i = 0; i < 256; i++) begin
+                if (clear_row[i/64]) begin
+                    row_mask[i] <= 1'b0;
+                end else if (result_valid && result_line && (result_index == 8'(i))) begin
+                    row_mask[i] <= 1'b1;
+                end
+
+                if (clear_occupancy[i/64]) begin
+                    occupancy[i] <= 1'b0;
+                end else if (result_valid && (result_index == 8'(i))) begin
+                    occupancy[i] <= result_occupied & ~result_line;
+                end
             end
-            occupancy[result_index] <= result_occupied & ~result_line;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             col_mask <= '0;
-        end else if (start) begin
-            col_mask <= '0;
-        end else if (pass_end) begin
-            col_mask <= col_mask | column_line;
+        end else begin
+            for (int i = 0; i < 128; i++) begin
+                if (clear_column[i/64]) begin
+                    col_mask[i] <= 1'b0;
+                end else if (pass_end) begin
+                    col_mask[i] <= col_mask[i] | column_line[i];
+                end
+            end
         end
     end
 

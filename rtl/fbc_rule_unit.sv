@@ -214,6 +214,12 @@ module fbc_rule_unit (
     assign found    = search[9];
     assign position = search[8:0];
 
+    // The table fill reads row lines only, so it searches the row bits alone
+    // and the column and root bits stay off the summary address path.
+    logic [9:0]   row_search;
+
+    assign row_search = lowest_set({256'b0, pending[255:0]});
+
     // ------------------------------------------------------------------------
     // Records
     // ------------------------------------------------------------------------
@@ -295,7 +301,7 @@ module fbc_rule_unit (
 
     // Exactly 32 shifts put the first row line in entry 0.  Padding shifts
     // follow the last summary word, so the entries stay in row order.
-    assign read_more  = (state == STATE_FILL) && found && !position[8] && (reads_issued != 6'(TABLE_DEPTH));
+    assign read_more  = (state == STATE_FILL) && row_search[9] && (reads_issued != 6'(TABLE_DEPTH));
     assign fill_shift = (state == STATE_FILL) && (shifts_done != 6'(TABLE_DEPTH))
                         && (summary_pending[1] || (reads_done && !summary_read && summary_pending == 2'b00));
 
@@ -348,7 +354,7 @@ module fbc_rule_unit (
 
             if (read_more) begin
                 summary_read    <= 1'b1;
-                summary_address <= position[7:0];
+                summary_address <= row_search[7:0];
                 reads_issued    <= reads_issued + 6'd1;
             end
             if (fill_shift) begin
