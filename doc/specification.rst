@@ -387,31 +387,36 @@ synchronizer, so the free count seen there is never above the true one and the s
 9.4 Size and outline
 --------------------
 
-The following table gives the planned cells of each unit. The measured column is filled from the first synthesis.
+The following table gives the planned cells of each unit against the first synthesis of the full chip (engine 0,
+standard cells after synthesis with its remaining buffers, from the cell count of placement run P3).
 
 ==========================================  ================  ================================
-Unit                                        Cells, one copy   Measured
+Unit                                        Planned, one copy Measured, one copy
 ==========================================  ================  ================================
-Column accumulators                         7,700             pending first synthesis
-Row unit, row masks and occupancy           2,400             pending first synthesis
-Bitmap buffer and read registers            1,300             pending first synthesis
-Labeler and equivalence table               3,500             pending first synthesis
-Rule unit, line lists and send              1,000             pending first synthesis
-Memory BIST and ring station                1,100             pending first synthesis
-Engine                                      17,000            pending first synthesis
-FIFO, dispatch, result, ring, clocks        2,500             pending first synthesis
-Chip, two engines                           36,500            pending first synthesis
+Column accumulators                         7,700             11,375
+Row unit, row masks and occupancy           2,400             8,684
+Bitmap buffer and read registers            1,300             2,074
+Labeler and equivalence table               3,500             13,897
+Rule unit, line lists and send              1,000             7,501
+Memory BIST and ring station                1,100             971
+Engine                                      17,000            45,047
+FIFO, dispatch, result, ring, clocks        2,500             6,122
+Chip, two engines                           36,500            96,899
 ==========================================  ================  ================================
+
+The plan underestimated every storage-heavy unit. The labeler holds a four-row prefetch queue, the column-pair label
+buffers and the flat table, the rule unit a 448-bit copy of the line masks and roots with a 32-entry row-line table,
+and the column accumulators 18 flops a column. One engine would give about 52,000 cells, nearer the 33,000 of the
+requirements, but it would drop six of the twelve SRAMs that the BIST must cover and the full capture rate for
+four-pass blocks that the workload goal holds. The design therefore keeps two engines, and the planned size is
+corrected to the measured 96,899 cells. The sign-off size bar of 1.5 times 66,000 cells is met.
 
 Utilization is the area of standard cells and macros over the core area, taken from the scan-inserted netlist. The
-macros take 902,677 um2 (section 6). About 11,000 scan flops (``sg13g2_sdfrbp_1``, 18.24 x 3.78 um, 68.95 um2) take
-0.76 mm2, and with the logic the cells come to about 1.0 mm2. At 56% utilization the core is then about
-
-    (0.90 + 1.0) mm2 / 0.56 = 3.40 mm2, or 1,843 um square.
-
-Each side adds 180 um of pad and about 175 um for the core ring and its clearance, so the die is about 2.55 mm square.
-A side needs only 16 x 80 um of pads and two 180 um corners, 1,640 um, so the die is core-limited. These figures are
-estimates from the planned cell count. The outline is fixed at RTL freeze from the synthesized cell area at 56%.
+macros take 902,677 um2 (section 6). The placed cells of run P3 take 1.86 mm2 after repair, so at 56% the core
+needs (0.90 + 1.86) mm2 / 0.56 = 4.93 mm2. The trial outline is a 2,210 um square core (4.88 mm2). Each side adds
+the core ring, the 180 um pads, the bond pads and the seal ring gap, 355 um in all, so the die is 2,920 um square. A
+side needs only 16 x 80 um of pads and two 180 um corners, 1,640 um, so the die is core-limited. The outline is fixed
+at RTL freeze from the scan-inserted netlist's area.
 
 9.5 Static IR drop
 ------------------

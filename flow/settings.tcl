@@ -6,10 +6,10 @@
 # Core and die
 # ----------------------------------------------------------------------------
 
-# Macros 0.90 mm2 and about 1.0 mm2 of scan-inserted cells at 56% give a
-# core of about 3.4 mm2. The outline is fixed at RTL freeze. FLOW_CORE_SIDE
-# sizes a trial run until then.
-set core_side        1840.0
+# The first synthesis gives about 1.85 mm2 of placed cells beside 0.90 mm2 of
+# SRAMs, which at 56% needs a core of about 4.9 mm2, 2.21 mm square. The
+# outline is fixed at RTL freeze. FLOW_CORE_SIDE sizes a trial run until then.
+set core_side        2210.0
 if {[info exists ::env(FLOW_CORE_SIDE)] && $::env(FLOW_CORE_SIDE) ne ""} {
     set core_side $::env(FLOW_CORE_SIDE)
 }

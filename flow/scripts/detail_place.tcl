@@ -25,6 +25,10 @@ proc count_clock_gates {} {
 
 set gates_before [count_clock_gates]
 estimate_parasitics -placement
+
+# Fanout trees of wide control nets are built from sg13g2_buf_2 and larger,
+# since chains of the smallest buffer cost about 1 ns a level at this corner
+set_dont_use sg13g2_buf_1
 repair_design
 if {[count_clock_gates] != $gates_before} {
     error "repair changed the clock gates from $gates_before to [count_clock_gates]"
@@ -41,7 +45,14 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.1 -repair_tns 30 -verbose
+
+# Before the tree the forwarded result clock carries no divider or pad delay,
+# so the result pins read about 5 ns short; they are left out of this repair
+# alone and judged once the tree is built
+set_false_path -to [get_ports {res_data* res_valid}]
+# Rebuffering strings long chains of buffers on side paths of the merge loop
+# and then fails on them, so repair here sizes, swaps and clones only
+repair_timing -setup -setup_margin 0.1 -repair_tns 30 -max_passes 50 -sequence unbuffer,sizeup,swap,clone -verbose
 if {[count_clock_gates] != $gates_before} {
     error "timing repair changed the clock gates from $gates_before to [count_clock_gates]"
 }

@@ -1,0 +1,41 @@
+=====================
+fbc_chip: Runs
+=====================
+
+1 Table of runs
+===============
+
+The following table lists every run that decided something. Timing is at the slow corner (1.08 V, 125 C) for setup
+and the fast corner for hold, before the clock tree with ideal clocks; TNS is over all failing endpoints of the clock.
+Overflow and DRC are from global and detailed routing and stay empty until routing is run.
+
+=====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
+Run    Change                                    Stage reached    WNS (ns)    TNS (ns)     Hold (ns)   Overflow  DRC    Area (um2)
+=====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
+P1     full chip on the planned 1,840 um core    floorplan        -           -            -           -         -      -
+P2     2,210 um core, electrical repair only     detailed place   -14.891     -27,666.8    -0.265      -         -      -
+P3     rule unit search restructured, setup      detailed place   -4.608      -3,655.4     -0.261      -         -      2,766,102
+       repair on placement parasitics
+P4     result pins out of pre-tree repair, pad   detailed place   -4.727      -5,615.2     -0.261      -         -      -
+       cells kept out of repair
+P5     no sg13g2_buf_1 in repair                 detailed place   -3.660      -8,923.3     -0.270      -         -      2,797,785
+P6     RTL fanout split, as P5                   timing repair    -3.391      -1,137.8     -           -         -      -
+       (stopped: not converging)
+P7     as P6, repair without rebuffering         detailed place   -2.711      -463.8       -0.291      -         -      2,794,635
+=====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
+
+WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
+the tree. Area is the placed design area (cells and SRAMs) from the detailed placement log.
+
+2 Records
+=========
+
+Each record gives the tool's lines, the diagnosis, the fix and the figures before and after.
+
+- p1_core_1840.rst: the planned core is too small for the synthesized chip.
+- p2_repair_design.rst: P2 and P3, the rule unit's search path and setup repair.
+- p4_result_pins.rst: the failing endpoints by unit once the result pins leave the pre-tree repair.
+- p5_buffers.rst: fanout trees without the smallest buffer, and rebuffer chains on the merge loop.
+- p6_fanout.rst: P6 and P7, the RTL's split control fans and repair without rebuffering.
+
+The placed layout picture is img/placed.png, and excerpts of the reports are in excerpts/.
