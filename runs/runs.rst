@@ -38,4 +38,5 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
 - p5_buffers.rst: fanout trees without the smallest buffer, and rebuffer chains on the merge loop.
 - p6_fanout.rst: P6 and P7, the RTL's split control fans and repair without rebuffering.
 
-The placed layout picture is img/placed.png, and excerpts of the reports are in excerpts/.
+The placed layout picture, img/placed.png, was written by flow/scripts/save_image.tcl from run P7 and reduced to 600
+pixels. Excerpts of the reports are in excerpts/, each naming its generator.
