@@ -232,8 +232,9 @@ has its data pins at the same x. The column accumulator for column c is placed u
 tree of pipelined partial sums along the band. The cluster and row-summary SRAMs of both engines face a central
 band.
 
-The following table gives the rows of the core from north to south. The three bands share the height left by the
-macro rows, 1,130 um of the estimated 1,843 um core (section 9.4).
+The following table gives the rows of the core from north to south. The three bands share the 1,457 um of height
+that the macro rows and their keep-outs leave in the 2,210 um core (section 9.4). Each engine band takes 12% of it
+(175 um) and the central band the rest (1,106 um), since the central band holds about 60% of the placed cells.
 
 =====================================  ===========  ============  ============================================
 Row                                    Orientation  Height (um)   Contents
@@ -254,6 +255,12 @@ The capture FIFO is placed at the west end of the central band, near the capture
 at the east end. A row of two bitmap SRAMs is 1,569 um wide. SRAMs block Metal1 to Metal4, so vertical connections
 between the bands pass through channels left between the two SRAMs of a row and at the core edges, and the capture
 pins on the north edge reach the FIFO through them. Every SRAM output is registered within about 100 um of its pins.
+
+The central band is a placement fence. It holds every core cell except the column accumulators, row units, bitmap
+buffers and BIST engines, which are placed in the engine bands and the channels. Without the fence, placement put
+part of each labeler and rule unit in the engine band and part in the central band, and their inner nets then had to
+go round the end of the SRAM row between them, which placement does not see (run R1). With the fence only the
+interface nets between the units cross an SRAM row.
 
 With one engine the core is about 1.4 mm wide, narrower than a row of two bitmap SRAMs. That floorplan gives columns 0
 to 63 and columns 64 to 127 each their own band, stacked north and south, with the two banks' SRAMs for those columns
@@ -427,12 +434,13 @@ requirements, but it would drop six of the twelve SRAMs that the BIST must cover
 four-pass blocks that the workload goal holds. The design therefore keeps two engines, and the planned size is
 corrected to the measured 96,899 cells. The sign-off size bar of 1.5 times 66,000 cells is met.
 
-Utilization is the area of standard cells and macros over the core area, taken from the scan-inserted netlist. The
-macros take 902,677 um2 (section 6). The placed cells of run P3 take 1.86 mm2 after repair, so at 56% the core
-needs (0.90 + 1.86) mm2 / 0.56 = 4.93 mm2. The trial outline is a 2,210 um square core (4.88 mm2). Each side adds
-the core ring, the 180 um pads, the bond pads and the seal ring gap, 355 um in all, so the die is 2,920 um square. A
-side needs only 16 x 80 um of pads and two 180 um corners, 1,640 um, so the die is core-limited. The outline is fixed
-at RTL freeze from the scan-inserted netlist's area.
+Utilization is the area of standard cells and macros over the core area, taken from the scan-inserted netlist
+before placement repair. The outline was fixed at RTL freeze (section 9.7) from that netlist: its cells take
+1,830,076 um2 and the macros 902,677 um2 (section 6), so at 56% the core needs 2,732,753 um2 / 0.56 = 4,879,916 um2,
+a square of 2,209.1 um. The core is 2,210 um on a side on the site and row grid (4,877,383 um2 of rows, 56.0%). Each
+side adds the core ring, the 180 um pads, the bond pads and the seal ring gap, 355 um in all, so the die is 2,920 um
+square (8.526 mm2). A side needs only 16 x 80 um of pads and two 180 um corners, 1,640 um, so the die is
+core-limited. Placement repair, scan stitching and the clock trees add about 9% of cell area on top (run P12).
 
 9.5 Static IR drop
 ------------------
@@ -447,7 +455,7 @@ level.
 
 At 1.25 times the peak workload's current, every stripe, rail, via and pad connection must carry less than half of
 the technology LEF's DC current limit. At the peak workload itself that is 0.5 / 1.25 = 0.4 of the limit. The
-following table gives the limits in the LEF's units (mA per um of width for wires, per um2 of cut for vias).
+following table gives the limits in the LEF's units (mA per um of width for wires, mA per cut for vias).
 
 =============  ======================  ======================
 Layer          LEF DC limit            At peak workload
@@ -462,4 +470,14 @@ TopMetal2      16                      6.4
 =============  ======================  ======================
 
 A pad connection on TopMetal2 carrying current I must therefore be at least I / 6.4 mA um wide. The per-segment
-currents come from the IR analysis at the peak workload.
+currents come from the IR analysis at the peak workload. A via limit is read per cut, since read per um2 of cut the
+0.4 of Via1 would rate one cut at 0.014 mA, a tenth of what a minimum Metal1 wire may carry. The current of a via
+array is shared evenly over its cuts.
+
+9.7 RTL freeze
+--------------
+
+The RTL is frozen at the engine changes of commit 4252750, whose scan-inserted netlist sets the outline of section
+9.4. The floorplan check holds that netlist's utilization to 56% within 2 points from here on. A later RTL change
+needs a reason from a timing or sign-off report, a review finding or a failing test, and the outline is derived
+again if the change moves the utilization out of that band.

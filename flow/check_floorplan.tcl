@@ -81,13 +81,37 @@ foreach inst [$block getInsts] {
 }
 set core_area   [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set detail [format "%.1f%% (cells %.3f mm2, macros %.3f mm2, core %.3f mm2)" \
+puts [format "INFO  %-22s %.1f%% (cells %.3f mm2, macros %.3f mm2, core %.3f mm2)" "placed utilization" \
     $utilization [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$core_area / 1e6}]]
-if {$rtl_frozen} {
-    result [expr {abs($utilization - $utilization_target) <= $utilization_margin}] utilization \
-        "$detail, target $utilization_target%"
+
+# The target holds for the scan netlist before placement repair, whose
+# areas the scan stage writes
+set area_file [file join $::env(FLOW_REPORTS) scan_area.txt]
+set scan_areas {}
+if {[file exists $area_file]} {
+    set file [open $area_file]
+    foreach line [split [string trim [read $file]] "\n"] {
+        if {![regexp {^(cell_area_um2|macro_area_um2)\s+([0-9.]+)$} $line -> key value]} {
+            error "unparsed line in $area_file: $line"
+        }
+        dict set scan_areas $key $value
+    }
+    close $file
+}
+if {[dict size $scan_areas] != 2} {
+    result 0 utilization "no cell and SRAM areas in $area_file"
 } else {
-    puts [format "INFO  %-22s %s, target %.0f%% from RTL freeze" utilization $detail $utilization_target]
+    set scan_cells [dict get $scan_areas cell_area_um2]
+    set scan_macros [dict get $scan_areas macro_area_um2]
+    set scan_utilization [expr {100.0 * ($scan_cells + $scan_macros) / $core_area}]
+    set detail [format "%.1f%% (scan netlist cells %.3f mm2, macros %.3f mm2, core %.3f mm2)" \
+        $scan_utilization [expr {$scan_cells / 1e6}] [expr {$scan_macros / 1e6}] [expr {$core_area / 1e6}]]
+    if {$rtl_frozen} {
+        result [expr {abs($scan_utilization - $utilization_target) <= $utilization_margin}] utilization \
+            "$detail, target $utilization_target%"
+    } else {
+        puts [format "INFO  %-22s %s, target %.0f%% from RTL freeze" utilization $detail $utilization_target]
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -6,9 +6,10 @@
 # Core and die
 # ----------------------------------------------------------------------------
 
-# The first synthesis gives about 1.85 mm2 of placed cells beside 0.90 mm2 of
-# SRAMs, which at 56% needs a core of about 4.9 mm2, 2.21 mm square. The
-# outline is fixed at RTL freeze. FLOW_CORE_SIDE sizes a trial run until then.
+# At RTL freeze the scan netlist holds 1.830 mm2 of cells beside 0.903 mm2
+# of SRAMs, which at 56% needs a core of 4.880 mm2, 2,209 um square. The
+# core is 2,210 um on the row and site grid. FLOW_CORE_SIDE may still size a
+# trial run.
 set core_side        2210.0
 if {[info exists ::env(FLOW_CORE_SIDE)] && $::env(FLOW_CORE_SIDE) ne ""} {
     set core_side $::env(FLOW_CORE_SIDE)
@@ -51,8 +52,9 @@ set macro_keepout      10.0
 set back_gap           [expr {2 * $macro_keepout}]
 
 # Share of the height left by the macro rows that each engine band takes;
-# the central band gets the rest
-set engine_band_share   0.30
+# the central band gets the rest. The central band is a placement fence
+# whose area the placer must see exceed its cells plus all SRAM keep-outs.
+set engine_band_share   0.12
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -92,7 +94,7 @@ set pad_order {
 
 set utilization_target 56.0
 set utilization_margin  2.0
-set rtl_frozen          0
+set rtl_frozen          1
 
 # ----------------------------------------------------------------------------
 # Clock trees

@@ -24,6 +24,12 @@ proc count_clock_gates {} {
 }
 
 set gates_before [count_clock_gates]
+
+# One tie cell per load, since the SRAMs' write masks are tied across a
+# whole macro edge and a single tie cell there reaches 5 ns of slew
+repair_tie_fanout -separation 0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 0 sg13g2_tielo/L_LO
+
 estimate_parasitics -placement
 
 # Fanout trees of wide control nets are built from sg13g2_buf_2 and larger,

@@ -144,4 +144,30 @@ foreach inst [$block getInsts] {
 place_bondpad -bond $bondpad_master -offset [list 5.0 [expr {-$bondpad_size}]] $pad_names
 remove_io_rows
 
+# The bond pads put every port pin on TopMetal2. Signal ports move to the
+# bond pad's Metal5 shape, since signals stay on Metal1 to Metal5, and only
+# the supply ports keep the top layer.
+set signal_top [[ord::get_db] getTech]
+set signal_top [$signal_top findLayer [flow_config MAX_ROUTING_LAYER]]
+set moved 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$term getBPins] {
+        set boxes {}
+        foreach box [$pin getBoxes] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $pin
+        set pin [odb::dbBPin_create $term]
+        foreach box $boxes {
+            odb::dbBox_create $pin $signal_top {*}$box
+        }
+        $pin setPlacementStatus FIRM
+        incr moved
+    }
+}
+puts "signal port pins on [$signal_top getName]: $moved"
+
 save_stage 2_1_floorplan

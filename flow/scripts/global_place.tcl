@@ -47,4 +47,15 @@ set_routing_layers -signal [flow_config MIN_ROUTING_LAYER]-[flow_config MAX_ROUT
 
 global_placement -density [flow_config PLACE_DENSITY] -force_center_initial_place -skip_io
 
+# The fence has placed its units. It is taken off again, since the buffers
+# that repair and the trees add join no group, and legalization would push
+# every one of them out of the band.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
+    }
+}
+
 save_stage 3_1_place_global

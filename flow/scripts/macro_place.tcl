@@ -154,4 +154,39 @@ puts [format "channels %.1f um, engine bands %.1f um, central band %.1f um" \
 # Rows end at the keep-outs
 cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
 
+# ----------------------------------------------------------------------------
+# Central fence
+# ----------------------------------------------------------------------------
+
+# A unit whose cells straddle an SRAM row routes its inner nets round the
+# row's end, which placement does not see. The central band is therefore a
+# fence in global placement for every core cell outside the engines' bitmap
+# side, and the column accumulators, row units, bitmap buffers and BIST
+# engines are placed in the engine bands and channels around it.
+#
+# The placer counts the SRAMs and their keep-outs into the fence's area as
+# well, so the band must exceed their area plus its own cells (GPL-0301).
+set central_high [expr {$cluster_y - $macro_keepout}]
+set central_low  [expr {2 * $core_y + $core_h - $central_high}]
+set region [odb::dbRegion_create $block central]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($core_x * $dbu)}] [expr {round($central_low * $dbu)}] \
+    [expr {round(($core_x + $core_w) * $dbu)}] [expr {round($central_high * $dbu)}]
+set group [odb::dbGroup_create $region central]
+
+set band_units {u_column_accumulators u_row_unit u_bitmap_buffer u_mbist}
+set members 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || ![string match u_core/* $name]} {
+        continue
+    }
+    if {[regexp {^u_core/g_engine[^/]*\.u_engine/([a-z_]+)/} $name -> unit] && $unit in $band_units} {
+        continue
+    }
+    $group addInst $inst
+    incr members
+}
+puts [format "central fence %.2f to %.2f um, %d cells" $central_low $central_high $members]
+
 save_stage 2_2_macro_place

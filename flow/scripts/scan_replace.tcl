@@ -34,4 +34,22 @@ if {$plain > 0} {
     error "$plain flops have no scan equivalent"
 }
 
+# Cell and SRAM areas of the scan netlist, from which the core is derived
+set dbu [$block getDbUnitsPerMicron]
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master isCore]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set file [open [file join $::env(FLOW_REPORTS) scan_area.txt] w]
+puts $file [format "cell_area_um2  %.0f" $cell_area]
+puts $file [format "macro_area_um2 %.0f" $macro_area]
+close $file
+
 save_stage 2_3_scan_replace
