@@ -34,7 +34,7 @@ FLOW_SETTINGS := flow/config.mk flow/settings.tcl flow/scripts/load.tcl
 FLOW_SDC      := flow/constraints/fbc_func.sdc flow/constraints/fbc_at_speed.sdc
 
 .PHONY: synth floorplan macro_place scan_replace pdn global_place detail_place place \
-        place_timing place_image check_floorplan check_floorplan_bad cts global_route grt_repair \
+        place_timing place_image check_floorplan check_floorplan_bad cts shift_hold global_route grt_repair \
         detail_route final gds route_timing route_image signoff FORCE
 
 FORCE:
@@ -62,11 +62,12 @@ $(eval $(call content_stamp,pdn,flow/scripts/pdn.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,global_place,flow/scripts/global_place.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,detail_place,flow/scripts/detail_place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,cts,flow/scripts/cts.tcl $(FLOW_SETTINGS) $(FLOW_SDC),placed $(FLOW_PLACED)))
+$(eval $(call content_stamp,shift_hold,flow/scripts/shift_hold.tcl flow/constraints/fbc_shift.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,global_route,flow/scripts/global_route.tcl $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,grt_repair,flow/scripts/grt_repair.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
+$(eval $(call content_stamp,grt_repair,flow/scripts/grt_repair.tcl $(FLOW_SETTINGS) $(FLOW_SDC) flow/constraints/fbc_scan_data.sdc))
 $(eval $(call content_stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,final,flow/scripts/final.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
-$(eval $(call content_stamp,gds,flow/scripts/seal_fill.sh flow/settings.tcl))
+$(eval $(call content_stamp,final,flow/scripts/final.tcl $(FLOW_SETTINGS) $(FLOW_SDC) flow/constraints/fbc_scan_data.sdc))
+$(eval $(call content_stamp,gds,flow/scripts/seal_fill.sh flow/scripts/activ_fill.py flow/settings.tcl))
 
 # One stage: script, stamp, previous database, log
 define flow_stage
@@ -180,12 +181,14 @@ check_place_bad: $(FLOW_RESULTS)/3_1_place_global.odb
 # ----------------------------------------------------------------------------
 
 $(eval $(call flow_stage,4_1_cts,cts,$(FLOW_RESULTS)/$(FLOW_PLACED).odb))
-$(eval $(call flow_stage,5_1_grt,global_route,$(FLOW_RESULTS)/4_1_cts.odb))
+$(eval $(call flow_stage,4_2_shift_hold,shift_hold,$(FLOW_RESULTS)/4_1_cts.odb))
+$(eval $(call flow_stage,5_1_grt,global_route,$(FLOW_RESULTS)/4_2_shift_hold.odb))
 $(eval $(call flow_stage,5_1_grt_repair,grt_repair,$(FLOW_RESULTS)/5_1_grt.odb))
 $(eval $(call flow_stage,5_2_route,detail_route,$(FLOW_RESULTS)/5_1_grt_repair.odb))
 $(eval $(call flow_stage,final,final,$(FLOW_RESULTS)/5_2_route.odb))
 
 cts:          $(FLOW_RESULTS)/4_1_cts.odb
+shift_hold:   $(FLOW_RESULTS)/4_2_shift_hold.odb
 global_route: $(FLOW_RESULTS)/5_1_grt.odb
 grt_repair:   $(FLOW_RESULTS)/5_1_grt_repair.odb
 detail_route: $(FLOW_RESULTS)/5_2_route.odb
@@ -196,7 +199,7 @@ final:        $(FLOW_RESULTS)/final.odb
 # ----------------------------------------------------------------------------
 
 $(FLOW_RESULTS)/final.gds: $(FLOW_STAMPS)/gds.sum $(FLOW_RESULTS)/final.odb
-	FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) FLOW_LOGS=$(abspath $(FLOW_LOGS)) \
+	FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) FLOW_LOGS=$(abspath $(FLOW_LOGS)) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
 	    bash flow/scripts/seal_fill.sh > $(FLOW_LOGS)/6_gds.log 2>&1 \
 	    || (tail -20 $(FLOW_LOGS)/6_gds.log; exit 1)
 
@@ -207,7 +210,7 @@ gds: $(FLOW_RESULTS)/final.gds
 # ----------------------------------------------------------------------------
 
 # Setup at the slow corner and hold at the fast one, each in a session of its own
-$(FLOW_REPORTS)/route_timing_%.rpt: $(FLOW_RESULTS)/final.odb flow/scripts/route_report.tcl
+$(FLOW_REPORTS)/route_timing_%.rpt: $(FLOW_RESULTS)/final.odb flow/scripts/route_report.tcl flow/constraints/fbc_scan_data.sdc
 	$(FLOW_ENV) FLOW_CORNER=$* $(OPENROAD) flow/scripts/route_report.tcl > $(FLOW_LOGS)/route_timing_$*.log 2>&1 \
 	    || (tail -20 $(FLOW_LOGS)/route_timing_$*.log; exit 1)
 

@@ -56,18 +56,16 @@ set_load 10.0 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-source /opt/signoff/sdc.tcl
-
 # ----------------------------------------------------------------------------
 # Capture port
 # ----------------------------------------------------------------------------
 
+# Budgets count from the clock at its pin, as the sender sees it
 set capture_inputs [get_ports {cap_data[*] cap_valid}]
-set capture_clock  [at_mean_arrival cap_clk]
-set_input_delay  {*}$capture_clock -max 4.5 $capture_inputs
-set_input_delay  {*}$capture_clock -min 1.0 $capture_inputs
-set_output_delay {*}$capture_clock -max 5.0 [get_ports cap_ready]
-set_output_delay {*}$capture_clock -min 0.0 [get_ports cap_ready]
+set_input_delay  -clock cap_clk -max 4.5 $capture_inputs
+set_input_delay  -clock cap_clk -min 1.0 $capture_inputs
+set_output_delay -clock cap_clk -max 5.0 [get_ports cap_ready]
+set_output_delay -clock cap_clk -min 0.0 [get_ports cap_ready]
 
 # The sender samples cap_ready one capture cycle late and has FIFO slack
 # for the words in flight, so the ready path has two capture cycles
@@ -79,9 +77,8 @@ set_multicycle_path -hold  1 -to [get_ports cap_ready]
 # ----------------------------------------------------------------------------
 
 set result_outputs [get_ports {res_data[*] res_valid}]
-set result_clock   [at_mean_arrival res_clk]
-set_output_delay {*}$result_clock -max 7.0 $result_outputs
-set_output_delay {*}$result_clock -min 0.0 $result_outputs
+set_output_delay -clock res_clk -max 7.0 $result_outputs
+set_output_delay -clock res_clk -min 0.0 $result_outputs
 
 # The result registers change once every two core cycles, 11.25 ns before
 # the next res_clk rise (the bench asserts it), so setup is moved by one
@@ -93,11 +90,10 @@ set_multicycle_path -hold  -start 1 -from [get_clocks core_clk] -to $result_outp
 # Register ring
 # ----------------------------------------------------------------------------
 
-set ring_clock [at_mean_arrival ring_clk]
-set_input_delay  {*}$ring_clock -max 16.0 [get_ports ring_in]
-set_input_delay  {*}$ring_clock -min 0.0  [get_ports ring_in]
-set_output_delay {*}$ring_clock -max 16.0 [get_ports ring_out]
-set_output_delay {*}$ring_clock -min 0.0  [get_ports ring_out]
+set_input_delay  -clock ring_clk -max 16.0 [get_ports ring_in]
+set_input_delay  -clock ring_clk -min 0.0  [get_ports ring_in]
+set_output_delay -clock ring_clk -max 16.0 [get_ports ring_out]
+set_output_delay -clock ring_clk -min 0.0  [get_ports ring_out]
 
 # ----------------------------------------------------------------------------
 # Reset

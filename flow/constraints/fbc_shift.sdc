@@ -36,8 +36,6 @@ set_load 10.0 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-source /opt/signoff/sdc.tcl
-
 # ----------------------------------------------------------------------------
 # Tester strobes
 # ----------------------------------------------------------------------------
@@ -48,8 +46,7 @@ source /opt/signoff/sdc.tcl
 # functional modes bound it as an asynchronous input.
 set tester_inputs  [get_ports {cap_data[*] cap_valid ring_in scan_en rst_n}]
 set tester_outputs [get_ports {cap_ready ring_out res_clk res_valid res_data[*]}]
-set tester_clock   [at_mean_arrival core_clk]
-set_input_delay  {*}$tester_clock -max 10.0 $tester_inputs
-set_input_delay  {*}$tester_clock -min 0.0  $tester_inputs
-set_output_delay {*}$tester_clock -max 10.0 $tester_outputs
-set_output_delay {*}$tester_clock -min 0.0  $tester_outputs
+set_input_delay  -clock core_clk -max 10.0 $tester_inputs
+set_input_delay  -clock core_clk -min 0.0  $tester_inputs
+set_output_delay -clock core_clk -max 10.0 $tester_outputs
+set_output_delay -clock core_clk -min 0.0  $tester_outputs

@@ -36,7 +36,8 @@ detailed_placement
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
 
-# Port delays now count from the mean arrival at the registers
+# Clocks are propagated from here on, and the port budgets, which count from
+# the clock at its pin, take in the tree's insertion delay
 set ::clock_tree_built 1
 read_sdc [file join $flow_root flow constraints fbc_func.sdc]
 estimate_parasitics -placement

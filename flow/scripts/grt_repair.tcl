@@ -7,6 +7,9 @@ source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 load_stage 5_1_grt
 
+# Scan data inputs are cut outside shift, as in sign-off's functional mode
+read_sdc [file join $flow_root flow constraints fbc_scan_data.sdc]
+
 set_dont_use [concat [flow_config DONT_USE_CELLS] {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}]
 set_routing_layers -signal [flow_config MIN_ROUTING_LAYER]-[flow_config MAX_ROUTING_LAYER]
 set_routing_layers -clock  [flow_config MIN_ROUTING_LAYER]-[flow_config MAX_ROUTING_LAYER]
@@ -30,7 +33,7 @@ report_worst_slack -min -digits 3
 # with pins on both sides of a row goes round its end. Those detours, up to
 # about 1.5 mm, only show once the nets are routed.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/congestion_repair.rpt
 
@@ -43,7 +46,9 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/conge
 # Antennas after the last change
 # ----------------------------------------------------------------------------
 
-repair_antennas $antenna_master -iterations $antenna_iterations -ratio_margin $antenna_margin
+# Twice the margin here, since each round of diodes after detailed routing
+# costs another route of about half an hour (R1)
+repair_antennas $antenna_master -iterations $antenna_iterations -ratio_margin [expr {2 * $antenna_margin}]
 check_antennas -report_file $::env(FLOW_REPORTS)/grt_repair_antenna.rpt
 check_placement -verbose
 
