@@ -67,31 +67,45 @@ xprop_bad:
 # Electromigration of the grid
 # ----------------------------------------------------------------------------
 
-# Current files of a sign-off run, one for each supply net
+# Current files of a sign-off run, one for each core supply net, and the
+# database that its analysis read
 EM_RUN   ?= $(BUILD)/signoff/full
-EM_DB    ?= $(FINAL_ODB)
-EM_FILES ?= $(sort $(wildcard $(EM_RUN)/ir/*.current.csv))
+EM_DB    ?= $(EM_RUN)/layout/final.odb
+EM_FILES ?= $(EM_RUN)/ir/VDD.current.csv $(EM_RUN)/ir/VSS.current.csv
 TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+EM_CHECK  = CHECKS_DB=$(EM_DB) CHECKS_TECH_LEF=$(TECH_LEF) timeout 1800 $(CHECK_OPENROAD) checks/em/check_em.tcl
 
 em:
 	@mkdir -p $(CHECKS_BUILD)
-	CHECKS_DB=$(EM_DB) CHECKS_TECH_LEF=$(TECH_LEF) CHECKS_EM_FILES="$(EM_FILES)" \
-	    timeout 1800 $(CHECK_OPENROAD) checks/em/check_em.tcl > $(CHECKS_BUILD)/em.rpt 2>&1; \
+	CHECKS_EM_FILES="$(EM_FILES)" $(EM_CHECK) > $(CHECKS_BUILD)/em.rpt 2>&1; \
 	    status=$$?; cat $(CHECKS_BUILD)/em.rpt; exit $$status
 
-# The first current file, every current times 1000, must fail on the pad
-# connections' TopMetal2
-EM_BAD_FILE := $(CHECKS_BUILD)/em_bad/$(notdir $(firstword $(EM_FILES)))
+# Copies of the VDD file, each with its analysis log, must each fail for
+# their own reason: TopVia2 and TopMetal2 rows at 100 times their current,
+# the last row cut off, and a row on a layer that the technology lacks. A
+# missing VSS file must fail too.
+EM_BAD     := $(CHECKS_BUILD)/em_bad
+EM_VDD     := $(firstword $(EM_FILES))
+EM_VDD_LOG := $(dir $(EM_VDD))VDD.log
 
 em_bad:
-	@test -f $(EM_DB) || (echo "FAIL  $(EM_DB) is missing"; exit 1)
-	test -n "$(EM_FILES)"
-	rm -rf $(CHECKS_BUILD)/em_bad && mkdir -p $(CHECKS_BUILD)/em_bad
-	awk -F, 'BEGIN { OFS = "," } NR == 1 { print; next } { $$7 = $$7 * 1000; print }' \
-	    $(firstword $(EM_FILES)) > $(EM_BAD_FILE)
-	! CHECKS_DB=$(EM_DB) CHECKS_TECH_LEF=$(TECH_LEF) CHECKS_EM_FILES="$(EM_BAD_FILE)" \
-	    timeout 1800 $(CHECK_OPENROAD) checks/em/check_em.tcl > $(CHECKS_BUILD)/em_bad.rpt 2>&1
-	grep -E '^FAIL  \S+ +TopMetal2 ' $(CHECKS_BUILD)/em_bad.rpt
+	@for file in $(EM_DB) $(EM_VDD) $(EM_VDD_LOG); do \
+	    test -f $$file || { echo "FAIL  $$file is missing"; exit 1; }; done
+	rm -rf $(EM_BAD)
+	for case in scaled short layer; do mkdir -p $(EM_BAD)/$$case; cp $(EM_VDD_LOG) $(EM_BAD)/$$case/VDD.log; done
+	awk -F, 'BEGIN { OFS = "," } NR > 1 && $$4 == "TopMetal2" { $$7 = $$7 * 100 } { print }' \
+	    $(EM_VDD) > $(EM_BAD)/scaled/VDD.current.csv
+	head -n -1 $(EM_VDD) > $(EM_BAD)/short/VDD.current.csv
+	awk 'NR == 2 { sub(/^[A-Za-z0-9]+,/, "Metal9,") } { print }' $(EM_VDD) > $(EM_BAD)/layer/VDD.current.csv
+	! CHECKS_EM_FILES=$(EM_BAD)/scaled/VDD.current.csv $(EM_CHECK) > $(EM_BAD)/scaled.rpt 2>&1
+	grep -E '^FAIL  VDD +TopVia2 ' $(EM_BAD)/scaled.rpt
+	grep -E '^FAIL  VDD +TopMetal2 ' $(EM_BAD)/scaled.rpt
+	! CHECKS_EM_FILES=$(EM_BAD)/short/VDD.current.csv $(EM_CHECK) > $(EM_BAD)/short.rpt 2>&1
+	grep -E '^FAIL  .* holds [0-9]+ segments, and its analysis log .* reports [0-9]+ resistors' $(EM_BAD)/short.rpt
+	! CHECKS_EM_FILES=$(EM_BAD)/layer/VDD.current.csv $(EM_CHECK) > $(EM_BAD)/layer.rpt 2>&1
+	grep -E '^FAIL  .* line 2 names a layer that is no routing layer' $(EM_BAD)/layer.rpt
+	! CHECKS_EM_FILES="$(EM_VDD) $(EM_BAD)/missing/VSS.current.csv" $(EM_CHECK) > $(EM_BAD)/missing.rpt 2>&1
+	grep -E '^FAIL  .*/missing/VSS.current.csv is missing' $(EM_BAD)/missing.rpt
 
 # ----------------------------------------------------------------------------
 # Clock trunk widths

@@ -34,17 +34,23 @@ foreach file [concat [list $database $tech_lef] $files] {
 # Limits from the technology LEF
 # ----------------------------------------------------------------------------
 
-# DCCURRENTDENSITY AVERAGE is in mA per um of width on routing layers and in
-# mA per um2 of cut on cut layers. Via arrays are also rated with the limit
-# taken per cut, as some tool notes read it, but only printed.
+# Only the plain DCCURRENTDENSITY AVERAGE form is read. A width or cut-area
+# table stops the check rather than being skipped.
 set stream [open $tech_lef]
 set layer ""
+set number 0
 while {[gets $stream line] >= 0} {
+    incr number
     if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
         set layer $name
     } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
         set layer ""
-    } elseif {$layer ne "" && [regexp {^\s*DCCURRENTDENSITY\s+AVERAGE\s+([0-9.eE+-]+)\s*;} $line -> value]} {
+    } elseif {[regexp {^\s*DCCURRENTDENSITY\M} $line]} {
+        if {$layer eq "" || ![regexp {^\s*DCCURRENTDENSITY\s+AVERAGE\s+(\S+)\s*;} $line -> value]
+            || ![string is double -strict $value] || $value <= 0.0} {
+            close $stream
+            give_up "$tech_lef line $number is a DCCURRENTDENSITY that the check does not read: [string trim $line]"
+        }
         set limit($layer) $value
     }
 }
@@ -59,8 +65,30 @@ if {[array size limit] == 0} {
 
 read_db $database
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set bin   [expr {round($bin_um * $dbu)}]
+
+# Routing layers in order; a via row must join two neighbours
+foreach tech_layer [$tech getLayers] {
+    if {[$tech_layer getType] eq "ROUTING"} {
+        set level([$tech_layer getName]) [$tech_layer getRoutingLevel]
+    }
+}
+
+# The LEF rates wires in mA per um of width. Its cut-layer figures are taken
+# in mA per cut: 0.4 mA per um2 would give a Via1 cut 0.014 mA, a tenth of
+# what one minimum Metal1 wire may carry, while 0.4, 1.4 and 10 mA grow with
+# the cut sizes of Via1, TopVia1 and TopVia2 as per-cut ratings do. The
+# reading per um2 of cut is printed beside it.
+foreach tech_layer [$tech getLayers] {
+    set name [$tech_layer getName]
+    if {[info exists limit($name)]} {
+        set unit($name) [expr {[$tech_layer getType] eq "CUT" ? "cut" : "um"}]
+    }
+}
+puts [format "em check at %.2f times the current against %.2f of the LEF limit" $scale $share]
+puts "limits: [join [lmap name [lsort [array names unit]] { format "%s %s mA/%s" $name $limit($name) $unit($name) }] {, }]"
 
 proc bins_of {x0 y0 x1 y1} {
     set keys {}
@@ -114,6 +142,7 @@ proc index_net {net} {
                 set pair [join [lsort [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]] /]
                 lassign [$box getViaXY] x y
                 lassign [via_shapes $via $x $y] cut area cuts metal
+                set ::grid_layers($cut) 1
                 incr id
                 set ::via_data($id) [list $cut $area $cuts [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
                 foreach key [bins_of {*}$coords] {
@@ -126,6 +155,7 @@ proc index_net {net} {
                 }
             } else {
                 set layer [[$box getTechLayer] getName]
+                set ::grid_layers($layer) 1
                 foreach key [bins_of {*}$coords] {
                     lappend ::wires($layer,$key) $coords
                 }
@@ -161,7 +191,7 @@ proc index_net {net} {
 
 proc owned_point {x y} {
     set key [expr {$x / $::bin}],[expr {$y / $::bin}]
-    return [expr {[info exists ::owned($key)] && [covered $::owned($key) $x $y $x $y both]}]
+    return [expr {[info exists ::owned($key)] && [covered $::owned($key) $x $y $x $y]}]
 }
 
 # Distance from a point to a box, 0 inside
@@ -170,25 +200,37 @@ proc distance {coords x y} {
     return [expr {hypot(max($x0 - $x, 0, $x - $x1), max($y0 - $y, 0, $y - $y1))}]
 }
 
-# Whether a segment lies on a list of boxes, with "both" ends in one box, or
-# "touches" a box
-proc covered {boxes x0 y0 x1 y1 how} {
+# Whether both ends of a segment lie in one box of a list
+proc covered {boxes x0 y0 x1 y1} {
     foreach coords $boxes {
-        lassign $coords bx0 by0 bx1 by1
-        switch $how {
-            both {
-                if {[inside $coords $x0 $y0] && [inside $coords $x1 $y1]} {
-                    return 1
-                }
-            }
-            touches {
-                if {min($x0, $x1) <= $bx1 && max($x0, $x1) >= $bx0 && min($y0, $y1) <= $by1 && max($y0, $y1) >= $by0} {
-                    return 1
-                }
-            }
+        if {[inside $coords $x0 $y0] && [inside $coords $x1 $y1]} {
+            return 1
         }
     }
     return 0
+}
+
+# Narrowest box that a segment runs along, lengthwise, for a segment that
+# leaves its wire. A pad strap ends inside the pad, where the solver's last
+# node lies in the pad's own metal.
+proc along {boxes x0 y0 x1 y1} {
+    set width 0.0
+    foreach coords $boxes {
+        lassign $coords bx0 by0 bx1 by1
+        if {$y0 == $y1 && $x0 != $x1 && $y0 >= $by0 && $y0 <= $by1 && min($x0, $x1) < $bx1 && max($x0, $x1) > $bx0
+            && $bx1 - $bx0 >= $by1 - $by0} {
+            set across [expr {double($by1 - $by0) / $::dbu}]
+        } elseif {$x0 == $x1 && $y0 != $y1 && $x0 >= $bx0 && $x0 <= $bx1 && min($y0, $y1) < $by1 && max($y0, $y1) > $by0
+                  && $by1 - $by0 >= $bx1 - $bx0} {
+            set across [expr {double($bx1 - $bx0) / $::dbu}]
+        } else {
+            continue
+        }
+        if {$width == 0.0 || $across < $width} {
+            set width $across
+        }
+    }
+    return $width
 }
 
 proc inside {coords x y} {
@@ -196,22 +238,35 @@ proc inside {coords x y} {
     return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
 }
 
-# Ratio of the scaled density to the derated limit, worst kept by layer
-proc judge {layer milliamps size unit x y} {
-    upvar #0 worst worst count count
+# Ratio of the scaled density to the derated limit, worst kept by layer for
+# the net and for the chip
+proc judge {net layer milliamps size x y} {
+    upvar #0 worst worst count count over over chip_worst chip_worst chip_count chip_count chip_over chip_over
     if {![info exists ::limit($layer)]} {
-        fail "the technology LEF gives $layer no DCCURRENTDENSITY"
+        fail "$net: the technology LEF gives $layer no DCCURRENTDENSITY"
         set ::limit($layer) 0.0
+        set ::unit($layer) "?"
     }
     if {$::limit($layer) <= 0.0} {
         return
     }
     set density [expr {$milliamps / $size}]
     set ratio [expr {$::scale * $density / ($::share * $::limit($layer))}]
+    set what [expr {$::unit($layer) ne "cut" ? "um" : $size == 1 ? "cut" : "cuts"}]
+    set place [format "%.4g mA in %g %s at (%.3f, %.3f)" $milliamps $size $what $x $y]
     incr count($layer)
+    incr chip_count($layer)
+    incr over($layer) 0
+    incr chip_over($layer) 0
+    if {$ratio >= 1.0} {
+        incr over($layer)
+        incr chip_over($layer)
+    }
     if {![info exists worst($layer)] || $ratio > [lindex $worst($layer) 0]} {
-        set place [format "%.4g mA in %.3f %s at (%.3f, %.3f)" $milliamps $size $unit $x $y]
-        set worst($layer) [list $ratio $density "mA/$unit" $place]
+        set worst($layer) [list $ratio $density $place]
+    }
+    if {![info exists chip_worst($layer)] || $ratio > [lindex $chip_worst($layer) 0]} {
+        set chip_worst($layer) [list $ratio $density $place $net]
     }
 }
 
@@ -240,7 +295,7 @@ foreach net [$block getNets] {
     }
 }
 
-puts [format "%-5s %-8s %-10s %8s %9s %12s  %s" "" Net Layer Segments Density Limit "Worst ratio and place"]
+puts [format "%-5s %-8s %-10s %8s %6s %9s %13s  %s" "" Net Layer Items Over Density Limit "Worst ratio and place"]
 foreach file $files {
     set net_name [file rootname [file rootname [file tail $file]]]
     set net [$block findNet $net_name]
@@ -248,7 +303,20 @@ foreach file $files {
         fail "$file names net $net_name, which the database does not hold"
         continue
     }
-    index_net $net
+
+    # The analysis log beside the file gives the number of resistors, so a
+    # file cut short cannot pass
+    set log [file join [file dirname $file] $net_name.log]
+    set resistors ""
+    if {[file readable $log]} {
+        set stream [open $log]
+        regexp {Number of resistors\s*:\s*(\d+)} [read $stream] -> resistors
+        close $stream
+    }
+    if {$resistors eq ""} {
+        fail "$log gives no number of resistors for $file"
+        continue
+    }
 
     set stream [open $file]
     gets $stream line
@@ -261,9 +329,13 @@ foreach file $files {
     # Parallel resistors between one pair of nodes carry one current
     array unset current
     set number 1
+    set rows 0
     set unparsed 0
+    set unknown 0
+    set skipped 0
     while {[gets $stream line] >= 0} {
         incr number
+        incr rows
         set fields [split $line ,]
         if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 6]]
             || ![string is double -strict [lindex $fields 1]] || ![string is double -strict [lindex $fields 2]]
@@ -274,6 +346,18 @@ foreach file $files {
             continue
         }
         lassign $fields layer0 x0 y0 layer1 x1 y1 amperes
+        if {![info exists level($layer0)] || ![info exists level($layer1)]} {
+            if {[incr unknown] <= 5} {
+                fail "$file line $number names a layer that is no routing layer of the technology: $line"
+            }
+            continue
+        }
+        if {$layer0 ne $layer1 && abs($level($layer0) - $level($layer1)) != 1} {
+            if {[incr skipped] <= 5} {
+                fail "$file line $number joins $layer0 and $layer1, which no via joins: $line"
+            }
+            continue
+        }
         set key [list $layer0 [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
                       $layer1 [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
         if {[info exists current($key)]} {
@@ -283,28 +367,37 @@ foreach file $files {
         }
     }
     close $stream
-    if {$unparsed > 0} {
-        fail "$file has $unparsed lines that are not segments"
+    if {$unparsed + $unknown + $skipped > 0} {
+        fail "$file has $unparsed lines that are not segments, $unknown on unknown layers and $skipped between\
+            layers that no via joins"
+        continue
+    }
+    if {$rows != $resistors} {
+        fail "$file holds $rows segments, and its analysis log $log reports $resistors resistors"
         continue
     }
     if {[array size current] == 0} {
         fail "$file holds no segment"
         continue
     }
+    index_net $net
 
     # Wires are judged segment by segment. A via array is split into several
-    # resistors, so its resistors' currents are added and judged against the
-    # array's whole cut area. The solver can put a via's node up to a few um
-    # off the array, on the nearest node of a wire, so the nearest array
-    # within via_reach takes it.
+    # resistors, so its resistors' currents are added and shared out over
+    # the array's cuts. The solver can put a via's node up to a few um off
+    # the array, on the nearest node of a wire, so the nearest array within
+    # via_reach takes it.
     set via_reach [expr {5 * $dbu}]
     array unset worst
     array unset count
+    array unset over
     array unset via_current
-    array unset worst_per_cut
+    array unset worst_per_area
+    set judged_wires 0
+    set partly_off 0
+    set judged_vias 0
     set inside_cells 0
     set inside_vias 0
-    set stubs 0
     set lost 0
     foreach key [array names current] {
         lassign $key layer0 x0 y0 layer1 x1 y1
@@ -333,10 +426,10 @@ foreach file $files {
             }
             if {$found} {
                 set via_current($id) [expr {([info exists via_current($id)] ? $via_current($id) : 0.0) + $milliamps}]
-            }
-            if {!$found && [owned_point $x0 $y0]} {
+                incr judged_vias
+            } elseif {[owned_point $x0 $y0]} {
                 incr inside_cells
-            } elseif {!$found && [incr lost] <= 5} {
+            } elseif {[incr lost] <= 5} {
                 fail [format "%s: no via from %s to %s at (%.3f, %.3f)" $net_name $layer0 $layer1 \
                     [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
             }
@@ -352,11 +445,14 @@ foreach file $files {
             }
         }
         if {$width > 0.0} {
-            judge $layer0 $milliamps $width "um" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]
-        } elseif {[covered $via_metal $x0 $y0 $x1 $y1 both]} {
+            judge $net_name $layer0 $milliamps $width [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]
+            incr judged_wires
+        } elseif {[set width [along $wire_boxes $x0 $y0 $x1 $y1]] > 0.0} {
+            judge $net_name $layer0 $milliamps $width [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]
+            incr judged_wires
+            incr partly_off
+        } elseif {[covered $via_metal $x0 $y0 $x1 $y1]} {
             incr inside_vias
-        } elseif {[covered $wire_boxes $x0 $y0 $x1 $y1 touches] || [covered $via_metal $x0 $y0 $x1 $y1 touches]} {
-            incr stubs
         } elseif {[owned_point $x0 $y0] && [owned_point $x1 $y1]} {
             incr inside_cells
         } elseif {[incr lost] <= 5} {
@@ -367,17 +463,16 @@ foreach file $files {
     }
     foreach id [array names via_current] {
         lassign $via_data($id) cut area cuts x y
-        if {$area <= 0.0} {
+        if {$cuts == 0 || $area <= 0.0} {
             fail "$net_name: the via at ($x, $y) has no cut"
             continue
         }
-        judge $cut $via_current($id) $area "um2" $x $y
-        if {$limit($cut) <= 0.0} {
-            continue
-        }
-        set per_cut [expr {$scale * $via_current($id) / $cuts / ($share * $limit($cut))}]
-        if {![info exists worst_per_cut($cut)] || $per_cut > $worst_per_cut($cut)} {
-            set worst_per_cut($cut) $per_cut
+        judge $net_name $cut $via_current($id) $cuts $x $y
+        if {[info exists limit($cut)]} {
+            set per_area [expr {$scale * $via_current($id) / $area / ($share * $limit($cut))}]
+            if {![info exists worst_per_area($cut)] || $per_area > $worst_per_area($cut)} {
+                set worst_per_area($cut) $per_area
+            }
         }
     }
     if {$lost > 0} {
@@ -386,22 +481,42 @@ foreach file $files {
 
     set net_worst 0.0
     foreach layer [lsort [array names worst]] {
-        lassign $worst($layer) ratio density what place
+        lassign $worst($layer) ratio density place
         set net_worst [expr {max($net_worst, $ratio)}]
         set verdict [expr {$ratio < 1.0 ? "PASS" : "FAIL"}]
         if {$verdict eq "FAIL"} {
             incr failures
         }
-        puts [format "%-5s %-8s %-10s %8d %9.4g %12s  %.3f, %s" $verdict $net_name $layer $count($layer) \
-            $density "$limit($layer) $what" $ratio $place]
+        puts [format "%-5s %-8s %-10s %8d %6d %9.4g %13s  %.3f, %s" $verdict $net_name $layer $count($layer) \
+            $over($layer) $density "$limit($layer) mA/$unit($layer)" $ratio $place]
     }
-    puts [format "INFO  %s worst ratio %.3f over %d segments" $net_name $net_worst [array size current]]
-    puts "INFO  $net_name worst ratio of cut layers with the limit taken per cut, not judged:\
-        [join [lmap cut [lsort [array names worst_per_cut]] { format "%s %.3f" $cut $worst_per_cut($cut) }] {, }]"
-    puts "INFO  $net_name not judged: $stubs stubs to cell pins, $inside_vias segments in via metal,\
-        $inside_cells in the metal of cells, macros or pads"
+    puts [format "INFO  %s: %d rows, %d segments: %d wires judged (%d partly off their wire), %d via resistors in %d\
+        arrays, %d in via metal, %d in the metal of cells, macros or pads" $net_name $rows [array size current] \
+        $judged_wires $partly_off $judged_vias [array size via_current] $inside_vias $inside_cells]
+    puts "INFO  $net_name worst ratio of cut layers with the limit taken per um2 of cut, not judged:\
+        [join [lmap cut [lsort [array names worst_per_area]] { format "%s %.3f" $cut $worst_per_area($cut) }] {, }]"
 }
 
+# ----------------------------------------------------------------------------
+# Worst item of each layer
+# ----------------------------------------------------------------------------
+
+puts ""
+puts [format "%-5s %-10s %8s %6s %-8s %7s  %s" "" Layer Items Over Net Ratio "Worst item"]
+foreach tech_layer [$tech getLayers] {
+    set layer [$tech_layer getName]
+    if {![info exists chip_worst($layer)]} {
+        continue
+    }
+    lassign $chip_worst($layer) ratio density place net
+    puts [format "%-5s %-10s %8d %6d %-8s %7.3f  %s" [expr {$ratio < 1.0 ? "PASS" : "FAIL"}] $layer \
+        $chip_count($layer) $chip_over($layer) $net $ratio $place]
+}
+foreach layer [lsort [array names grid_layers]] {
+    if {![info exists chip_worst($layer)]} {
+        fail "the grid has shapes on $layer, and no item of $layer was judged"
+    }
+}
 puts [format "em check at %.2f times the current against %.2f of the LEF limit: %d failed" $scale $share $failures]
 if {$failures > 0} {
     exit 1

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# seal_fill.sh : GDS stream, seal ring and metal fill
+# seal_fill.sh : GDS stream, seal ring and fill
 # ============================================================================
 
 set -euo pipefail
@@ -68,13 +68,24 @@ klayout -n sg13g2 -zz -r "$kit_scripts/sealring.py" \
     -rd output="$results/final_sealed.gds"
 echo "seal ring: $(( $(date +%s) - start )) s"
 
-# The kit's Activ and poly fill does not finish on a die of this size, so
-# only metal is filled here
+# The kit's own Activ and GatPoly fill does not finish on a die of this
+# size, so it fills metal only and the front end is filled in tiles after it
 start=$(date +%s)
 klayout -n sg13g2 -zz -r "$kit_scripts/filler.py" \
-    -rd output_file="$results/final.gds" \
+    -rd output_file="$results/final_metal_fill.gds" \
     -rd no_activ \
     "$results/final_sealed.gds"
-echo "fill: $(( $(date +%s) - start )) s"
+echo "metal fill: $(( $(date +%s) - start )) s"
+
+reports=${FLOW_REPORTS:-$results/../reports}
+mkdir -p "$reports"
+rm -f "$results/final.gds"
+
+start=$(date +%s)
+klayout -b -r "$project_root/flow/scripts/activ_fill.py" \
+    -rd input="$results/final_metal_fill.gds" \
+    -rd output="$results/final.gds" \
+    -rd report="$reports/6_fill_density.rpt"
+echo "Activ and GatPoly fill: $(( $(date +%s) - start )) s"
 
 test -s "$results/final.gds"
