@@ -64,9 +64,9 @@ $(eval $(call content_stamp,detail_place,flow/scripts/detail_place.tcl $(FLOW_SE
 $(eval $(call content_stamp,cts,flow/scripts/cts.tcl $(FLOW_SETTINGS) $(FLOW_SDC),placed $(FLOW_PLACED)))
 $(eval $(call content_stamp,shift_hold,flow/scripts/shift_hold.tcl flow/constraints/fbc_shift.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,global_route,flow/scripts/global_route.tcl $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,grt_repair,flow/scripts/grt_repair.tcl $(FLOW_SETTINGS) $(FLOW_SDC) flow/constraints/fbc_scan_data.sdc))
+$(eval $(call content_stamp,grt_repair,flow/scripts/grt_repair.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,final,flow/scripts/final.tcl $(FLOW_SETTINGS) $(FLOW_SDC) flow/constraints/fbc_scan_data.sdc))
+$(eval $(call content_stamp,final,flow/scripts/final.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,gds,flow/scripts/seal_fill.sh flow/scripts/activ_fill.py flow/settings.tcl))
 
 # One stage: script, stamp, previous database, log
@@ -210,7 +210,7 @@ gds: $(FLOW_RESULTS)/final.gds
 # ----------------------------------------------------------------------------
 
 # Setup at the slow corner and hold at the fast one, each in a session of its own
-$(FLOW_REPORTS)/route_timing_%.rpt: $(FLOW_RESULTS)/final.odb flow/scripts/route_report.tcl flow/constraints/fbc_scan_data.sdc
+$(FLOW_REPORTS)/route_timing_%.rpt: $(FLOW_RESULTS)/final.odb flow/scripts/route_report.tcl
 	$(FLOW_ENV) FLOW_CORNER=$* $(OPENROAD) flow/scripts/route_report.tcl > $(FLOW_LOGS)/route_timing_$*.log 2>&1 \
 	    || (tail -20 $(FLOW_LOGS)/route_timing_$*.log; exit 1)
 

@@ -2,7 +2,7 @@
 # scan.mk : scan chain targets
 # ============================================================================
 
-.PHONY: scan_stitch scan_shift scan_shift_bad
+.PHONY: scan_stitch scan_shift scan_shift_bad scan_enable scan_enable_bad
 
 # ----------------------------------------------------------------------------
 # Chain stage
@@ -40,3 +40,19 @@ scan_shift_bad: $(SCAN_DB)
 	    $(SCAN_BUILD)/shift_bad/sim > $(SCAN_BUILD)/shift_bad.log 2>&1
 	grep '^FAIL  chain 3: ' $(SCAN_BUILD)/shift_bad.log
 	test "$$(grep -c '^PASS  chain [0-7]: ' $(SCAN_BUILD)/shift_bad.log)" -eq 7
+
+# ----------------------------------------------------------------------------
+# Scan enables
+# ----------------------------------------------------------------------------
+
+# The cut on the scan data inputs outside shift rests on every SCE being
+# the scan_en pad through buffers and delay cells
+scan_enable: $(SCAN_DB)
+	SCAN_DB=$(abspath $(SCAN_DB)) $(SCAN_OPENROAD) checks/scan/scan_enable.tcl
+
+# One enable tied high must fail, and by the trace, not by a crash
+scan_enable_bad: $(SCAN_DB)
+	@mkdir -p $(SCAN_BUILD)
+	! SCAN_DB=$(abspath $(SCAN_DB)) SCAN_ENABLE_BREAK=1 $(SCAN_OPENROAD) checks/scan/scan_enable.tcl \
+	    > $(SCAN_BUILD)/scan_enable_bad.log 2>&1
+	grep '^FAIL  scan enables: 1 of ' $(SCAN_BUILD)/scan_enable_bad.log

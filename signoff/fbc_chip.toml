@@ -37,7 +37,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[mode]]
 name = "func"
-sdc  = ["flow/constraints/fbc_func.sdc", "flow/constraints/fbc_scan_data.sdc"]
+sdc  = ["flow/constraints/fbc_func.sdc"]
 
 [[mode]]
 name = "shift"

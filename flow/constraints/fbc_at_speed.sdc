@@ -133,3 +133,18 @@ set_false_path -hold -from $setting_bus -to [get_clocks core_clk]
 set status_bus [get_cells -hierarchical *u_ring*status_bus*]
 set_max_delay 7.5 -ignore_clock_latency -from $status_bus -to [get_clocks ring_clk]
 set_false_path -hold -from $status_bus -to [get_clocks ring_clk]
+
+# ----------------------------------------------------------------------------
+# Scan data inputs
+# ----------------------------------------------------------------------------
+
+# scan_en is held at 0 by case analysis in the functional and BIST modes, so
+# no register takes its scan data input there (make scan_enable traces every
+# SCE back to the scan_en pad through buffers). The kit's scan flops check
+# SCD against the clock whatever SCE is. Those paths are bounded like a
+# crossing here, one core period from launch with no hold check, since some
+# chain links join two clock trees. The shift mode times every scan data
+# input at the tester's period.
+set scan_data [get_pins -hierarchical */SCD]
+set_max_delay 7.5 -ignore_clock_latency -to $scan_data
+set_false_path -hold -to $scan_data

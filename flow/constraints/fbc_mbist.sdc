@@ -5,4 +5,3 @@
 # BIST runs at the functional clocks with the capture port closed, so the
 # at-speed constraints apply unchanged
 source [file join [file dirname [info script]] fbc_at_speed.sdc]
-source [file join [file dirname [info script]] fbc_scan_data.sdc]

@@ -7,9 +7,6 @@ source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 load_stage 5_1_grt
 
-# Scan data inputs are cut outside shift, as in sign-off's functional mode
-read_sdc [file join $flow_root flow constraints fbc_scan_data.sdc]
-
 set_dont_use [concat [flow_config DONT_USE_CELLS] {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}]
 set_routing_layers -signal [flow_config MIN_ROUTING_LAYER]-[flow_config MAX_ROUTING_LAYER]
 set_routing_layers -clock  [flow_config MIN_ROUTING_LAYER]-[flow_config MAX_ROUTING_LAYER]

@@ -12,9 +12,6 @@ set path_delay [dict get {slow max fast min} $corner]
 
 set ::clock_tree_built 1
 load_stage final
-
-# Scan data inputs are cut outside shift, as in sign-off's functional mode
-read_sdc [file join $flow_root flow constraints fbc_scan_data.sdc]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
