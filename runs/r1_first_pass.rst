@@ -197,10 +197,38 @@ Timing          corners and parasitics passed; slack failed (core_clk -9.42 ns s
                 recovery -0.90 ns, hold -0.049 ns, shift-mode hold -0.79 ns); electrical failed (1,835 slew
                 pins, worst a clock gate's test enable); exceptions passed; clocks failed on 3 clock pins
                 at 475 ps of slew; sdc failed on the port budgets, which the tree moved off the pin edge
-Decks           drc and lvs not run
+Decks           lvs passed; drc found 66 markers (section 9)
 ==============  ============================================================================================
 
 The shift-mode hold misses are the capture cycles that the shift mode now times (cap_data into the FIFO input
 registers, and the FIFO's read_side_active into its capture-side synchronizer), as expected before the flow repairs
 hold in that mode. The slew misses come from the test_mode net to the clock gates' test enables, which the functional
 flow holds constant and never buffers.
+
+9 Decks on R1
+-------------
+
+``signoff run signoff/fbc_chip.toml --only drc,lvs -j 4 -D flow=build/backend`` was run again on R1's filled GDS. The
+LVS items all passed in 5,778 s, with the kit's SRAMs, pads and fillers as black boxes. Its only failure was the
+pending row for lvs, under which nothing failed. The DRC deck took 10,462 s and found 66 markers in 8 rules:
+
+=============  ======  ========================================================================================
+Rule           Count   Finding
+=============  ======  ========================================================================================
+AFil.g         1       global Activ density under 35% (no Activ fill in that GDS)
+GFil.g         1       global GatPoly density under 15% (as above)
+M2.j           1       global Metal2 density under 35%
+M2Fil.h        16      Metal2 and its fill under 25% in 800 um windows
+M3Fil.h        15      the same on Metal3
+M4Fil.h        15      the same on Metal4
+M5Fil.h        16      the same on Metal5
+TM2.bR         1       TopMetal2 lines wider than 2.5 um closer than 5 um over more than 50 um, at the north
+                       side's supply pads (1,459.9, 2,564.6)
+=============  ======  ========================================================================================
+
+The Activ and GatPoly fill in tiles added since (flow/scripts/activ_fill.py) takes the first two off on the same GDS,
+with Activ at 38.0% and GatPoly at 16.9% and the deck's density and fill rules for both clean. The kit's metal fill
+leaves the core's 800 um windows under 25% on Metal2 to Metal5, and the pad straps at a side's centre need 5 um
+between them. Neither is fixed yet. The deck also reported 698 markers inside the black boxes, where a bond pad
+meets its I/O cell, which it does not count.
+

@@ -35,10 +35,13 @@ R1     P7 without chains: tree, global route,    GDS              -8.193      -1
        route repair, detailed route, GDS
 R1s    P7 with stitched chains, tree only        global route     -3.64       -            -0.063      not       -      3,060,757
                                                  (stopped)                                             cleared
+R2     frozen RTL with chains, central fence,    global route     -2.036      -497.7       -0.249      not       -      2,872,164
+       tie cells split, ports on Metal5, shift   (stopped)                                             cleared
+       hold stage (commit d78502e)
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
-the tree. Area is the placed design area (cells and SRAMs) from the detailed placement log.
+the tree. R2's figures are from its placement (build/flow/reports/place_timing.rpt). Area is the placed design area (cells and SRAMs) from the detailed placement log.
 
 2 Records
 =========
@@ -51,7 +54,10 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
 - p5_buffers.rst: fanout trees without the smallest buffer, and rebuffer chains on the merge loop.
 - p6_fanout.rst: P6 and P7, the RTL's split control fans and repair without rebuffering.
 - p8_engines.rst: P8 to P12, the engine pipelines restructured and the placement repair settings.
-- r1_first_pass.rst: R1 and R1s, the first pass from placement to GDS and the sign-off checks on it.
+- r1_first_pass.rst: R1 and R1s, the first pass from placement to GDS and the sign-off checks on it, and the DRC and
+  LVS decks on R1's GDS.
+- r2_fenced_tree.rst: R2, the frozen RTL with its chains on a fenced placement, its trees, the shift-mode hold stage
+  and the global route that did not converge.
 
 The placed layout picture, img/placed.png, was written by flow/scripts/save_image.tcl from run P7, and the routed
 picture, img/routed.png, by the same script from run R1 (``make route_image``); both were reduced to 600 pixels. Excerpts of the reports are in excerpts/, each naming its generator.

@@ -7,54 +7,62 @@ signatures as 6-byte records on an 8-bit result port. Two analysis engines, each
 is built flat in IHP SG13G2 inside a 64-pad ring. The specification is in doc/specification.rst and the port, register
 and record definitions are in doc/interface.rst.
 
-![Routed fbc_chip, run R1](runs/img/routed.png)
+![Placed fbc_chip, run R2](runs/img/placed_r2.png)
 
 ## Status
 
 The chip is NOT signed off. The RTL, the reference model and the self-checking bench are complete, and all eleven bench
-runs pass under the sign-off tool with the mutant and coverage bars met. The chip is synthesized at full size (two
-engines, twelve SRAMs, about 97,000 standard cells), placed on its designed floorplan in a trial outline, and its
-flow now reaches a GDS with seal ring and metal fill, with eight scan chains stitched after placement. Placed core_clk
-timing of the current RTL misses by 1.41 ns, against an allowance of 0.375 ns, in the labeler's neighbour select and
-the rule unit's fill path. The first routed run (R1) was made on an older netlist without its scan chains, to bring
-up the back end and the sign-off checks; its failing items stand in signoff/pending. RTL freeze has not been declared.
+runs pass under the sign-off tool with the coverage and mutant bars met. The RTL is frozen (specification 9.7) and
+the outline derived from the scan netlist at 56%, a 2,210 um core in a 2,920 um die. The flow builds the full chip
+(two engines, twelve SRAMs, 96,701 standard cells) on its designed floorplan with a central placement fence, stitches
+eight scan chains, builds the clock trees and repairs hold in every mode, and reaches a GDS with seal ring and metal,
+Activ and GatPoly fill. Placed core_clk timing of the frozen RTL misses by 1.4 to 2.0 ns, against an allowance of
+0.375 ns, inside the rule units' table fill and the labelers.
+
+The frozen RTL with its chains (run R2) stopped at global routing, which does not converge: cells beside the
+summary SRAM and above the cluster SRAM reach their engine band only across a bank 1 SRAM, and the router takes
+about 70 nets straight over each such SRAM (runs/r2_fenced_tree.rst). No routed database of the frozen RTL exists
+yet, so the sign-off run of every check in every mode has not been made on it. The older routed run R1 (without
+chains) and its sign-off groups, including its DRC and LVS decks, are recorded in runs/r1_first_pass.rst. Every open
+item stands in signoff/pending.
 
 The following table gives the targets of the requirements against the measured results. Figures name the run that
-made them: "bench" is `signoff run signoff/fbc_chip.toml --only lock,design,bench,coverage,mutants` on the current
-RTL, P runs are placement runs and R1 is the routed run, all recorded in runs/.
+made them: "bench" is `signoff run signoff/fbc_chip.toml --only lock,design,bench,coverage,mutants,size` on the
+frozen RTL, P and R runs are recorded in runs/.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Capture cycles per block, dense four-pass stream | at most 1,024 | 1,024 | bench, workload | met |
 | Longest analysis of one block | at most 2,000 core cycles | 1,984 | bench, workload | met |
-| Bench runs on the RTL | all pass | 11 of 11 | bench | met |
-| Coverage of lines and branches | 90% | 99.7% lines, 99.3% branches (RTL before commit 4252750) | bench | met |
+| Bench runs on the RTL | all pass | 11 of 11 in 26.8 s of simulation | bench | met |
+| Coverage of lines and branches | 90% | 99.8% lines, 99.4% branches | bench | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench | met |
-| Standard cells | about 33,000 (sign-off bar 99,000) | 96,899 at first synthesis | P3 | planned size corrected, see specification 9.4 |
-| Utilization of the trial core | 56% | 59% placed (2,210 um core, 2,920 um die) | P12 | trial outline; fixed at RTL freeze |
-| core_clk setup, 7.5 ns, slow corner, placed | WNS no worse than -0.375 ns | -1.414 ns (TNS -205 ns, 560 endpoints) | P12 | open |
-| Label merge loop, placed | as core_clk | +2.20 ns | P12 | met at placement |
-| cap_clk and ring_clk setup, placed | 0 | +2.56 ns, +17.8 ns | P12 | met at placement |
-| Scan, eight chains through capture and result pins | stitched, shift passes | 8 chains of 2,246 to 2,247 flops (17,971 in all, 6 lock-up latches), 0 and 1 through every register | `make scan_shift` on the stitched P12 placement | met before the tree |
+| Standard cells | about 33,000 (sign-off bar 99,000) | 96,701, buffers and ties aside | bench, size | planned size corrected, see specification 9.4 |
+| Utilization of the scan netlist | 56% | 56.0% (1.830 mm2 cells, 0.903 mm2 SRAMs, 2,210 um core, 2,920 um die) | R2, `make check_floorplan` | met |
+| core_clk setup, 7.5 ns, slow corner, placed | WNS no worse than -0.375 ns | -1.414 ns (P12), -2.036 ns (R2, fenced) | P12, R2 | open |
+| cap_clk and ring_clk setup, placed | 0 | +2.42 ns, +17.6 ns | R2 | met at placement |
+| Scan, eight chains through capture and result pins | stitched, shift passes | 8 chains of 2,246 to 2,247 flops (17,971, 6 lock-up latches); every SCE on scan_en | P12 `make scan_shift`, R2 `make scan_enable` | met before the tree |
+| Hold in shift mode after the tree | 0 | -2.70 ns to +0.021 ns with 317 buffers | R2 | met after the tree |
+| Constraints of every mode | sdc, constrained, exceptions | pass | R2 tree, `signoff run --early` | met before routing |
+| Global route | no overflow | not converged (4,456 overflow over SRAMs in a short trial) | R2 | open |
 | Clock trees, trunks at twice minimum width | every trunk piece | 131 of 1,612 trunk nets with default-width pieces | R1, `make trunk_width` | open |
 | core_clk setup, routed | 0 | -8.19 ns (older netlist, no chains) | R1 | open |
-| Hold, routed | 0 | -0.049 ns fast corner; shift mode -0.79 ns | R1 | open |
-| Result port, 7.0 ns of 15 ns | 0 | +2.15 ns setup, +2.36 ns hold | R1 | met on R1 |
-| Routing, antennas | clean | 0 DRC markers in the router; 7 antenna nets; 52 pad nets on TopMetal2 | R1 | open |
-| DRC and LVS of the GDS | clean | not run | - | open |
+| Routing, antennas | clean | 0 router markers; 7 antenna nets | R1 | open |
+| DRC of the GDS | clean | 66 markers: metal density in 800 um windows, TopMetal2 spacing at a supply pad pair, Activ and GatPoly density (since fixed) | R1 | open |
+| LVS of the GDS | clean | all items pass | R1 | met on R1 |
 | Static IR drop at peak workload | at most 1.6% | sign-off ir passed | R1 | met on R1 |
-| Electromigration at 1.25 times peak current | under half the LEF DC limit | not run on sign-off current files | - | open |
+| Electromigration at 1.25 times peak current | under half the LEF DC limit | Metal1 rails at 2.63 times the bar near the west and east core edges; all other layers pass | R1, `make em` | open |
 | Memory BIST on a netlist, through the ring | all 12 SRAMs pass | 12 of 12 on the synthesized netlist | CI, `make bist_netlist` | met on the synthesized netlist |
 | No unknown control output after reset (four-state) | none | none in 19,691 samples | CI, `make xprop` | met |
-| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | failing items in signoff/pending | R1 | open |
+| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | not run on the frozen RTL; failing items of R1 in signoff/pending | R1 | open |
 
-The figures come from commit ca4c2c1. The placement figures are from run P12 on that commit's RTL and flow; R1 ran the
-P7 netlist (RTL of commit 661c630). The sign-off checks on R1 were run in four groups with `--only`, recorded in
-runs/r1_first_pass.rst.
+The figures come from commit d78502e, whose RTL is that of commit 4252750. R2 ran the flow of commit ee07591 with the
+constraints of 85bcc30 (the scan data bound was added to the at-speed modes after its tree stage). R1 ran the P7
+netlist (RTL of commit 661c630).
 
 ## Known weaknesses
 
-These were found by reading the RTL against the specification and are not yet fixed or tested:
+These were found by reading the RTL against the specification, in the runs or by the checks, and are not yet fixed:
 
 - If an overflow drops word 1023 of a block, the block stays open until its engine gets another word 0, and records
   and BIST wait until a datapath reset.
@@ -68,13 +76,18 @@ These were found by reading the RTL against the specification and are not yet fi
 - Two mutants survive, both argued to be equivalent: the labeler's pair_label buffer without reset, whose entries
   are always written before they are read, and its clear term stuck at 0, since no label is written in the clear
   cycle.
-- The bench's eleven runs take 44 to 48 s on a loaded machine, over the 40 s that the sign-off tool asks for.
+- The bench's eleven runs took 44 to 48 s of simulation on a loaded machine in earlier runs, over the 40 s that the
+  sign-off tool asks for; the bench run of commit d78502e took 26.8 s.
 - The clock tree builder puts clock gates and SRAMs on an earlier branch, which gives 1.6 ns of setup skew between a
   column register and its gate in R1.
 - Nets with pins on both sides of an SRAM row are routed round the row's end, which placement does not see; this
-  made R1's routed setup 6 ns worse than after the tree.
-- The project's electromigration check reads the via limits per square micrometre of cut, as the specification does
-  (section 9.6); read per cut, as the sign-off tool's notes give it, the via stacks would pass.
+  made R1's routed setup 6 ns worse than after the tree. The central fence keeps each unit on one side, but cells
+  beside the summary SRAM and above the cluster SRAM still reach their band only across bank 1 (R2).
+- The placer counts all SRAMs and their keep-out blockages into the central fence's area, so the fence must be far
+  larger than its cells and the engine bands are only 175 um high.
+- The clock trees reach the SRAM clock pins 3.45 ns before the gated column registers (R2).
+- The electromigration check reads the via limits per cut (specification 9.6) and shares an array's current evenly
+  over its cuts; uneven sharing inside an array is not modelled.
 - The trunk-width check counts a narrow piece of at most 5 um that ends in a pin of its net as pin access.
 - The cap domain's registers show two clocks in `check_setup -multiple_clock` although case analysis selects the
   capture clock at the test multiplexer; this was not explained.
@@ -96,11 +109,13 @@ The project needs the tools installed on the `chip` machine image, used where th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case files, unit benches, bench, coverage and mutants under `signoff`, the four-state run, the flow through placement and scan stitching, `signoff run --early`, the floorplan and placement checks, shift simulation and BIST on the synthesized netlist, each own check with its failing case |
+| `make ci` | the test command: model tests, case files, unit benches, bench, coverage and mutants under `signoff`, the four-state run, the flow through placement and scan stitching, `signoff run --early`, the floorplan and placement checks, shift simulation, the scan enable trace and BIST on the synthesized netlist, each own check with its failing case |
 | `make bench` | `signoff run signoff/fbc_chip.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan and pad ring, macro placement, scan replacement, power grid, global and detailed placement |
 | `make check_floorplan` | utilization, macro orientation and keep-outs, pad sides and routing layers of the placed database |
 | `make scan_stitch scan_shift` | eight scan chains stitched after placement, and shift simulation through every chain |
+| `make scan_enable` | every scan flop's SCE traced to the scan_en pad, the proof behind the scan data bound of the at-speed modes |
+| `make cts shift_hold global_route grt_repair detail_route final gds` | the back-end stages: clock trees with setup and hold repair, hold repair in shift mode, global route with antenna diodes, repair on the global route, detailed route, final database, GDS with seal ring and fill |
 | `make FLOW_BUILD=build/flow signoff` | the whole flow to GDS, `signoff run` on it, then the own checks (scan shift and BIST on the final netlist, four-state run, electromigration, trunk widths) |
 | `make cases` | regenerates tests/cases/ from the model |
 
