@@ -106,9 +106,11 @@ for lines and analysis ends without labeling.
 The remaining bits are the unmasked fails under the final masks. The labeler visits the rows whose final occupancy
 bit is set, in ascending order, through a priority encoder, so empty rows cost nothing. Rows are requested in groups
 of 16. The current group gives its lowest row to a one-row candidate register at each request, and the next occupied
-group is fetched ahead, so every search is 16 rows wide and a change of group costs no cycle. Up to six rows are
-requested ahead of the row being labeled, which covers the five cycles from a request to its row in the queue, so
-requests never wait for the labeler and the queue never runs empty while rows remain. A row left occupied by a line
+group is fetched ahead, so every search is 16 rows wide and a change of group costs no cycle. Up to seven rows are
+requested ahead of the row being labeled, which covers the six cycles from a request to its row in the queue, so
+requests never wait for the labeler and the queue never runs empty while rows remain. A row is registered on arrival
+before its first remaining bit is found, because the bank select and the wires from the read registers take most of
+a cycle. A row left occupied by a line
 of the last pass may hold no remaining bit and costs one cycle. Within a row the labeler visits the remaining bits in
 ascending column order. A run is here a maximal horizontal span of remaining bits in one row.
 

@@ -17,6 +17,7 @@ module fbc_capture_fifo (
     // Core side
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     output logic        read_valid,
     output logic [9:0]  read_index,
     output logic        read_first,
@@ -219,6 +220,31 @@ module fbc_capture_fifo (
         read_entry = read_terms[0];
     end
 
+    // Read data registers, clocked only by a load.  The load comes late from
+    // the dispatch decision, so it drives one gate enable instead of the
+    // selects of 43 flops.  The pointers stay on the free-running clock,
+    // because they must leave reset with the core side.
+    logic read_clk;
+
+    fbc_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_mode),
+        .gclk        (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_index <= 10'd0;
+            read_first <= 1'b0;
+            read_data  <= 32'd0;
+        end else begin
+            read_index <= read_entry[41:32];
+            read_first <= read_entry[42];
+            read_data  <= read_entry[31:0];
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_side_active <= 1'b0;
@@ -226,9 +252,6 @@ module fbc_capture_fifo (
             read_slot        <= 16'd1;
             read_gray        <= 5'd0;
             read_valid       <= 1'b0;
-            read_index       <= 10'd0;
-            read_first       <= 1'b0;
-            read_data        <= 32'd0;
         end else begin
             read_side_active <= 1'b1;
             if (load) begin
@@ -236,9 +259,6 @@ module fbc_capture_fifo (
                 read_slot    <= {read_slot[14:0], read_slot[15]};
                 read_gray    <= read_next ^ (read_next >> 1);
                 read_valid   <= 1'b1;
-                read_index   <= read_entry[41:32];
-                read_first   <= read_entry[42];
-                read_data    <= read_entry[31:0];
             end else if (read_ready) begin
                 read_valid <= 1'b0;
             end

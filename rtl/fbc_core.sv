@@ -110,6 +110,7 @@ module fbc_core #(
         .overflow           (overflow),
         .clk                (clk),
         .rst_n              (datapath_rst_n),
+        .test_mode          (test_mode),
         .read_valid         (word_valid),
         .read_index         (word_index),
         .read_first         (word_first),

@@ -6,9 +6,9 @@ module fbc_equiv_table (
     input  logic       clk,
     input  logic       rst_n,
     input  logic [5:0] lookup_label,
-    input  logic [5:0] match_label,
     output logic [5:0] lookup_root,
     output logic       lookup_match,
+    input  logic [5:0] match_root,
     input  logic [5:0] compare_root,
     input  logic       create,
     input  logic [5:0] create_label,
@@ -19,9 +19,10 @@ module fbc_equiv_table (
     logic [5:0]  root_of [64];
     logic [63:0] match;
 
-    // Every entry is compared ahead of the lookup, so the merge decision is
-    // a one-bit select rather than a select followed by a compare.  The match
-    // select takes its own copy of the lookup label, which always equals it.
+    // The merge check compares the looked-up root with its own copy of the
+    // compare value, which always equals compare_root.  The 64 compares of
+    // the merge update then stay off the check, so the compare value drives
+    // six gates there instead of 384.
     always_comb begin
         for (int label = 0; label < 64; label++) begin
             match[label] = root_of[label] == compare_root;
@@ -29,7 +30,7 @@ module fbc_equiv_table (
     end
 
     assign lookup_root  = root_of[lookup_label];
-    assign lookup_match = match[match_label];
+    assign lookup_match = lookup_root == match_root;
 
     // In a merge the compare value is the victim.  Every label pointing at
     // it moves to the survivor in one cycle, so a lookup returns a root.

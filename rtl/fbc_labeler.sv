@@ -36,9 +36,9 @@ module fbc_labeler (
     localparam int START_WAIT  = 30;
     localparam int MAX_BITS    = 256;
 
-    // Six rows cover the five cycles from a request to its row in the queue,
+    // Seven rows cover the six cycles from a request to its row in the queue,
     // so a request never waits for the load decision of the same cycle
-    localparam int QUEUE_DEPTH = 6;
+    localparam int QUEUE_DEPTH = 7;
 
     // One read select copy per 32 row bits, and one for the row number
     localparam int SELECT_COPIES = 5;
@@ -132,6 +132,7 @@ module fbc_labeler (
 
     logic [1:0]   state;
     logic [5:0]   timer;
+    logic         finish_seen;
 
     // row requests and queue
     logic [15:0]  groups_left;
@@ -146,9 +147,10 @@ module fbc_labeler (
     logic [7:0]   candidate_row;
     logic         candidate_adjacent;
     logic [2:0]   outstanding;
-    logic [2:0]   arrive_valid;
-    logic [7:0]   arrive_row [3];
-    logic [2:0]   arrive_adjacent;
+    logic [3:0]   arrive_valid;
+    logic [7:0]   arrive_row [4];
+    logic [3:0]   arrive_adjacent;
+    logic [127:0] arrive_bits;
     logic         request_adjacent;
     logic [127:0] queue_bits     [QUEUE_DEPTH];
     logic [8:0]   queue_first    [QUEUE_DEPTH];
@@ -184,10 +186,9 @@ module fbc_labeler (
     logic         run_id;
     logic [5:0]   compare_root;
 
-    // Copies of look_label and compare_root for the merge check alone, so the
-    // 64-way compare and select each have their own driver.  They are held
-    // inverted, which keeps synthesis from merging them with the originals.
-    logic [5:0]   match_label_inverse;
+    // Copy of compare_root for the 64 compares of a merge, so the merge check
+    // keeps the original to itself.  It is held inverted, which keeps
+    // synthesis from merging it with the original.
     logic [5:0]   match_root_inverse;
 
     // labels in use and row label buffer
@@ -311,10 +312,9 @@ module fbc_labeler (
     // Rows load in request order, so a row follows the loaded row exactly
     // when it follows the previous request.  The flag is set at the request,
     // and the first bit is found on arrival, which keeps the row compare and
-    // the search off the load path.
-    logic [127:0] arrive_bits;
-
-    assign arrive_bits = row_data & ~col_mask;
+    // the search off the load path.  The row is registered on arrival first,
+    // because the bank select and the wires from the read registers leave no
+    // time for the search in the same cycle.
 
     always_comb begin
         front_bits     = '0;
@@ -525,9 +525,9 @@ module fbc_labeler (
         .clk          (clk),
         .rst_n        (rst_n),
         .lookup_label (look_label),
-        .match_label  (~match_label_inverse),
         .lookup_root  (lookup_root),
         .lookup_match (lookup_match),
+        .match_root   (compare_root),
         .compare_root (~match_root_inverse),
         .create       (create),
         .create_label (run_root),
@@ -620,11 +620,13 @@ module fbc_labeler (
         if (!rst_n) begin
             state         <= STATE_IDLE;
             timer         <= '0;
+            finish_seen   <= 1'b0;
             done          <= 1'b0;
             fail_bits     <= 1'b0;
             fail_clusters <= 1'b0;
         end else begin
-            done <= 1'b0;
+            done        <= 1'b0;
+            finish_seen <= finish;
             case (state)
                 STATE_IDLE : begin
                     if (start) begin
@@ -638,16 +640,22 @@ module fbc_labeler (
                     timer <= timer + 6'd1;
                     if (timer == 6'(START_WAIT - 1)) begin
                         state <= STATE_RUN;
+                        timer <= '0;
                     end
                 end
                 STATE_RUN : begin
+                    // A finish is taken a cycle late and the drain starts one
+                    // count on, so done keeps its cycle and the late merge
+                    // check stays off the state.  Once reached, the finish
+                    // condition holds until the state moves.
                     if (failing) begin
                         fail_bits     <= over_bits;
                         fail_clusters <= over_labels;
+                        state         <= STATE_DRAIN;
                     end
-                    if (failing || finish) begin
+                    if (finish_seen) begin
                         state <= STATE_DRAIN;
-                        timer <= '0;
+                        timer <= 6'd1;
                     end
                 end
                 default : begin
@@ -662,7 +670,7 @@ module fbc_labeler (
     end
 
     // Row requests.  The buffer registers row_read beside the SRAMs, so a row
-    // arrives three cycles after it.
+    // arrives three cycles after it and is registered in the fourth.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             row_read           <= 1'b0;
@@ -683,13 +691,16 @@ module fbc_labeler (
             arrive_valid       <= '0;
             arrive_row         <= '{default: '0};
             arrive_adjacent    <= '0;
+            arrive_bits        <= '0;
         end else begin
             row_read        <= issue;
-            arrive_valid    <= {arrive_valid[1:0], row_read};
+            arrive_valid    <= {arrive_valid[2:0], row_read};
             arrive_row[0]   <= row_address;
             arrive_row[1]   <= arrive_row[0];
             arrive_row[2]   <= arrive_row[1];
-            arrive_adjacent <= {arrive_adjacent[1:0], request_adjacent};
+            arrive_row[3]   <= arrive_row[2];
+            arrive_adjacent <= {arrive_adjacent[2:0], request_adjacent};
+            arrive_bits     <= row_data & ~col_mask;
             if (state == STATE_IDLE) begin
                 groups_left        <= group_occupied;
                 current_group_rows <= '0;
@@ -697,7 +708,11 @@ module fbc_labeler (
                 candidate_valid    <= 1'b0;
                 outstanding        <= '0;
             end else begin
-                outstanding <= outstanding + 3'(issue) - 3'(load_row);
+                if (load_row) begin
+                    outstanding <= outstanding + 3'(issue) - 3'd1;
+                end else begin
+                    outstanding <= outstanding + 3'(issue);
+                end
 
                 // candidate row
                 if (take) begin
@@ -745,14 +760,20 @@ module fbc_labeler (
                 queue_write <= '0;
                 queue_count <= '0;
             end else begin
-                if (arrive_valid[2]) begin
+                if (arrive_valid[3]) begin
                     queue_bits[queue_write]     <= arrive_bits;
                     queue_first[queue_write]    <= lowest_set({128'b0, arrive_bits});
-                    queue_row[queue_write]      <= arrive_row[2];
-                    queue_adjacent[queue_write] <= arrive_adjacent[2];
+                    queue_row[queue_write]      <= arrive_row[3];
+                    queue_adjacent[queue_write] <= arrive_adjacent[3];
                     queue_write                 <= (queue_write == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write + 3'd1;
                 end
-                queue_count <= queue_count + 3'(arrive_valid[2]) - 3'(load_row);
+
+                // load_row comes late, so it picks between two sums
+                if (load_row) begin
+                    queue_count <= queue_count + 3'(arrive_valid[3]) - 3'd1;
+                end else begin
+                    queue_count <= queue_count + 3'(arrive_valid[3]);
+                end
             end
         end
     end
@@ -859,18 +880,15 @@ module fbc_labeler (
         if (!rst_n) begin
             head_column         <= '0;
             look_label          <= '0;
-            match_label_inverse <= '1;
             look_valid          <= 1'b0;
             second_label        <= '0;
             second_valid        <= 1'b0;
         end else if (start_step) begin
             look_label          <= second_label;
-            match_label_inverse <= ~second_label;
             look_valid          <= second_valid;
         end else begin
             head_column         <= pending_column;
             look_label          <= pending_look_label;
-            match_label_inverse <= ~pending_look_label;
             look_valid          <= pending_look_valid;
             second_label        <= high_label;
             second_valid        <= pending_second_valid;

@@ -109,13 +109,13 @@ module fbc_rule_unit (
     endfunction
 
     // One-hot of a position from three predecoded 3-bit fields
-    function automatic logic [447:0] one_hot(input logic enable, input logic [8:0] position);
+    function automatic logic [447:0] one_hot(input logic [8:0] position);
         logic [7:0]   high;
         logic [7:0]   middle;
         logic [7:0]   low;
         logic [447:0] result;
         for (int i = 0; i < 8; i++) begin
-            high[i]   = enable && (position[8:6] == 3'(i));
+            high[i]   = position[8:6] == 3'(i);
             middle[i] = position[5:3] == 3'(i);
             low[i]    = position[2:0] == 3'(i);
         end
@@ -210,51 +210,53 @@ module fbc_rule_unit (
     // ------------------------------------------------------------------------
 
     // The search over pending takes two cycles.  The first registers the
-    // lowest bit of each 32-bit group, and the second picks the lowest group.
-    // A step result is therefore fresh two cycles after the step, and the
-    // table fill sees each pending vector one cycle late.
+    // lowest bit of each 32-bit group and the lowest group as a one-hot
+    // vector, and the second only selects.  A step result is therefore fresh
+    // two cycles after the step, and the table fill sees each pending vector
+    // one cycle late.
     logic [5:0]       group_search [14];
+    logic [13:0]      group_any;
+    logic [13:0]      groups_before;
     logic [13:0]      group_found;
+    logic [13:0]      group_first;
     logic [13:0][4:0] group_index;
 
+    // Prefix OR and select are written as trees, because the area mapping
+    // keeps a chain as a chain
     always_comb begin
         for (int group = 0; group < 14; group++) begin
             group_search[group] = lowest_of_group(pending[32*group +: 32]);
+            group_any[group]    = |pending[32*group +: 32];
+        end
+        groups_before = {group_any[12:0], 1'b0};
+        for (int span = 1; span < 14; span = span * 2) begin
+            for (int group = 13; group >= span; group--) begin
+                groups_before[group] = groups_before[group] | groups_before[group - span];
+            end
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             group_found <= '0;
+            group_first <= '0;
             group_index <= '0;
         end else begin
+            group_found <= group_any;
+            group_first <= group_any & ~groups_before;
             for (int group = 0; group < 14; group++) begin
-                group_found[group] <= group_search[group][5];
                 group_index[group] <= group_search[group][4:0];
             end
         end
     end
 
-    // The lowest group is taken as a one-hot select, so the group index and
-    // the position within it come from one AND-OR select each
-    logic [13:0]  groups_below;
-    logic [13:0]  group_first;
+    // Position of the lowest group, one AND-OR select
     logic         found;
     logic [8:0]   position;
     logic         step_fresh;
-
-    // Prefix OR and select are written as trees, because the area mapping
-    // keeps a chain as a chain
-    logic [8:0] selected [16];
+    logic [8:0]   selected [16];
 
     always_comb begin
-        groups_below = {group_found[12:0], 1'b0};
-        for (int span = 1; span < 14; span = span * 2) begin
-            for (int group = 13; group >= span; group--) begin
-                groups_below[group] = groups_below[group] | groups_below[group - span];
-            end
-        end
-        group_first = group_found & ~groups_below;
         for (int group = 0; group < 16; group++) begin
             selected[group] = (group < 14 && group_first[group % 14]) ? {4'(group), group_index[group % 14]} : 9'd0;
         end
@@ -343,10 +345,12 @@ module fbc_rule_unit (
         endcase
     end
 
-    // Search step, clearing the position found
-    assign step = ((state == STATE_CROSS) && ((!row_taken && step_fresh) || make))
-                  || ((state == STATE_BODY) && (reason == 3'd0) && step_fresh && step_found
-                      && ((step_position[8:7] == 2'b11) || make));
+    // Search step, clearing the position found.  It is written from flops
+    // alone, without the record decode, because it gates all 448 pending bits.
+    assign step = step_fresh
+                  && (((state == STATE_CROSS) && (!row_taken || next_free))
+                      || ((state == STATE_BODY) && (reason == 3'd0) && step_found
+                          && ((step_position[8:7] == 2'b11) || next_free)));
 
     assign made_last = (state == STATE_HEADER) ? (records_following == 7'd0) : (records_made + 7'd1 == records_following);
 
@@ -531,7 +535,7 @@ module fbc_rule_unit (
             end else if (state == STATE_FILL) begin
                 pending[255:0] <= above_lowest(pending[255:0]);
             end else begin
-                pending <= pending & ~one_hot(step, step_position);
+                pending <= pending & ~(one_hot(step_position) & {448{step}});
             end
             // Header fields and root counts follow the engine until capture,
             // which then moves the state alone

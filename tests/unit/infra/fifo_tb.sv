@@ -64,6 +64,7 @@ module fifo_tb;
         .overflow           (overflow),
         .clk                (clk),
         .rst_n              (core_datapath_rst_n),
+        .test_mode          (test_mode),
         .read_valid         (read_valid),
         .read_index         (read_index),
         .read_data          (read_data),
