@@ -6,6 +6,7 @@ module fbc_equiv_table (
     input  logic       clk,
     input  logic       rst_n,
     input  logic [5:0] lookup_label,
+    input  logic [5:0] lookup_copy,
     output logic [5:0] lookup_root,
     output logic       lookup_match,
     input  logic [5:0] match_root,
@@ -19,17 +20,24 @@ module fbc_equiv_table (
     logic [5:0]  root_of [64];
     logic [63:0] match;
 
-    // The merge check compares the looked-up root with its own copy of the
-    // compare value, which always equals compare_root.  The 64 compares of
-    // the merge update then stay off the check, so the compare value drives
-    // six gates there instead of 384.
+    // match_root always equals compare_root but has its own driver.  The
+    // merge check compares it with the looked-up root, so the check does not
+    // wait for the 64 compares of the merge update and their wide fan.
     always_comb begin
         for (int label = 0; label < 64; label++) begin
             match[label] = root_of[label] == compare_root;
         end
     end
 
-    assign lookup_root  = root_of[lookup_label];
+    // lookup_copy always equals lookup_label.  Each drives the select of
+    // three root bits, which halves the fan of the select lines.
+    always_comb begin
+        for (int i = 0; i < 3; i++) begin
+            lookup_root[i]     = root_of[lookup_label][i];
+            lookup_root[i + 3] = root_of[lookup_copy][i + 3];
+        end
+    end
+
     assign lookup_match = lookup_root == match_root;
 
     // In a merge the compare value is the victim.  Every label pointing at

@@ -147,10 +147,13 @@ module fbc_labeler (
     logic [7:0]   candidate_row;
     logic         candidate_adjacent;
     logic [2:0]   outstanding;
+    logic [2:0]   outstanding_with_load;
     logic [3:0]   arrive_valid;
     logic [7:0]   arrive_row [4];
     logic [3:0]   arrive_adjacent;
     logic [127:0] arrive_bits;
+    logic [7:0]   arrive_group_found;
+    logic [3:0]   arrive_group_index [8];
     logic         request_adjacent;
     logic [127:0] queue_bits     [QUEUE_DEPTH];
     logic [8:0]   queue_first    [QUEUE_DEPTH];
@@ -158,6 +161,7 @@ module fbc_labeler (
     logic         queue_adjacent [QUEUE_DEPTH];
     logic [2:0]   queue_write;
     logic [2:0]   queue_count;
+    logic [2:0]   queued_with_load;
     logic [QUEUE_DEPTH-1:0] read_select [SELECT_COPIES];
 
     // current and above rows
@@ -185,6 +189,11 @@ module fbc_labeler (
     logic         run_new;
     logic         run_id;
     logic [5:0]   compare_root;
+
+    // Copy of look_label for half of the lookup select.  Like the copy of
+    // compare_root below, it is held inverted, which keeps synthesis from
+    // merging it with the original.
+    logic [5:0]   look_label_inverse;
 
     // Copy of compare_root for the 64 compares of a merge, so the merge check
     // keeps the original to itself.  It is held inverted, which keeps
@@ -292,6 +301,12 @@ module fbc_labeler (
     assign row_found        = current_group_rows & ~rows_before;
     assign rows_after_found = current_group_rows & ~row_found;
 
+    // The request and queue counts take a row load one cycle late, from
+    // load_delay, so the late load decision reaches no counter.  The counts
+    // of this cycle are the registers less that load.
+    assign outstanding = outstanding_with_load - 3'(load_delay);
+    assign queue_count = queued_with_load - 3'(load_delay);
+
     assign issue      = requesting && candidate_valid && (outstanding < 3'(QUEUE_DEPTH));
     assign take       = requesting && (!candidate_valid || issue);
     assign group_move = requesting && (!row_search[4] || (take && (rows_after_found == 16'd0)));
@@ -314,7 +329,38 @@ module fbc_labeler (
     // and the first bit is found on arrival, which keeps the row compare and
     // the search off the load path.  The row is registered on arrival first,
     // because the bank select and the wires from the read registers leave no
-    // time for the search in the same cycle.
+    // time for the search in the same cycle.  The search is split in two
+    // around that register: the lowest bit of each 16-bit group before it,
+    // the lowest group after it.
+    logic [127:0] row_bits;
+    logic [4:0]   row_group_search [8];
+    logic [7:0]   groups_before_first;
+    logic [6:0]   first_terms [8];
+    logic [8:0]   arrive_first;
+
+    assign row_bits = row_data & ~col_mask;
+
+    always_comb begin
+        for (int group = 0; group < 8; group++) begin
+            row_group_search[group] = lowest_of_group(row_bits[16*group +: 16]);
+        end
+        groups_before_first = {arrive_group_found[6:0], 1'b0};
+        for (int span = 1; span < 8; span = span * 2) begin
+            for (int group = 7; group >= span; group--) begin
+                groups_before_first[group] = groups_before_first[group] | groups_before_first[group - span];
+            end
+        end
+        for (int group = 0; group < 8; group++) begin
+            first_terms[group] = (arrive_group_found[group] && !groups_before_first[group])
+                                 ? {3'(group), arrive_group_index[group]} : 7'd0;
+        end
+        for (int level = 0; level < 3; level++) begin
+            for (int i = 0; i < (4 >> level); i++) begin
+                first_terms[i] = first_terms[2*i] | first_terms[2*i+1];
+            end
+        end
+        arrive_first = {|arrive_group_found, 1'b0, first_terms[0]};
+    end
 
     always_comb begin
         front_bits     = '0;
@@ -525,6 +571,7 @@ module fbc_labeler (
         .clk          (clk),
         .rst_n        (rst_n),
         .lookup_label (look_label),
+        .lookup_copy  (~look_label_inverse),
         .lookup_root  (lookup_root),
         .lookup_match (lookup_match),
         .match_root   (compare_root),
@@ -687,11 +734,13 @@ module fbc_labeler (
             candidate_row          <= '0;
             candidate_adjacent     <= 1'b0;
             request_adjacent       <= 1'b0;
-            outstanding            <= '0;
+            outstanding_with_load  <= '0;
             arrive_valid       <= '0;
             arrive_row         <= '{default: '0};
             arrive_adjacent    <= '0;
             arrive_bits        <= '0;
+            arrive_group_found <= '0;
+            arrive_group_index <= '{default: '0};
         end else begin
             row_read        <= issue;
             arrive_valid    <= {arrive_valid[2:0], row_read};
@@ -700,19 +749,19 @@ module fbc_labeler (
             arrive_row[2]   <= arrive_row[1];
             arrive_row[3]   <= arrive_row[2];
             arrive_adjacent <= {arrive_adjacent[2:0], request_adjacent};
-            arrive_bits     <= row_data & ~col_mask;
+            arrive_bits     <= row_bits;
+            for (int group = 0; group < 8; group++) begin
+                arrive_group_found[group] <= row_group_search[group][4];
+                arrive_group_index[group] <= row_group_search[group][3:0];
+            end
             if (state == STATE_IDLE) begin
                 groups_left        <= group_occupied;
                 current_group_rows <= '0;
                 next_group_valid   <= 1'b0;
                 candidate_valid    <= 1'b0;
-                outstanding        <= '0;
+                outstanding_with_load <= '0;
             end else begin
-                if (load_row) begin
-                    outstanding <= outstanding + 3'(issue) - 3'd1;
-                end else begin
-                    outstanding <= outstanding + 3'(issue);
-                end
+                outstanding_with_load <= outstanding + 3'(issue);
 
                 // candidate row
                 if (take) begin
@@ -754,26 +803,20 @@ module fbc_labeler (
             queue_row      <= '{default: '0};
             queue_adjacent <= '{default: '0};
             queue_write    <= '0;
-            queue_count    <= '0;
+            queued_with_load <= '0;
         end else begin
             if (state == STATE_IDLE) begin
                 queue_write <= '0;
-                queue_count <= '0;
+                queued_with_load <= '0;
             end else begin
                 if (arrive_valid[3]) begin
                     queue_bits[queue_write]     <= arrive_bits;
-                    queue_first[queue_write]    <= lowest_set({128'b0, arrive_bits});
+                    queue_first[queue_write]    <= arrive_first;
                     queue_row[queue_write]      <= arrive_row[3];
                     queue_adjacent[queue_write] <= arrive_adjacent[3];
                     queue_write                 <= (queue_write == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write + 3'd1;
                 end
-
-                // load_row comes late, so it picks between two sums
-                if (load_row) begin
-                    queue_count <= queue_count + 3'(arrive_valid[3]) - 3'd1;
-                end else begin
-                    queue_count <= queue_count + 3'(arrive_valid[3]);
-                end
+                queued_with_load <= queue_count + 3'(arrive_valid[3]);
             end
         end
     end
@@ -880,15 +923,18 @@ module fbc_labeler (
         if (!rst_n) begin
             head_column         <= '0;
             look_label          <= '0;
+            look_label_inverse  <= '1;
             look_valid          <= 1'b0;
             second_label        <= '0;
             second_valid        <= 1'b0;
         end else if (start_step) begin
             look_label          <= second_label;
+            look_label_inverse  <= ~second_label;
             look_valid          <= second_valid;
         end else begin
             head_column         <= pending_column;
             look_label          <= pending_look_label;
+            look_label_inverse  <= ~pending_look_label;
             look_valid          <= pending_look_valid;
             second_label        <= high_label;
             second_valid        <= pending_second_valid;

@@ -108,17 +108,9 @@ module fbc_rule_unit (
         return result;
     endfunction
 
-    // One-hot of a position from three predecoded 3-bit fields
-    function automatic logic [447:0] one_hot(input logic [8:0] position);
-        logic [7:0]   high;
-        logic [7:0]   middle;
-        logic [7:0]   low;
+    // One-hot of a position from its three decoded 3-bit fields
+    function automatic logic [447:0] one_hot(input logic [7:0] high, input logic [7:0] middle, input logic [7:0] low);
         logic [447:0] result;
-        for (int i = 0; i < 8; i++) begin
-            high[i]   = position[8:6] == 3'(i);
-            middle[i] = position[5:3] == 3'(i);
-            low[i]    = position[2:0] == 3'(i);
-        end
         for (int i = 0; i < 448; i++) begin
             result[i] = high[i/64] & middle[(i/8)%8] & low[i%8];
         end
@@ -164,15 +156,23 @@ module fbc_rule_unit (
     // at 256-383, roots at 384-447.  Every step clears the bit it found.
     logic [447:0] pending;
     logic         pending_load;
+    logic         loading;
+    logic         filling;
     logic         row_taken;
     logic [1:0]   step_settle;
     logic         step_found;
     logic [8:0]   step_position;
+    logic [7:0]   step_high;
+    logic [7:0]   clear_high;
+    logic [7:0]   step_middle;
+    logic [7:0]   step_low;
 
     // row-line table, filled and emptied by shifting toward entry 0
     logic [15:0]  line_table [TABLE_DEPTH];
     logic [5:0]   reads_issued;
     logic [5:0]   shifts_done;
+    logic         shift_last;
+    logic         shifts_complete;
     logic [1:0]   summary_pending;
     logic [4:0]   column_slice;
     logic [7:0]   column_bits;
@@ -210,43 +210,65 @@ module fbc_rule_unit (
     // ------------------------------------------------------------------------
 
     // The search over pending takes two cycles.  The first registers the
-    // lowest bit of each 32-bit group and the lowest group as a one-hot
-    // vector, and the second only selects.  A step result is therefore fresh
-    // two cycles after the step, and the table fill sees each pending vector
-    // one cycle late.
+    // lowest bit of each 32-bit group, whether each group is set, and for
+    // each group whether a lower group of its cluster of four is set.  The
+    // second finishes the priority over the clusters and selects.  A step
+    // result is therefore fresh two cycles after the step, and the table
+    // fill sees each pending vector one cycle late.
     logic [5:0]       group_search [14];
     logic [13:0]      group_any;
-    logic [13:0]      groups_before;
+    logic [13:0]      local_before;
+    logic [3:0]       cluster_any;
     logic [13:0]      group_found;
-    logic [13:0]      group_first;
+    logic [13:0]      group_local_before;
+    logic [3:0]       cluster_found;
     logic [13:0][4:0] group_index;
 
-    // Prefix OR and select are written as trees, because the area mapping
-    // keeps a chain as a chain
     always_comb begin
         for (int group = 0; group < 14; group++) begin
             group_search[group] = lowest_of_group(pending[32*group +: 32]);
             group_any[group]    = |pending[32*group +: 32];
         end
-        groups_before = {group_any[12:0], 1'b0};
-        for (int span = 1; span < 14; span = span * 2) begin
-            for (int group = 13; group >= span; group--) begin
-                groups_before[group] = groups_before[group] | groups_before[group - span];
+        for (int group = 0; group < 14; group++) begin
+            local_before[group] = 1'b0;
+            for (int lower = 0; lower < group; lower++) begin
+                if (lower / 4 == group / 4) begin
+                    local_before[group] = local_before[group] | group_any[lower];
+                end
             end
+        end
+        cluster_any = '0;
+        for (int group = 0; group < 14; group++) begin
+            cluster_any[group / 4] = cluster_any[group / 4] | group_any[group];
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            group_found <= '0;
-            group_first <= '0;
-            group_index <= '0;
+            group_found        <= '0;
+            group_local_before <= '0;
+            cluster_found      <= '0;
+            group_index        <= '0;
         end else begin
-            group_found <= group_any;
-            group_first <= group_any & ~groups_before;
+            group_found        <= group_any;
+            group_local_before <= local_before;
+            cluster_found      <= cluster_any;
             for (int group = 0; group < 14; group++) begin
                 group_index[group] <= group_search[group][4:0];
             end
+        end
+    end
+
+    logic [3:0]   clusters_before;
+    logic [13:0]  group_first;
+
+    always_comb begin
+        clusters_before[0] = 1'b0;
+        clusters_before[1] = cluster_found[0];
+        clusters_before[2] = cluster_found[0] | cluster_found[1];
+        clusters_before[3] = cluster_found[0] | cluster_found[1] | cluster_found[2];
+        for (int group = 0; group < 14; group++) begin
+            group_first[group] = group_found[group] & ~group_local_before[group] & ~clusters_before[group / 4];
         end
     end
 
@@ -346,7 +368,7 @@ module fbc_rule_unit (
     end
 
     // Search step, clearing the position found.  It is written from flops
-    // alone, without the record decode, because it gates all 448 pending bits.
+    // alone, without the record decode.
     assign step = step_fresh
                   && (((state == STATE_CROSS) && (!row_taken || next_free))
                       || ((state == STATE_BODY) && (reason == 3'd0) && step_found
@@ -362,8 +384,10 @@ module fbc_rule_unit (
     // follow the last summary word, so the entries stay in row order.  The
     // first fill cycle is skipped, as its search still shows the vector from
     // before the copy.
-    assign read_more  = (state == STATE_FILL) && fill_started && row_search[9] && (reads_issued != 6'(TABLE_DEPTH));
-    assign fill_shift = (state == STATE_FILL) && (shifts_done != 6'(TABLE_DEPTH))
+    // The fill decodes take the filling flop and flags of the shift count,
+    // because table_ready returns as capture within the same cycle
+    assign read_more  = filling && fill_started && row_search[9] && (reads_issued != 6'(TABLE_DEPTH));
+    assign fill_shift = filling && !shifts_complete
                         && (summary_pending[1] || (reads_done && !summary_read && summary_pending == 2'b00));
 
     // ------------------------------------------------------------------------
@@ -375,12 +399,20 @@ module fbc_rule_unit (
             state             <= STATE_IDLE;
             pending           <= '0;
             pending_load      <= 1'b0;
+            loading           <= 1'b1;
+            filling           <= 1'b0;
             row_taken         <= 1'b0;
             step_settle       <= '0;
             step_found        <= 1'b0;
             step_position     <= '0;
+            step_high         <= '0;
+            clear_high        <= '0;
+            step_middle       <= '0;
+            step_low          <= '0;
             reads_issued      <= '0;
             shifts_done       <= '0;
+            shift_last        <= 1'b0;
+            shifts_complete   <= 1'b0;
             summary_read      <= 1'b0;
             summary_address   <= '0;
             summary_pending   <= '0;
@@ -410,10 +442,21 @@ module fbc_rule_unit (
             cluster_read    <= 1'b0;
             summary_pending <= {summary_pending[0], summary_read};
 
-            // search result, stale for two cycles after a step
+            // Search result, stale for two cycles after a load and three after
+            // a step.  The step clears its position one cycle late, from
+            // flops, because the clear reaches all 448 pending bits.  The
+            // position fields still hold the stepped position in that cycle.
             step_found    <= found;
             step_position <= position;
-            if (step || pending_load) begin
+            for (int i = 0; i < 8; i++) begin
+                step_high[i]   <= position[8:6] == 3'(i);
+                step_middle[i] <= position[5:3] == 3'(i);
+                step_low[i]    <= position[2:0] == 3'(i);
+                clear_high[i]  <= step && step_high[i];
+            end
+            if (step) begin
+                step_settle <= 2'd3;
+            end else if (pending_load) begin
                 step_settle <= 2'd2;
             end else if (step_settle != 2'd0) begin
                 step_settle <= step_settle - 2'd1;
@@ -426,27 +469,32 @@ module fbc_rule_unit (
                 reads_issued    <= reads_issued + 6'd1;
             end
             if (fill_shift) begin
-                shifts_done <= shifts_done + 6'd1;
+                shifts_done     <= shifts_done + 6'd1;
+                shift_last      <= shifts_done == 6'(TABLE_DEPTH - 2);
+                shifts_complete <= shift_last;
             end
 
             case (state)
                 STATE_IDLE : begin
                     if (start_lines) begin
-                        state        <= STATE_FILL;
-                        table_done   <= 1'b0;
-                        shifts_done  <= '0;
-                        column_slice <= '0;
-                        column_bits  <= '0;
-                        column_lines <= '0;
-                        reads_issued <= '0;
-                        reads_done   <= 1'b0;
+                        state           <= STATE_FILL;
+                        table_done      <= 1'b0;
+                        shifts_done     <= '0;
+                        shift_last      <= 1'b0;
+                        shifts_complete <= 1'b0;
+                        column_slice    <= '0;
+                        column_bits     <= '0;
+                        column_lines    <= '0;
+                        reads_issued    <= '0;
+                        reads_done      <= 1'b0;
                     end
                 end
                 STATE_FILL : begin
-                    // column lines counted eight a cycle, selection registered
+                    // Column lines are counted eight a cycle from the copy,
+                    // which holds the final column mask throughout the fill
                     if (!column_slice[4]) begin
                         column_slice <= column_slice + 5'd1;
-                        column_bits  <= col_mask[{column_slice[3:0], 3'b000} +: 8];
+                        column_bits  <= pending[256 + {column_slice[3:0], 3'b000} +: 8];
                     end else begin
                         column_bits  <= '0;
                     end
@@ -529,13 +577,21 @@ module fbc_rule_unit (
             // pending_load.  The engine starts its next block two cycles after
             // capture at the earliest, which keeps the masks and roots valid
             // for the load.
+            // loading and filling are the next cycle's pending_load or idle
+            // state and fill state, kept in flops of their own because they
+            // select all 448 bits of pending
             pending_load <= capture;
-            if (pending_load || (state == STATE_IDLE)) begin
+            loading      <= capture
+                            || ((state == STATE_IDLE) && !start_lines)
+                            || ((state == STATE_SEND) && !next_valid && !current_valid);
+            filling      <= !capture
+                            && (((state == STATE_IDLE) && start_lines) || (state == STATE_FILL));
+            if (loading) begin
                 pending <= {root_valid, col_mask, row_mask};
-            end else if (state == STATE_FILL) begin
+            end else if (filling) begin
                 pending[255:0] <= above_lowest(pending[255:0]);
             end else begin
-                pending <= pending & ~(one_hot(step_position) & {448{step}});
+                pending <= pending & ~one_hot(clear_high, step_middle, step_low);
             end
             // Header fields and root counts follow the engine until capture,
             // which then moves the state alone
@@ -617,7 +673,7 @@ module fbc_rule_unit (
 
     // Ready is raised in the cycle of the last shift.  A capture in that
     // cycle is still safe, because the first row record is made later.
-    assign table_full  = (state == STATE_FILL) && fill_shift && (shifts_done == 6'(TABLE_DEPTH - 1));
+    assign table_full  = fill_shift && shift_last;
     assign table_ready = table_done || table_full;
 
 endmodule
