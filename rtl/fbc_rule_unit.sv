@@ -174,9 +174,6 @@ module fbc_rule_unit (
     logic         shift_last;
     logic         shifts_complete;
     logic [1:0]   summary_pending;
-    logic [4:0]   column_slice;
-    logic [7:0]   column_bits;
-    logic [7:0]   column_lines;
     logic         table_done;
     logic         reads_done;
     logic         fill_started;
@@ -416,9 +413,6 @@ module fbc_rule_unit (
             summary_read      <= 1'b0;
             summary_address   <= '0;
             summary_pending   <= '0;
-            column_slice      <= '0;
-            column_bits       <= '0;
-            column_lines      <= '0;
             table_done        <= 1'b0;
             reads_done        <= 1'b0;
             fill_started      <= 1'b0;
@@ -482,23 +476,11 @@ module fbc_rule_unit (
                         shifts_done     <= '0;
                         shift_last      <= 1'b0;
                         shifts_complete <= 1'b0;
-                        column_slice    <= '0;
-                        column_bits     <= '0;
-                        column_lines    <= '0;
                         reads_issued    <= '0;
                         reads_done      <= 1'b0;
                     end
                 end
                 STATE_FILL : begin
-                    // Column lines are counted eight a cycle from the copy,
-                    // which holds the final column mask throughout the fill
-                    if (!column_slice[4]) begin
-                        column_slice <= column_slice + 5'd1;
-                        column_bits  <= pending[256 + {column_slice[3:0], 3'b000} +: 8];
-                    end else begin
-                        column_bits  <= '0;
-                    end
-                    column_lines <= column_lines + 8'(count_of({56'd0, column_bits}));
                     if (fill_started && !read_more) begin
                         reads_done <= 1'b1;
                     end
@@ -507,9 +489,12 @@ module fbc_rule_unit (
                     end
                 end
                 STATE_COUNT : begin
-                    // the cluster total takes one cycle after the copy
+                    // The cluster total takes one cycle after the copy.  In a
+                    // block without a fail the lines found are the row lines,
+                    // one summary read each, and the column lines, so the line
+                    // records number exactly the lines found.
                     cluster_total <= sum_of(root_counts);
-                    cross_record  <= (reason == 3'd0) && (reads_issued == 6'd1) && (column_lines == 8'd1);
+                    cross_record  <= (reason == 3'd0) && (reads_issued == 6'd1) && (header_lines == 8'd2);
                     if (cluster_wait != 2'd0) begin
                         cluster_wait <= cluster_wait - 2'd1;
                     end else begin
@@ -518,7 +503,7 @@ module fbc_rule_unit (
                         end else if (cross_record) begin
                             records_following <= 7'd1 + cluster_total;
                         end else begin
-                            records_following <= 7'(reads_issued) + 7'(column_lines) + cluster_total;
+                            records_following <= 7'(header_lines) + cluster_total;
                         end
                         state <= STATE_HEADER;
                     end

@@ -113,6 +113,10 @@ def write_cases(blocks, path):
     with open(path, "w") as out:
         out.write("// rule unit cases\n")
         for block in blocks:
+            # The engine reports every row and column line of a block
+            # without a fail in its line count
+            if block["reason"] == 0:
+                block["lines"] = bin(block["row_mask"]).count("1") + bin(block["col_mask"]).count("1")
             stream = records(block)
             control = (block["roots"] | block["engine"] << 64 | block["passes"] << 65 | block["sequence"] << 68
                        | block["lines"] << 76 | block["cycles"] << 84 | block["reason"] << 100
