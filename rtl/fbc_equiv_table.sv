@@ -7,6 +7,7 @@ module fbc_equiv_table (
     input  logic       rst_n,
     input  logic [5:0] lookup_label,
     input  logic [5:0] lookup_copy,
+    input  logic [5:0] lookup_valid,
     output logic [5:0] lookup_root,
     output logic       lookup_match,
     input  logic [5:0] match_root,
@@ -29,12 +30,14 @@ module fbc_equiv_table (
         end
     end
 
-    // lookup_copy always equals lookup_label.  Each drives the select of
-    // three root bits, which halves the fan of the select lines.
+    // lookup_copy always equals lookup_label, and lookup_valid does whenever
+    // the root is used.  Each drives the select of two root bits, which
+    // divides the fan of the select lines by three.
     always_comb begin
-        for (int i = 0; i < 3; i++) begin
+        for (int i = 0; i < 2; i++) begin
             lookup_root[i]     = root_of[lookup_label][i];
-            lookup_root[i + 3] = root_of[lookup_copy][i + 3];
+            lookup_root[i + 2] = root_of[lookup_copy][i + 2];
+            lookup_root[i + 4] = root_of[lookup_valid][i + 4];
         end
     end
 

@@ -190,10 +190,12 @@ module fbc_labeler (
     logic         run_id;
     logic [5:0]   compare_root;
 
-    // Copy of look_label for half of the lookup select.  Like the copy of
-    // compare_root below, it is held inverted, which keeps synthesis from
-    // merging it with the original.
+    // Copies of look_label for two thirds of the lookup select.  The first is
+    // held inverted, like the copy of compare_root below, and the second is
+    // zero while look_valid is low, when the root is not used.  Both are
+    // therefore kept apart from the original by synthesis.
     logic [5:0]   look_label_inverse;
+    logic [5:0]   look_label_valid;
 
     // Copy of compare_root for the 64 compares of a merge, so the merge check
     // keeps the original to itself.  It is held inverted, which keeps
@@ -572,6 +574,7 @@ module fbc_labeler (
         .rst_n        (rst_n),
         .lookup_label (look_label),
         .lookup_copy  (~look_label_inverse),
+        .lookup_valid (look_label_valid),
         .lookup_root  (lookup_root),
         .lookup_match (lookup_match),
         .match_root   (compare_root),
@@ -924,17 +927,20 @@ module fbc_labeler (
             head_column         <= '0;
             look_label          <= '0;
             look_label_inverse  <= '1;
+            look_label_valid    <= '0;
             look_valid          <= 1'b0;
             second_label        <= '0;
             second_valid        <= 1'b0;
         end else if (start_step) begin
             look_label          <= second_label;
             look_label_inverse  <= ~second_label;
+            look_label_valid    <= second_valid ? second_label : 6'd0;
             look_valid          <= second_valid;
         end else begin
             head_column         <= pending_column;
             look_label          <= pending_look_label;
             look_label_inverse  <= ~pending_look_label;
+            look_label_valid    <= pending_look_valid ? pending_look_label : 6'd0;
             look_valid          <= pending_look_valid;
             second_label        <= high_label;
             second_valid        <= pending_second_valid;

@@ -158,6 +158,11 @@ module fbc_rule_unit (
     logic         pending_load;
     logic         loading;
     logic         filling;
+    logic         loading_inverse;
+    logic         filling_inverse;
+    logic         loading_next;
+    logic         filling_next;
+    logic [447:0] pending_next;
     logic         row_taken;
     logic [1:0]   step_settle;
     logic         step_found;
@@ -398,6 +403,8 @@ module fbc_rule_unit (
             pending_load      <= 1'b0;
             loading           <= 1'b1;
             filling           <= 1'b0;
+            loading_inverse   <= 1'b0;
+            filling_inverse   <= 1'b1;
             row_taken         <= 1'b0;
             step_settle       <= '0;
             step_found        <= 1'b0;
@@ -564,20 +571,14 @@ module fbc_rule_unit (
             // for the load.
             // loading and filling are the next cycle's pending_load or idle
             // state and fill state, kept in flops of their own because they
-            // select all 448 bits of pending
-            pending_load <= capture;
-            loading      <= capture
-                            || ((state == STATE_IDLE) && !start_lines)
-                            || ((state == STATE_SEND) && !next_valid && !current_valid);
-            filling      <= !capture
-                            && (((state == STATE_IDLE) && start_lines) || (state == STATE_FILL));
-            if (loading) begin
-                pending <= {root_valid, col_mask, row_mask};
-            end else if (filling) begin
-                pending[255:0] <= above_lowest(pending[255:0]);
-            end else begin
-                pending <= pending & ~one_hot(clear_high, step_middle, step_low);
-            end
+            // select the bits of pending.  Each is kept a second time,
+            // inverted, for the upper part of the vector.
+            pending_load    <= capture;
+            loading         <= loading_next;
+            filling         <= filling_next;
+            loading_inverse <= !loading_next;
+            filling_inverse <= !filling_next;
+            pending         <= pending_next;
             // Header fields and root counts follow the engine until capture,
             // which then moves the state alone
             if ((state == STATE_IDLE) || (state == STATE_FILL)) begin
@@ -595,6 +596,33 @@ module fbc_rule_unit (
             if (capture) begin
                 state           <= STATE_COUNT;
                 cluster_wait    <= 2'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pending vector
+    // ------------------------------------------------------------------------
+
+    logic [255:0] filled_rows;
+    logic [447:0] cleared;
+
+    assign loading_next = capture
+                          || ((state == STATE_IDLE) && !start_lines)
+                          || ((state == STATE_SEND) && !next_valid && !current_valid);
+    assign filling_next = !capture && (((state == STATE_IDLE) && start_lines) || (state == STATE_FILL));
+
+    assign filled_rows = above_lowest(pending[255:0]);
+    assign cleared     = pending & ~one_hot(clear_high, step_middle, step_low);
+
+    always_comb begin
+        for (int i = 0; i < 448; i++) begin
+            if ((i < 224) ? loading : !loading_inverse) begin
+                pending_next[i] = (i < 256) ? row_mask[i % 256] : ((i < 384) ? col_mask[(i - 256) % 128] : root_valid[(i - 384) % 64]);
+            end else if ((i < 128) ? filling : ((i < 256) && !filling_inverse)) begin
+                pending_next[i] = filled_rows[i % 256];
+            end else begin
+                pending_next[i] = cleared[i];
             end
         end
     end
