@@ -21,9 +21,9 @@ module fbc_equiv_table (
     logic [5:0]  root_of [64];
     logic [63:0] match;
 
-    // match_root always equals compare_root but has its own driver.  The
-    // merge check compares it with the looked-up root, so the check does not
-    // wait for the 64 compares of the merge update and their wide fan.
+    // The merge check compares the looked-up root with match_root, the run's
+    // root.  The 64 compares of the merge update take compare_root, the
+    // absorbed root, so the check does not wait for their wide fan.
     always_comb begin
         for (int label = 0; label < 64; label++) begin
             match[label] = root_of[label] == compare_root;
@@ -43,8 +43,8 @@ module fbc_equiv_table (
 
     assign lookup_match = lookup_root == match_root;
 
-    // In a merge the compare value is the victim.  Every label pointing at
-    // it moves to the survivor in one cycle, so a lookup returns a root.
+    // Every label pointing at the absorbed root moves to the survivor in one
+    // cycle, so a lookup returns a root.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int label = 0; label < 64; label++) begin

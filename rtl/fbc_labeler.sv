@@ -188,19 +188,20 @@ module fbc_labeler (
     logic [5:0]   run_root;
     logic         run_new;
     logic         run_id;
-    logic [5:0]   compare_root;
+    logic [5:0]   check_root_inverse;
 
     // Copies of look_label for two thirds of the lookup select.  The first is
-    // held inverted, like the copy of compare_root below, and the second is
+    // held inverted, like the copy of victim_root below, and the second is
     // zero while look_valid is low, when the root is not used.  Both are
     // therefore kept apart from the original by synthesis.
     logic [5:0]   look_label_inverse;
     logic [5:0]   look_label_valid;
 
-    // Copy of compare_root for the 64 compares of a merge, so the merge check
-    // keeps the original to itself.  It is held inverted, which keeps
-    // synthesis from merging it with the original.
-    logic [5:0]   match_root_inverse;
+    // Root absorbed by a merge, taken from every lookup so the late merge
+    // decision reaches no root register.  The copy for the 64 compares of the
+    // merge is held inverted, which keeps synthesis from merging the two.
+    logic [5:0]   victim_root;
+    logic [5:0]   victim_root_inverse;
 
     // labels in use and row label buffer
     logic [63:0]  root_flags;
@@ -520,7 +521,7 @@ module fbc_labeler (
 
     assign labels_in_use = root_flags | current_refs | above_refs;
     assign free_search   = lowest_set({192'b0, ~labels_in_use});
-    assign all_in_use    = !free_search[8];
+    assign all_in_use    = &labels_in_use;
 
     assign slot_first  = head_valid && ((slot == SLOT_START) || (slot == SLOT_NEXT));
     assign merge_found = look_valid && !lookup_match;
@@ -543,9 +544,23 @@ module fbc_labeler (
     assign over_labels = head_valid && (slot == SLOT_START) && !look_valid && all_in_use;
     assign failing     = over_bits || over_labels;
 
-    assign head_free = !head_valid || head_last;
-    assign advance   = running && !failing && row_active && head_free && pending_valid;
-    assign row_end   = running && !failing && (!row_active || (head_free && !pending_valid));
+    // The head stays in a start cycle, and in a check cycle that finds a
+    // merge.  The steps below take the merge decision last, because it comes
+    // from the equivalence lookup near the end of the cycle.
+    logic         head_waits;
+    logic         head_checks;
+    logic         head_busy;
+    logic         step_ready;
+
+    assign head_waits  = head_valid && (slot == SLOT_START);
+    assign head_checks = head_valid && ((slot == SLOT_SECOND) || (slot == SLOT_NEXT));
+    assign head_busy   = head_waits || (head_checks && merge_found);
+    assign step_ready  = running && !failing && !head_waits;
+
+    assign head_free = !head_busy;
+    assign advance   = step_ready && row_active && pending_valid && !(head_checks && merge_found);
+    assign row_end   = running && !failing
+                       && (!row_active || (!pending_valid && !head_waits && !(head_checks && merge_found)));
     assign load_row  = row_end && front_valid;
     assign finish    = row_end && !front_valid && !rows_left;
 
@@ -577,8 +592,8 @@ module fbc_labeler (
         .lookup_valid (look_label_valid),
         .lookup_root  (lookup_root),
         .lookup_match (lookup_match),
-        .match_root   (compare_root),
-        .compare_root (~match_root_inverse),
+        .match_root   (~check_root_inverse),
+        .compare_root (~victim_root_inverse),
         .create       (create),
         .create_label (run_root),
         .merge        (merge),
@@ -608,7 +623,7 @@ module fbc_labeler (
 
     assign read_root    = head_valid && (slot == SLOT_SECOND) && !run_new;
     assign read_now     = read_root || merge;
-    assign read_address = (slot == SLOT_MERGE) ? compare_root : run_root;
+    assign read_address = (slot == SLOT_MERGE) ? victim_root : run_root;
     assign write_now    = writeback_valid && !read_now;
 
     assign cluster_en      = read_now || write_now;
@@ -653,7 +668,7 @@ module fbc_labeler (
         root_decode   = '0;
         victim_decode = '0;
         root_decode[run_root]       = 1'b1;
-        victim_decode[compare_root] = 1'b1;
+        victim_decode[victim_root]  = 1'b1;
     end
 
     assign refs_next   = (head_valid && (slot == SLOT_SECOND)) ? (current_refs | root_decode) : current_refs;
@@ -950,14 +965,15 @@ module fbc_labeler (
     // Head state and run roots
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            row_active         <= 1'b0;
-            head_valid         <= 1'b0;
-            slot               <= SLOT_START;
-            run_root           <= '0;
-            run_new            <= 1'b0;
-            run_id             <= 1'b0;
-            compare_root       <= '0;
-            match_root_inverse <= '1;
+            row_active          <= 1'b0;
+            head_valid          <= 1'b0;
+            slot                <= SLOT_START;
+            run_root            <= '0;
+            run_new             <= 1'b0;
+            run_id              <= 1'b0;
+            check_root_inverse  <= '1;
+            victim_root         <= '0;
+            victim_root_inverse <= '1;
         end else begin
             if (state == STATE_IDLE) begin
                 row_active <= 1'b0;
@@ -978,25 +994,20 @@ module fbc_labeler (
                 head_valid <= 1'b1;
                 slot       <= pending_start ? SLOT_START : SLOT_NEXT;
             end else if (head_valid && !head_free) begin
-                if (slot == SLOT_START) begin
-                    slot               <= SLOT_SECOND;
-                    run_root           <= look_valid ? lookup_root : free_search[5:0];
-                    compare_root       <= look_valid ? lookup_root : free_search[5:0];
-                    match_root_inverse <= ~(look_valid ? lookup_root : free_search[5:0]);
-                    run_new            <= !look_valid;
-                    run_id             <= !run_id;
-                end else begin
-                    slot               <= SLOT_MERGE;
-                    compare_root       <= lookup_root;
-                    match_root_inverse <= ~lookup_root;
-                end
+                slot <= (slot == SLOT_START) ? SLOT_SECOND : SLOT_MERGE;
             end
 
-            // the absorbed root is compared only in the merge cycle
-            if (head_valid && (slot == SLOT_MERGE)) begin
-                compare_root       <= run_root;
-                match_root_inverse <= ~run_root;
+            // Run root, taken in the first start cycle, which never frees the
+            // head.  Its inverted copy feeds the merge check alone.
+            if (head_valid && (slot == SLOT_START)) begin
+                run_root           <= look_valid ? lookup_root : free_search[5:0];
+                check_root_inverse <= ~(look_valid ? lookup_root : free_search[5:0]);
+                run_new            <= !look_valid;
+                run_id             <= !run_id;
             end
+
+            victim_root         <= lookup_root;
+            victim_root_inverse <= ~lookup_root;
 
             // A block fail drops the bit under processing.  head_valid then
             // implies the run state, so the bit steps leave out the wide
