@@ -516,7 +516,6 @@ module fbc_labeler (
     logic         failing;
     logic [6:0]   next_column;
     logic [8:0]   next_search;
-    logic [127:0] bits_after;
     logic         next_follows;
 
     assign labels_in_use = root_flags | current_refs | above_refs;
@@ -570,9 +569,10 @@ module fbc_labeler (
     assign next_search = lowest_set({128'b0, current_bits & columns_after(pending_column)});
     assign next_column = next_search[6:0];
 
-    // The next bit follows the pending one exactly when column p+1 is set
-    assign bits_after   = {1'b0, current_bits[127:1]};
-    assign next_follows = bits_after[pending_column];
+    // The next bit follows the pending one exactly when it is column p+1.
+    // The compare replaces a 128-way select on pending_column, whose fan
+    // sets the pace of the search.
+    assign next_follows = next_search[8] && (next_column == pending_column + 7'd1);
 
     // ------------------------------------------------------------------------
     // Equivalence table
