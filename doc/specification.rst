@@ -110,9 +110,9 @@ group is fetched ahead, so every search is 16 rows wide and a change of group co
 requested ahead of the row being labeled, which covers the six cycles from a request to its row in the queue, so
 requests never wait for the labeler and the queue never runs empty while rows remain. A row is registered on arrival
 before its first remaining bit is found, because the bank select and the wires from the read registers take most of
-a cycle. A row left occupied by a line
-of the last pass may hold no remaining bit and costs one cycle. Within a row the labeler visits the remaining bits in
-ascending column order. A run is here a maximal horizontal span of remaining bits in one row.
+a cycle. A row left occupied by a line of the last pass may hold no remaining bit and costs one cycle. Within a row
+the labeler visits the remaining bits in ascending column order. A run is here a maximal horizontal span of remaining
+bits in one row.
 
 Clusters are 8-connected. The neighbours of bit (r, c) are (r-1, c-1) to (r-1, c+1), and only when row r-1 was the
 previously visited row. The labeler keeps the labels of the current row and of the previously visited row, per
