@@ -6,9 +6,11 @@ module fbc_equiv_table (
     input  logic       clk,
     input  logic       rst_n,
     input  logic [5:0] lookup_label,
-    input  logic [5:0] match_label,
+    input  logic [5:0] lookup_copy,
+    input  logic [5:0] lookup_valid,
     output logic [5:0] lookup_root,
     output logic       lookup_match,
+    input  logic [5:0] match_root,
     input  logic [5:0] compare_root,
     input  logic       create,
     input  logic [5:0] create_label,
@@ -19,20 +21,30 @@ module fbc_equiv_table (
     logic [5:0]  root_of [64];
     logic [63:0] match;
 
-    // Every entry is compared ahead of the lookup, so the merge decision is
-    // a one-bit select rather than a select followed by a compare.  The match
-    // select takes its own copy of the lookup label, which always equals it.
+    // The merge check compares the looked-up root with match_root, the run's
+    // root.  The 64 compares of the merge update take compare_root, the
+    // absorbed root, so the check does not wait for their wide fan.
     always_comb begin
         for (int label = 0; label < 64; label++) begin
             match[label] = root_of[label] == compare_root;
         end
     end
 
-    assign lookup_root  = root_of[lookup_label];
-    assign lookup_match = match[match_label];
+    // lookup_copy always equals lookup_label, and lookup_valid does whenever
+    // the root is used.  Each drives the select of two root bits, which
+    // divides the fan of the select lines by three.
+    always_comb begin
+        for (int i = 0; i < 2; i++) begin
+            lookup_root[i]     = root_of[lookup_label][i];
+            lookup_root[i + 2] = root_of[lookup_copy][i + 2];
+            lookup_root[i + 4] = root_of[lookup_valid][i + 4];
+        end
+    end
 
-    // In a merge the compare value is the victim.  Every label pointing at
-    // it moves to the survivor in one cycle, so a lookup returns a root.
+    assign lookup_match = lookup_root == match_root;
+
+    // Every label pointing at the absorbed root moves to the survivor in one
+    // cycle, so a lookup returns a root.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int label = 0; label < 64; label++) begin

@@ -36,9 +36,9 @@ module fbc_labeler (
     localparam int START_WAIT  = 30;
     localparam int MAX_BITS    = 256;
 
-    // Six rows cover the five cycles from a request to its row in the queue,
+    // Seven rows cover the six cycles from a request to its row in the queue,
     // so a request never waits for the load decision of the same cycle
-    localparam int QUEUE_DEPTH = 6;
+    localparam int QUEUE_DEPTH = 7;
 
     // One read select copy per 32 row bits, and one for the row number
     localparam int SELECT_COPIES = 5;
@@ -132,6 +132,7 @@ module fbc_labeler (
 
     logic [1:0]   state;
     logic [5:0]   timer;
+    logic         finish_seen;
 
     // row requests and queue
     logic [15:0]  groups_left;
@@ -146,9 +147,13 @@ module fbc_labeler (
     logic [7:0]   candidate_row;
     logic         candidate_adjacent;
     logic [2:0]   outstanding;
-    logic [2:0]   arrive_valid;
-    logic [7:0]   arrive_row [3];
-    logic [2:0]   arrive_adjacent;
+    logic [2:0]   outstanding_with_load;
+    logic [3:0]   arrive_valid;
+    logic [7:0]   arrive_row [4];
+    logic [3:0]   arrive_adjacent;
+    logic [127:0] arrive_bits;
+    logic [7:0]   arrive_group_found;
+    logic [3:0]   arrive_group_index [8];
     logic         request_adjacent;
     logic [127:0] queue_bits     [QUEUE_DEPTH];
     logic [8:0]   queue_first    [QUEUE_DEPTH];
@@ -156,6 +161,7 @@ module fbc_labeler (
     logic         queue_adjacent [QUEUE_DEPTH];
     logic [2:0]   queue_write;
     logic [2:0]   queue_count;
+    logic [2:0]   queued_with_load;
     logic [QUEUE_DEPTH-1:0] read_select [SELECT_COPIES];
 
     // current and above rows
@@ -182,13 +188,20 @@ module fbc_labeler (
     logic [5:0]   run_root;
     logic         run_new;
     logic         run_id;
-    logic [5:0]   compare_root;
+    logic [5:0]   check_root_inverse;
 
-    // Copies of look_label and compare_root for the merge check alone, so the
-    // 64-way compare and select each have their own driver.  They are held
-    // inverted, which keeps synthesis from merging them with the originals.
-    logic [5:0]   match_label_inverse;
-    logic [5:0]   match_root_inverse;
+    // Copies of look_label for two thirds of the lookup select.  The first is
+    // held inverted, like the copy of victim_root below, and the second is
+    // zero while look_valid is low, when the root is not used.  Both are
+    // therefore kept apart from the original by synthesis.
+    logic [5:0]   look_label_inverse;
+    logic [5:0]   look_label_valid;
+
+    // Root absorbed by a merge, taken from every lookup so the late merge
+    // decision reaches no root register.  The copy for the 64 compares of the
+    // merge is held inverted, which keeps synthesis from merging the two.
+    logic [5:0]   victim_root;
+    logic [5:0]   victim_root_inverse;
 
     // labels in use and row label buffer
     logic [63:0]  root_flags;
@@ -291,6 +304,12 @@ module fbc_labeler (
     assign row_found        = current_group_rows & ~rows_before;
     assign rows_after_found = current_group_rows & ~row_found;
 
+    // The request and queue counts take a row load one cycle late, from
+    // load_delay, so the late load decision reaches no counter.  The counts
+    // of this cycle are the registers less that load.
+    assign outstanding = outstanding_with_load - 3'(load_delay);
+    assign queue_count = queued_with_load - 3'(load_delay);
+
     assign issue      = requesting && candidate_valid && (outstanding < 3'(QUEUE_DEPTH));
     assign take       = requesting && (!candidate_valid || issue);
     assign group_move = requesting && (!row_search[4] || (take && (rows_after_found == 16'd0)));
@@ -311,10 +330,40 @@ module fbc_labeler (
     // Rows load in request order, so a row follows the loaded row exactly
     // when it follows the previous request.  The flag is set at the request,
     // and the first bit is found on arrival, which keeps the row compare and
-    // the search off the load path.
-    logic [127:0] arrive_bits;
+    // the search off the load path.  The row is registered on arrival first,
+    // because the bank select and the wires from the read registers leave no
+    // time for the search in the same cycle.  The search is split in two
+    // around that register: the lowest bit of each 16-bit group before it,
+    // the lowest group after it.
+    logic [127:0] row_bits;
+    logic [4:0]   row_group_search [8];
+    logic [7:0]   groups_before_first;
+    logic [6:0]   first_terms [8];
+    logic [8:0]   arrive_first;
 
-    assign arrive_bits = row_data & ~col_mask;
+    assign row_bits = row_data & ~col_mask;
+
+    always_comb begin
+        for (int group = 0; group < 8; group++) begin
+            row_group_search[group] = lowest_of_group(row_bits[16*group +: 16]);
+        end
+        groups_before_first = {arrive_group_found[6:0], 1'b0};
+        for (int span = 1; span < 8; span = span * 2) begin
+            for (int group = 7; group >= span; group--) begin
+                groups_before_first[group] = groups_before_first[group] | groups_before_first[group - span];
+            end
+        end
+        for (int group = 0; group < 8; group++) begin
+            first_terms[group] = (arrive_group_found[group] && !groups_before_first[group])
+                                 ? {3'(group), arrive_group_index[group]} : 7'd0;
+        end
+        for (int level = 0; level < 3; level++) begin
+            for (int i = 0; i < (4 >> level); i++) begin
+                first_terms[i] = first_terms[2*i] | first_terms[2*i+1];
+            end
+        end
+        arrive_first = {|arrive_group_found, 1'b0, first_terms[0]};
+    end
 
     always_comb begin
         front_bits     = '0;
@@ -467,12 +516,11 @@ module fbc_labeler (
     logic         failing;
     logic [6:0]   next_column;
     logic [8:0]   next_search;
-    logic [127:0] bits_after;
     logic         next_follows;
 
     assign labels_in_use = root_flags | current_refs | above_refs;
     assign free_search   = lowest_set({192'b0, ~labels_in_use});
-    assign all_in_use    = !free_search[8];
+    assign all_in_use    = &labels_in_use;
 
     assign slot_first  = head_valid && ((slot == SLOT_START) || (slot == SLOT_NEXT));
     assign merge_found = look_valid && !lookup_match;
@@ -495,9 +543,23 @@ module fbc_labeler (
     assign over_labels = head_valid && (slot == SLOT_START) && !look_valid && all_in_use;
     assign failing     = over_bits || over_labels;
 
-    assign head_free = !head_valid || head_last;
-    assign advance   = running && !failing && row_active && head_free && pending_valid;
-    assign row_end   = running && !failing && (!row_active || (head_free && !pending_valid));
+    // The head stays in a start cycle, and in a check cycle that finds a
+    // merge.  The steps below take the merge decision last, because it comes
+    // from the equivalence lookup near the end of the cycle.
+    logic         head_waits;
+    logic         head_checks;
+    logic         head_busy;
+    logic         step_ready;
+
+    assign head_waits  = head_valid && (slot == SLOT_START);
+    assign head_checks = head_valid && ((slot == SLOT_SECOND) || (slot == SLOT_NEXT));
+    assign head_busy   = head_waits || (head_checks && merge_found);
+    assign step_ready  = running && !failing && !head_waits;
+
+    assign head_free = !head_busy;
+    assign advance   = step_ready && row_active && pending_valid && !(head_checks && merge_found);
+    assign row_end   = running && !failing
+                       && (!row_active || (!pending_valid && !head_waits && !(head_checks && merge_found)));
     assign load_row  = row_end && front_valid;
     assign finish    = row_end && !front_valid && !rows_left;
 
@@ -507,9 +569,10 @@ module fbc_labeler (
     assign next_search = lowest_set({128'b0, current_bits & columns_after(pending_column)});
     assign next_column = next_search[6:0];
 
-    // The next bit follows the pending one exactly when column p+1 is set
-    assign bits_after   = {1'b0, current_bits[127:1]};
-    assign next_follows = bits_after[pending_column];
+    // The next bit follows the pending one exactly when it is column p+1.
+    // The compare replaces a 128-way select on pending_column, whose fan
+    // sets the pace of the search.
+    assign next_follows = next_search[8] && (next_column == pending_column + 7'd1);
 
     // ------------------------------------------------------------------------
     // Equivalence table
@@ -525,10 +588,12 @@ module fbc_labeler (
         .clk          (clk),
         .rst_n        (rst_n),
         .lookup_label (look_label),
-        .match_label  (~match_label_inverse),
+        .lookup_copy  (~look_label_inverse),
+        .lookup_valid (look_label_valid),
         .lookup_root  (lookup_root),
         .lookup_match (lookup_match),
-        .compare_root (~match_root_inverse),
+        .match_root   (~check_root_inverse),
+        .compare_root (~victim_root_inverse),
         .create       (create),
         .create_label (run_root),
         .merge        (merge),
@@ -558,7 +623,7 @@ module fbc_labeler (
 
     assign read_root    = head_valid && (slot == SLOT_SECOND) && !run_new;
     assign read_now     = read_root || merge;
-    assign read_address = (slot == SLOT_MERGE) ? compare_root : run_root;
+    assign read_address = (slot == SLOT_MERGE) ? victim_root : run_root;
     assign write_now    = writeback_valid && !read_now;
 
     assign cluster_en      = read_now || write_now;
@@ -603,7 +668,7 @@ module fbc_labeler (
         root_decode   = '0;
         victim_decode = '0;
         root_decode[run_root]       = 1'b1;
-        victim_decode[compare_root] = 1'b1;
+        victim_decode[victim_root]  = 1'b1;
     end
 
     assign refs_next   = (head_valid && (slot == SLOT_SECOND)) ? (current_refs | root_decode) : current_refs;
@@ -620,11 +685,13 @@ module fbc_labeler (
         if (!rst_n) begin
             state         <= STATE_IDLE;
             timer         <= '0;
+            finish_seen   <= 1'b0;
             done          <= 1'b0;
             fail_bits     <= 1'b0;
             fail_clusters <= 1'b0;
         end else begin
-            done <= 1'b0;
+            done        <= 1'b0;
+            finish_seen <= finish;
             case (state)
                 STATE_IDLE : begin
                     if (start) begin
@@ -638,16 +705,22 @@ module fbc_labeler (
                     timer <= timer + 6'd1;
                     if (timer == 6'(START_WAIT - 1)) begin
                         state <= STATE_RUN;
+                        timer <= '0;
                     end
                 end
                 STATE_RUN : begin
+                    // A finish is taken a cycle late and the drain starts one
+                    // count on, so done keeps its cycle and the late merge
+                    // check stays off the state.  Once reached, the finish
+                    // condition holds until the state moves.
                     if (failing) begin
                         fail_bits     <= over_bits;
                         fail_clusters <= over_labels;
+                        state         <= STATE_DRAIN;
                     end
-                    if (failing || finish) begin
+                    if (finish_seen) begin
                         state <= STATE_DRAIN;
-                        timer <= '0;
+                        timer <= 6'd1;
                     end
                 end
                 default : begin
@@ -662,7 +735,7 @@ module fbc_labeler (
     end
 
     // Row requests.  The buffer registers row_read beside the SRAMs, so a row
-    // arrives three cycles after it.
+    // arrives three cycles after it and is registered in the fourth.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             row_read           <= 1'b0;
@@ -679,25 +752,34 @@ module fbc_labeler (
             candidate_row          <= '0;
             candidate_adjacent     <= 1'b0;
             request_adjacent       <= 1'b0;
-            outstanding            <= '0;
+            outstanding_with_load  <= '0;
             arrive_valid       <= '0;
             arrive_row         <= '{default: '0};
             arrive_adjacent    <= '0;
+            arrive_bits        <= '0;
+            arrive_group_found <= '0;
+            arrive_group_index <= '{default: '0};
         end else begin
             row_read        <= issue;
-            arrive_valid    <= {arrive_valid[1:0], row_read};
+            arrive_valid    <= {arrive_valid[2:0], row_read};
             arrive_row[0]   <= row_address;
             arrive_row[1]   <= arrive_row[0];
             arrive_row[2]   <= arrive_row[1];
-            arrive_adjacent <= {arrive_adjacent[1:0], request_adjacent};
+            arrive_row[3]   <= arrive_row[2];
+            arrive_adjacent <= {arrive_adjacent[2:0], request_adjacent};
+            arrive_bits     <= row_bits;
+            for (int group = 0; group < 8; group++) begin
+                arrive_group_found[group] <= row_group_search[group][4];
+                arrive_group_index[group] <= row_group_search[group][3:0];
+            end
             if (state == STATE_IDLE) begin
                 groups_left        <= group_occupied;
                 current_group_rows <= '0;
                 next_group_valid   <= 1'b0;
                 candidate_valid    <= 1'b0;
-                outstanding        <= '0;
+                outstanding_with_load <= '0;
             end else begin
-                outstanding <= outstanding + 3'(issue) - 3'(load_row);
+                outstanding_with_load <= outstanding + 3'(issue);
 
                 // candidate row
                 if (take) begin
@@ -739,20 +821,20 @@ module fbc_labeler (
             queue_row      <= '{default: '0};
             queue_adjacent <= '{default: '0};
             queue_write    <= '0;
-            queue_count    <= '0;
+            queued_with_load <= '0;
         end else begin
             if (state == STATE_IDLE) begin
                 queue_write <= '0;
-                queue_count <= '0;
+                queued_with_load <= '0;
             end else begin
-                if (arrive_valid[2]) begin
+                if (arrive_valid[3]) begin
                     queue_bits[queue_write]     <= arrive_bits;
-                    queue_first[queue_write]    <= lowest_set({128'b0, arrive_bits});
-                    queue_row[queue_write]      <= arrive_row[2];
-                    queue_adjacent[queue_write] <= arrive_adjacent[2];
+                    queue_first[queue_write]    <= arrive_first;
+                    queue_row[queue_write]      <= arrive_row[3];
+                    queue_adjacent[queue_write] <= arrive_adjacent[3];
                     queue_write                 <= (queue_write == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write + 3'd1;
                 end
-                queue_count <= queue_count + 3'(arrive_valid[2]) - 3'(load_row);
+                queued_with_load <= queue_count + 3'(arrive_valid[3]);
             end
         end
     end
@@ -859,18 +941,21 @@ module fbc_labeler (
         if (!rst_n) begin
             head_column         <= '0;
             look_label          <= '0;
-            match_label_inverse <= '1;
+            look_label_inverse  <= '1;
+            look_label_valid    <= '0;
             look_valid          <= 1'b0;
             second_label        <= '0;
             second_valid        <= 1'b0;
         end else if (start_step) begin
             look_label          <= second_label;
-            match_label_inverse <= ~second_label;
+            look_label_inverse  <= ~second_label;
+            look_label_valid    <= second_valid ? second_label : 6'd0;
             look_valid          <= second_valid;
         end else begin
             head_column         <= pending_column;
             look_label          <= pending_look_label;
-            match_label_inverse <= ~pending_look_label;
+            look_label_inverse  <= ~pending_look_label;
+            look_label_valid    <= pending_look_valid ? pending_look_label : 6'd0;
             look_valid          <= pending_look_valid;
             second_label        <= high_label;
             second_valid        <= pending_second_valid;
@@ -880,14 +965,15 @@ module fbc_labeler (
     // Head state and run roots
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            row_active         <= 1'b0;
-            head_valid         <= 1'b0;
-            slot               <= SLOT_START;
-            run_root           <= '0;
-            run_new            <= 1'b0;
-            run_id             <= 1'b0;
-            compare_root       <= '0;
-            match_root_inverse <= '1;
+            row_active          <= 1'b0;
+            head_valid          <= 1'b0;
+            slot                <= SLOT_START;
+            run_root            <= '0;
+            run_new             <= 1'b0;
+            run_id              <= 1'b0;
+            check_root_inverse  <= '1;
+            victim_root         <= '0;
+            victim_root_inverse <= '1;
         end else begin
             if (state == STATE_IDLE) begin
                 row_active <= 1'b0;
@@ -908,25 +994,20 @@ module fbc_labeler (
                 head_valid <= 1'b1;
                 slot       <= pending_start ? SLOT_START : SLOT_NEXT;
             end else if (head_valid && !head_free) begin
-                if (slot == SLOT_START) begin
-                    slot               <= SLOT_SECOND;
-                    run_root           <= look_valid ? lookup_root : free_search[5:0];
-                    compare_root       <= look_valid ? lookup_root : free_search[5:0];
-                    match_root_inverse <= ~(look_valid ? lookup_root : free_search[5:0]);
-                    run_new            <= !look_valid;
-                    run_id             <= !run_id;
-                end else begin
-                    slot               <= SLOT_MERGE;
-                    compare_root       <= lookup_root;
-                    match_root_inverse <= ~lookup_root;
-                end
+                slot <= (slot == SLOT_START) ? SLOT_SECOND : SLOT_MERGE;
             end
 
-            // the absorbed root is compared only in the merge cycle
-            if (head_valid && (slot == SLOT_MERGE)) begin
-                compare_root       <= run_root;
-                match_root_inverse <= ~run_root;
+            // Run root, taken in the first start cycle, which never frees the
+            // head.  Its inverted copy feeds the merge check alone.
+            if (head_valid && (slot == SLOT_START)) begin
+                run_root           <= look_valid ? lookup_root : free_search[5:0];
+                check_root_inverse <= ~(look_valid ? lookup_root : free_search[5:0]);
+                run_new            <= !look_valid;
+                run_id             <= !run_id;
             end
+
+            victim_root         <= lookup_root;
+            victim_root_inverse <= ~lookup_root;
 
             // A block fail drops the bit under processing.  head_valid then
             // implies the run state, so the bit steps leave out the wide

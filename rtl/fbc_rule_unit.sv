@@ -108,17 +108,9 @@ module fbc_rule_unit (
         return result;
     endfunction
 
-    // One-hot of a position from three predecoded 3-bit fields
-    function automatic logic [447:0] one_hot(input logic enable, input logic [8:0] position);
-        logic [7:0]   high;
-        logic [7:0]   middle;
-        logic [7:0]   low;
+    // One-hot of a position from its three decoded 3-bit fields
+    function automatic logic [447:0] one_hot(input logic [7:0] high, input logic [7:0] middle, input logic [7:0] low);
         logic [447:0] result;
-        for (int i = 0; i < 8; i++) begin
-            high[i]   = enable && (position[8:6] == 3'(i));
-            middle[i] = position[5:3] == 3'(i);
-            low[i]    = position[2:0] == 3'(i);
-        end
         for (int i = 0; i < 448; i++) begin
             result[i] = high[i/64] & middle[(i/8)%8] & low[i%8];
         end
@@ -164,19 +156,29 @@ module fbc_rule_unit (
     // at 256-383, roots at 384-447.  Every step clears the bit it found.
     logic [447:0] pending;
     logic         pending_load;
+    logic         loading;
+    logic         filling;
+    logic         loading_inverse;
+    logic         filling_inverse;
+    logic         loading_next;
+    logic         filling_next;
+    logic [447:0] pending_next;
     logic         row_taken;
     logic [1:0]   step_settle;
     logic         step_found;
     logic [8:0]   step_position;
+    logic [7:0]   step_high;
+    logic [7:0]   clear_high;
+    logic [7:0]   step_middle;
+    logic [7:0]   step_low;
 
     // row-line table, filled and emptied by shifting toward entry 0
     logic [15:0]  line_table [TABLE_DEPTH];
     logic [5:0]   reads_issued;
     logic [5:0]   shifts_done;
+    logic         shift_last;
+    logic         shifts_complete;
     logic [1:0]   summary_pending;
-    logic [4:0]   column_slice;
-    logic [7:0]   column_bits;
-    logic [7:0]   column_lines;
     logic         table_done;
     logic         reads_done;
     logic         fill_started;
@@ -210,51 +212,75 @@ module fbc_rule_unit (
     // ------------------------------------------------------------------------
 
     // The search over pending takes two cycles.  The first registers the
-    // lowest bit of each 32-bit group, and the second picks the lowest group.
-    // A step result is therefore fresh two cycles after the step, and the
-    // table fill sees each pending vector one cycle late.
+    // lowest bit of each 32-bit group, whether each group is set, and for
+    // each group whether a lower group of its cluster of four is set.  The
+    // second finishes the priority over the clusters and selects.  A step
+    // result is therefore fresh two cycles after the step, and the table
+    // fill sees each pending vector one cycle late.
     logic [5:0]       group_search [14];
+    logic [13:0]      group_any;
+    logic [13:0]      local_before;
+    logic [3:0]       cluster_any;
     logic [13:0]      group_found;
+    logic [13:0]      group_local_before;
+    logic [3:0]       cluster_found;
     logic [13:0][4:0] group_index;
 
     always_comb begin
         for (int group = 0; group < 14; group++) begin
             group_search[group] = lowest_of_group(pending[32*group +: 32]);
+            group_any[group]    = |pending[32*group +: 32];
+        end
+        for (int group = 0; group < 14; group++) begin
+            local_before[group] = 1'b0;
+            for (int lower = 0; lower < group; lower++) begin
+                if (lower / 4 == group / 4) begin
+                    local_before[group] = local_before[group] | group_any[lower];
+                end
+            end
+        end
+        cluster_any = '0;
+        for (int group = 0; group < 14; group++) begin
+            cluster_any[group / 4] = cluster_any[group / 4] | group_any[group];
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            group_found <= '0;
-            group_index <= '0;
+            group_found        <= '0;
+            group_local_before <= '0;
+            cluster_found      <= '0;
+            group_index        <= '0;
         end else begin
+            group_found        <= group_any;
+            group_local_before <= local_before;
+            cluster_found      <= cluster_any;
             for (int group = 0; group < 14; group++) begin
-                group_found[group] <= group_search[group][5];
                 group_index[group] <= group_search[group][4:0];
             end
         end
     end
 
-    // The lowest group is taken as a one-hot select, so the group index and
-    // the position within it come from one AND-OR select each
-    logic [13:0]  groups_below;
+    logic [3:0]   clusters_before;
     logic [13:0]  group_first;
+
+    always_comb begin
+        clusters_before[0] = 1'b0;
+        clusters_before[1] = cluster_found[0];
+        clusters_before[2] = cluster_found[0] | cluster_found[1];
+        clusters_before[3] = cluster_found[0] | cluster_found[1] | cluster_found[2];
+        for (int group = 0; group < 14; group++) begin
+            group_first[group] = group_found[group] & ~group_local_before[group] & ~clusters_before[group / 4];
+        end
+    end
+
+    // Position of the lowest group, one AND-OR select
     logic         found;
     logic [8:0]   position;
     logic         step_fresh;
-
-    // Prefix OR and select are written as trees, because the area mapping
-    // keeps a chain as a chain
-    logic [8:0] selected [16];
+    logic [8:0]   selected [16];
 
     always_comb begin
-        groups_below = {group_found[12:0], 1'b0};
-        for (int span = 1; span < 14; span = span * 2) begin
-            for (int group = 13; group >= span; group--) begin
-                groups_below[group] = groups_below[group] | groups_below[group - span];
-            end
-        end
-        group_first = group_found & ~groups_below;
         for (int group = 0; group < 16; group++) begin
             selected[group] = (group < 14 && group_first[group % 14]) ? {4'(group), group_index[group % 14]} : 9'd0;
         end
@@ -343,10 +369,12 @@ module fbc_rule_unit (
         endcase
     end
 
-    // Search step, clearing the position found
-    assign step = ((state == STATE_CROSS) && ((!row_taken && step_fresh) || make))
-                  || ((state == STATE_BODY) && (reason == 3'd0) && step_fresh && step_found
-                      && ((step_position[8:7] == 2'b11) || make));
+    // Search step, clearing the position found.  It is written from flops
+    // alone, without the record decode.
+    assign step = step_fresh
+                  && (((state == STATE_CROSS) && (!row_taken || next_free))
+                      || ((state == STATE_BODY) && (reason == 3'd0) && step_found
+                          && ((step_position[8:7] == 2'b11) || next_free)));
 
     assign made_last = (state == STATE_HEADER) ? (records_following == 7'd0) : (records_made + 7'd1 == records_following);
 
@@ -358,8 +386,10 @@ module fbc_rule_unit (
     // follow the last summary word, so the entries stay in row order.  The
     // first fill cycle is skipped, as its search still shows the vector from
     // before the copy.
-    assign read_more  = (state == STATE_FILL) && fill_started && row_search[9] && (reads_issued != 6'(TABLE_DEPTH));
-    assign fill_shift = (state == STATE_FILL) && (shifts_done != 6'(TABLE_DEPTH))
+    // The fill decodes take the filling flop and flags of the shift count,
+    // because table_ready returns as capture within the same cycle
+    assign read_more  = filling && fill_started && row_search[9] && (reads_issued != 6'(TABLE_DEPTH));
+    assign fill_shift = filling && !shifts_complete
                         && (summary_pending[1] || (reads_done && !summary_read && summary_pending == 2'b00));
 
     // ------------------------------------------------------------------------
@@ -371,18 +401,25 @@ module fbc_rule_unit (
             state             <= STATE_IDLE;
             pending           <= '0;
             pending_load      <= 1'b0;
+            loading           <= 1'b1;
+            filling           <= 1'b0;
+            loading_inverse   <= 1'b0;
+            filling_inverse   <= 1'b1;
             row_taken         <= 1'b0;
             step_settle       <= '0;
             step_found        <= 1'b0;
             step_position     <= '0;
+            step_high         <= '0;
+            clear_high        <= '0;
+            step_middle       <= '0;
+            step_low          <= '0;
             reads_issued      <= '0;
             shifts_done       <= '0;
+            shift_last        <= 1'b0;
+            shifts_complete   <= 1'b0;
             summary_read      <= 1'b0;
             summary_address   <= '0;
             summary_pending   <= '0;
-            column_slice      <= '0;
-            column_bits       <= '0;
-            column_lines      <= '0;
             table_done        <= 1'b0;
             reads_done        <= 1'b0;
             fill_started      <= 1'b0;
@@ -406,10 +443,21 @@ module fbc_rule_unit (
             cluster_read    <= 1'b0;
             summary_pending <= {summary_pending[0], summary_read};
 
-            // search result, stale for two cycles after a step
+            // Search result, stale for two cycles after a load and three after
+            // a step.  The step clears its position one cycle late, from
+            // flops, because the clear reaches all 448 pending bits.  The
+            // position fields still hold the stepped position in that cycle.
             step_found    <= found;
             step_position <= position;
-            if (step || pending_load) begin
+            for (int i = 0; i < 8; i++) begin
+                step_high[i]   <= position[8:6] == 3'(i);
+                step_middle[i] <= position[5:3] == 3'(i);
+                step_low[i]    <= position[2:0] == 3'(i);
+                clear_high[i]  <= step && step_high[i];
+            end
+            if (step) begin
+                step_settle <= 2'd3;
+            end else if (pending_load) begin
                 step_settle <= 2'd2;
             end else if (step_settle != 2'd0) begin
                 step_settle <= step_settle - 2'd1;
@@ -422,31 +470,24 @@ module fbc_rule_unit (
                 reads_issued    <= reads_issued + 6'd1;
             end
             if (fill_shift) begin
-                shifts_done <= shifts_done + 6'd1;
+                shifts_done     <= shifts_done + 6'd1;
+                shift_last      <= shifts_done == 6'(TABLE_DEPTH - 2);
+                shifts_complete <= shift_last;
             end
 
             case (state)
                 STATE_IDLE : begin
                     if (start_lines) begin
-                        state        <= STATE_FILL;
-                        table_done   <= 1'b0;
-                        shifts_done  <= '0;
-                        column_slice <= '0;
-                        column_bits  <= '0;
-                        column_lines <= '0;
-                        reads_issued <= '0;
-                        reads_done   <= 1'b0;
+                        state           <= STATE_FILL;
+                        table_done      <= 1'b0;
+                        shifts_done     <= '0;
+                        shift_last      <= 1'b0;
+                        shifts_complete <= 1'b0;
+                        reads_issued    <= '0;
+                        reads_done      <= 1'b0;
                     end
                 end
                 STATE_FILL : begin
-                    // column lines counted eight a cycle, selection registered
-                    if (!column_slice[4]) begin
-                        column_slice <= column_slice + 5'd1;
-                        column_bits  <= col_mask[{column_slice[3:0], 3'b000} +: 8];
-                    end else begin
-                        column_bits  <= '0;
-                    end
-                    column_lines <= column_lines + 8'(count_of({56'd0, column_bits}));
                     if (fill_started && !read_more) begin
                         reads_done <= 1'b1;
                     end
@@ -455,9 +496,12 @@ module fbc_rule_unit (
                     end
                 end
                 STATE_COUNT : begin
-                    // the cluster total takes one cycle after the copy
+                    // The cluster total takes one cycle after the copy.  In a
+                    // block without a fail the lines found are the row lines,
+                    // one summary read each, and the column lines, so the line
+                    // records number exactly the lines found.
                     cluster_total <= sum_of(root_counts);
-                    cross_record  <= (reason == 3'd0) && (reads_issued == 6'd1) && (column_lines == 8'd1);
+                    cross_record  <= (reason == 3'd0) && (reads_issued == 6'd1) && (header_lines == 8'd2);
                     if (cluster_wait != 2'd0) begin
                         cluster_wait <= cluster_wait - 2'd1;
                     end else begin
@@ -466,7 +510,7 @@ module fbc_rule_unit (
                         end else if (cross_record) begin
                             records_following <= 7'd1 + cluster_total;
                         end else begin
-                            records_following <= 7'(reads_issued) + 7'(column_lines) + cluster_total;
+                            records_following <= 7'(header_lines) + cluster_total;
                         end
                         state <= STATE_HEADER;
                     end
@@ -525,14 +569,16 @@ module fbc_rule_unit (
             // pending_load.  The engine starts its next block two cycles after
             // capture at the earliest, which keeps the masks and roots valid
             // for the load.
-            pending_load <= capture;
-            if (pending_load || (state == STATE_IDLE)) begin
-                pending <= {root_valid, col_mask, row_mask};
-            end else if (state == STATE_FILL) begin
-                pending[255:0] <= above_lowest(pending[255:0]);
-            end else begin
-                pending <= pending & ~one_hot(step, step_position);
-            end
+            // loading and filling are the next cycle's pending_load or idle
+            // state and fill state, kept in flops of their own because they
+            // select the bits of pending.  Each is kept a second time,
+            // inverted, for the upper part of the vector.
+            pending_load    <= capture;
+            loading         <= loading_next;
+            filling         <= filling_next;
+            loading_inverse <= !loading_next;
+            filling_inverse <= !filling_next;
+            pending         <= pending_next;
             // Header fields and root counts follow the engine until capture,
             // which then moves the state alone
             if ((state == STATE_IDLE) || (state == STATE_FILL)) begin
@@ -550,6 +596,33 @@ module fbc_rule_unit (
             if (capture) begin
                 state           <= STATE_COUNT;
                 cluster_wait    <= 2'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pending vector
+    // ------------------------------------------------------------------------
+
+    logic [255:0] filled_rows;
+    logic [447:0] cleared;
+
+    assign loading_next = capture
+                          || ((state == STATE_IDLE) && !start_lines)
+                          || ((state == STATE_SEND) && !next_valid && !current_valid);
+    assign filling_next = !capture && (((state == STATE_IDLE) && start_lines) || (state == STATE_FILL));
+
+    assign filled_rows = above_lowest(pending[255:0]);
+    assign cleared     = pending & ~one_hot(clear_high, step_middle, step_low);
+
+    always_comb begin
+        for (int i = 0; i < 448; i++) begin
+            if ((i < 224) ? loading : !loading_inverse) begin
+                pending_next[i] = (i < 256) ? row_mask[i % 256] : ((i < 384) ? col_mask[(i - 256) % 128] : root_valid[(i - 384) % 64]);
+            end else if ((i < 128) ? filling : ((i < 256) && !filling_inverse)) begin
+                pending_next[i] = filled_rows[i % 256];
+            end else begin
+                pending_next[i] = cleared[i];
             end
         end
     end
@@ -613,7 +686,7 @@ module fbc_rule_unit (
 
     // Ready is raised in the cycle of the last shift.  A capture in that
     // cycle is still safe, because the first row record is made later.
-    assign table_full  = (state == STATE_FILL) && fill_shift && (shifts_done == 6'(TABLE_DEPTH - 1));
+    assign table_full  = fill_shift && shift_last;
     assign table_ready = table_done || table_full;
 
 endmodule
