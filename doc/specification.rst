@@ -429,7 +429,7 @@ FIFO, dispatch, result, ring, clocks        2,500               6,122
 Chip, two engines                           36,500              96,899
 ==========================================  ==================  ================================
 
-The plan underestimated every storage-heavy unit. The labeler holds a six-row prefetch queue, the column-pair label
+The plan underestimated every storage-heavy unit. The labeler holds a seven-row prefetch queue, the column-pair label
 buffers and the flat table, the rule unit a 448-bit copy of the line masks and roots with a 32-entry row-line table,
 and the column accumulators 18 flops a column. One engine would give about 52,000 cells, nearer the 33,000 of the
 requirements, but it would drop six of the twelve SRAMs that the BIST must cover and the full capture rate for
@@ -479,7 +479,12 @@ array is shared evenly over its cuts.
 9.7 RTL freeze
 --------------
 
-The RTL is frozen at the engine changes of commit 4252750, whose scan-inserted netlist sets the outline of section
-9.4. The floorplan check holds that netlist's utilization to 56% within 2 points from here on. A later RTL change
+The RTL was frozen at the engine changes of commit 4252750, whose scan-inserted netlist sets the outline of section
+9.4. The floorplan check holds the scan netlist's utilization to 56% within 2 points from then on. A later RTL change
 needs a reason from a timing or sign-off report, a review finding or a failing test, and the outline is derived
 again if the change moves the utilization out of that band.
+
+One change has been made since, for the placed timing reports of the frozen RTL (core_clk -1.41 ns in run P12 and
+-2.04 ns in run R2, in the rule units' search and table fill and the labelers' merge check, lookup and first-bit
+search). It keeps the cycle count of section 9.1. Its scan netlist holds 1,875,607 um2 of cells beside the 902,677 um2 of SRAMs, 57.0% of the
+2,210 um core, inside the band, so the outline stands (run P13).

@@ -106,22 +106,29 @@ R2 placement                                                   4,456           9
 The room beside the summary SRAM added to the fence, band 204  3,506           239
 As above, a buffer beside each SRAM on every net across it     2,425           1,127
 R2 placement, the same buffers                                 3,776 in all
+The room in the fence, the pocket as a placement blockage      2,425           1,127
+added after the rows were cut, the same buffers
+The room in the fence, the same buffers, 40 extra iterations   64 in all after 41 minutes
 R2 tree database, Metal2 and Metal4 adjustments 0.45 and 0.05  not cleared after 16 of 30 iterations
 R2 tree database, 0.30 and 0.00                                not cleared after 18 of 30 iterations
 =============================================================  ==============  ==============
 
-More routing capacity does not remove the overflow, and the buffers beside the SRAMs halve it at best, since the
-router keeps taking the short way over an SRAM from a congested channel. None of these trials was taken further,
-and none of their scripts is in the flow. Keeping the room and pocket empty would have been the next trial. It was
-not run: the fixed area that the placer counts into the fence (1,098,470 um2) equals the SRAMs with their keep-out
-blockages, so two more blockages an engine would be counted too and leave engine bands of under 130 um. The detailed
-route, GDS and sign-off of R2 were therefore not run.
+More routing capacity alone had not removed the overflow when those two trials were stopped. Three extra
+iterations are too few to judge the buffers beside
+the SRAMs: with the room beside the summary SRAM in the fence and a buffer beside each SRAM on every net across it,
+40 extra iterations took the overflow from 3,552 to 64 (14 on Metal2, 35 on Metal4), on the placement before the
+trees. Neither change is in the flow yet, and that trial was not taken past global routing.
+
+A placement blockage over the pocket changed nothing. Created after the rows were cut, it was ignored by both
+placers, and that placement came out identical to the one without it. The fixed area that the placer counts into
+the fence (1,098,470 um2) equals the SRAMs with their keep-out blockages, so blockages that work, over rows cut out,
+would be counted too and leave engine bands of under 130 um. The detailed route, GDS and sign-off of R2 were not run.
 
 4 What R2 leaves open
 ---------------------
 
-- Global routing with no overflow on the stitched design: the floorplan must keep cells out of the room beside the
-  summary SRAM and the pocket above the cluster SRAM, or give each a band that it reaches without crossing an SRAM.
+- Global routing with no overflow on the stitched design. The trial with the room in the fence and a buffer beside
+  each SRAM on every net across it came to 64 after 40 iterations, which makes it the candidate for the next run.
 - The core_clk tree's 3.45 ns spread between SRAM clock pins and the gated column registers.
 - The electromigration check on the sign-off current files of R1 fails on Metal1 rails within about 300 um of the
   west and east core edges, at 2.63 times the bar, where the rails take their current straight from the core ring.

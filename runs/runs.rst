@@ -31,13 +31,16 @@ P11    two-cycle rule unit search (commit        detailed place   -2.524      -1
 P12    first-word flag, delayed pending copy,    detailed place   -1.414      -205.3       -0.271      -         -      2,866,788
        gated registers, repair with margins
        and bounded buffering (commit 4252750)
+P13    third engine round: rule unit search in   detailed place   -0.279      -0.33        -0.231      -         -      2,917,844
+       clusters, labeler merge check and lookup,
+       rows registered on arrival (commit df463d6)
 R1     P7 without chains: tree, global route,    GDS              -8.193      -16,113      -0.049      0         0      3,038,013
        route repair, detailed route, GDS
 R1s    P7 with stitched chains, tree only        global route     -3.64       -            -0.063      not       -      3,060,757
                                                  (stopped)                                             cleared
 R2     frozen RTL with chains, central fence,    global route     -2.036      -497.7       -0.249      not       -      2,872,164
        tie cells split, ports on Metal5, shift   (stopped)                                             cleared
-       hold stage (commit d78502e)
+       hold stage (commits ee07591, 85bcc30)
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
@@ -56,6 +59,7 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
 - p8_engines.rst: P8 to P12, the engine pipelines restructured and the placement repair settings.
 - r1_first_pass.rst: R1 and R1s, the first pass from placement to GDS and the sign-off checks on it, and the DRC and
   LVS decks on R1's GDS.
+- p13_engines.rst: P13, the third round of engine timing changes, which meets the placed allowance.
 - r2_fenced_tree.rst: R2, the frozen RTL with its chains on a fenced placement, its trees, the shift-mode hold stage
   and the global route that did not converge.
 

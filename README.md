@@ -12,39 +12,40 @@ and record definitions are in doc/interface.rst.
 ## Status
 
 The chip is NOT signed off. The RTL, the reference model and the self-checking bench are complete, and all eleven bench
-runs pass under the sign-off tool with the coverage and mutant bars met. The RTL is frozen (specification 9.7) and
-the outline derived from the scan netlist at 56%, a 2,210 um core in a 2,920 um die. The flow builds the full chip
-(two engines, twelve SRAMs, 96,701 standard cells) on its designed floorplan with a central placement fence, stitches
-eight scan chains, builds the clock trees and repairs hold in every mode, and reaches a GDS with seal ring and metal,
-Activ and GatPoly fill. Placed core_clk timing of the frozen RTL misses by 1.4 to 2.0 ns, against an allowance of
-0.375 ns, inside the rule units' table fill and the labelers.
+runs pass under the sign-off tool with the coverage and mutant bars met. The RTL was frozen (specification 9.7) and
+the outline derived from the scan netlist at 56%, a 2,210 um core in a 2,920 um die. One RTL change has been made
+since, for the placed timing report: with it, placed core_clk timing meets the allowance, -0.279 ns against
+-0.375 ns with 2 failing endpoints (run P13), and the scan netlist stays at 57.0% of the core. The flow builds the
+full chip (two engines, twelve SRAMs, about 97,600 standard cells) on its designed floorplan with a central placement
+fence, stitches eight scan chains, builds the clock trees and repairs hold in every mode, and reaches a GDS with seal
+ring and metal, Activ and GatPoly fill.
 
-The frozen RTL with its chains (run R2) stopped at global routing, which does not converge: cells beside the
-summary SRAM and above the cluster SRAM reach their engine band only across a bank 1 SRAM, and the router takes
-about 70 nets straight over each such SRAM (runs/r2_fenced_tree.rst). No routed database of the frozen RTL exists
-yet, so the sign-off run of every check in every mode has not been made on it. The older routed run R1 (without
-chains) and its sign-off groups, including its DRC and LVS decks, are recorded in runs/r1_first_pass.rst. Every open
-item stands in signoff/pending.
+The frozen RTL with its chains (run R2, before the change) stopped at global routing, which does not converge:
+cells beside the summary SRAM and above the cluster SRAM reach their engine band only across a bank 1 SRAM, and the
+router takes about 70 nets straight over each such SRAM (runs/r2_fenced_tree.rst). No routed database of the frozen
+or the current RTL exists yet, so the sign-off run of every check in every mode has not been made on either. The
+older routed run R1 (without chains) and its sign-off groups, including its DRC and LVS decks, are recorded in
+runs/r1_first_pass.rst. Every open item stands in signoff/pending.
 
 The following table gives the targets of the requirements against the measured results. Figures name the run that
 made them: "bench" is `signoff run signoff/fbc_chip.toml --only lock,design,bench,coverage,mutants,size` on the
-frozen RTL, P and R runs are recorded in runs/.
+current RTL, P and R runs are recorded in runs/.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Capture cycles per block, dense four-pass stream | at most 1,024 | 1,024 | bench, workload | met |
 | Longest analysis of one block | at most 2,000 core cycles | 1,984 | bench, workload | met |
-| Bench runs on the RTL | all pass | 11 of 11 in 26.8 s of simulation | bench | met |
+| Bench runs on the RTL | all pass | 11 of 11 (55.5 s of simulation on a loaded machine) | bench | met |
 | Coverage of lines and branches | 90% | 99.8% lines, 99.4% branches | bench | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench | met |
-| Standard cells | about 33,000 (sign-off bar 99,000) | 96,701, buffers and ties aside | bench, size | planned size corrected, see specification 9.4 |
-| Utilization of the scan netlist | 56% | 56.0% (1.830 mm2 cells, 0.903 mm2 SRAMs, 2,210 um core, 2,920 um die) | R2, `make check_floorplan` | met |
-| core_clk setup, 7.5 ns, slow corner, placed | WNS no worse than -0.375 ns | -1.414 ns (P12), -2.036 ns (R2, fenced) | P12, R2 | open |
-| cap_clk and ring_clk setup, placed | 0 | +2.42 ns, +17.6 ns | R2 | met at placement |
-| Scan, eight chains through capture and result pins | stitched, shift passes | 8 chains of 2,246 to 2,247 flops (17,971, 6 lock-up latches); every SCE on scan_en | P12 `make scan_shift`, R2 `make scan_enable` | met before the tree |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | bench | met |
+| Standard cells | about 33,000 (sign-off bar 99,000) | 97,628, buffers and ties aside (18,701 registers) | P13, `--only size` | planned size corrected, see specification 9.4 |
+| Utilization of the scan netlist | 56% within 2 points (specification 9.7) | 57.0% (1.876 mm2 cells, 0.903 mm2 SRAMs, 2,210 um core, 2,920 um die); 56.0% at freeze (R2) | P13, R2 | met |
+| core_clk setup, 7.5 ns, slow corner, placed | WNS no worse than -0.375 ns | -0.279 ns (TNS -0.33 ns, 2 endpoints); -1.414 ns in P12 and -2.036 ns in R2 before the change | P13 | met at placement, 0.096 ns of margin |
+| cap_clk and ring_clk setup, placed | 0 | +2.41 ns, +17.5 ns | P13 | met at placement |
+| Scan, eight chains through capture and result pins | stitched, shift passes | 8 chains of 2,337 to 2,338 flops (18,701, 5 lock-up latches), 0 and 1 through every register; every SCE on scan_en | P13, `make scan_shift scan_enable` | met before the tree |
 | Hold in shift mode after the tree | 0 | -2.70 ns to +0.021 ns with 317 buffers | R2 | met after the tree |
 | Constraints of every mode | sdc, constrained, exceptions | pass | R2 tree, `signoff run --early` | met before routing |
-| Global route | no overflow | not converged (4,456 overflow over SRAMs in a short trial) | R2 | open |
+| Global route | no overflow | not converged on R2; 64 after 40 iterations in a trial with the room beside the summary SRAM in the fence and buffers beside the SRAMs | R2 | open |
 | Clock trees, trunks at twice minimum width | every trunk piece | 131 of 1,612 trunk nets with default-width pieces | R1, `make trunk_width` | open |
 | core_clk setup, routed | 0 | -8.19 ns (older netlist, no chains) | R1 | open |
 | Routing, antennas | clean | 0 router markers; 7 antenna nets | R1 | open |
@@ -56,9 +57,10 @@ frozen RTL, P and R runs are recorded in runs/.
 | No unknown control output after reset (four-state) | none | none in 19,691 samples | CI, `make xprop` | met |
 | Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | not run on the frozen RTL; failing items of R1 in signoff/pending | R1 | open |
 
-The figures come from commit d78502e, whose RTL is that of commit 4252750. R2 ran the flow of commit ee07591 with the
-constraints of 85bcc30 (the scan data bound was added to the at-speed modes after its tree stage). R1 ran the P7
-netlist (RTL of commit 661c630).
+The bench figures come from commit df463d6, the current RTL. P13 placed that RTL with the flow of commit c5af5c6;
+the scan data bound of commit d78502e, which placement reads since, has not been placed with it.
+R2 ran the frozen RTL (commit 4252750) with the flow of commit ee07591 and the constraints of 85bcc30 (the scan data
+bound was added to the at-speed modes after its tree stage). R1 ran the P7 netlist (RTL of commit 661c630).
 
 ## Known weaknesses
 
@@ -73,11 +75,12 @@ These were found by reading the RTL against the specification, in the runs or by
 - A datapath reset written while the previous one's handshake closes is lost (only with cap_clk stopped).
 - After a datapath reset cap_ready can be 1 while words are still discarded up to the next block boundary, and
   res_data keeps its last byte.
-- Two mutants survive, both argued to be equivalent: the labeler's pair_label buffer without reset, whose entries
-  are always written before they are read, and its clear term stuck at 0, since no label is written in the clear
-  cycle.
-- The bench's eleven runs took 44 to 48 s of simulation on a loaded machine in earlier runs, over the 40 s that the
-  sign-off tool asks for; the bench run of commit d78502e took 26.8 s.
+- Three mutants survive. Two are argued to be equivalent: the labeler's pair_label buffer without reset, whose
+  entries are always written before they are read, and its clear term stuck at 0, since no label is written in the
+  clear cycle. The third, bit 2 of the equivalence table's merge-update compare root stuck at 0, is not argued and
+  needs a better test.
+- The bench's eleven runs take 27 to 56 s of simulation, depending on the machine's load (26.8 s at commit d78502e,
+  55.5 s at the current RTL beside a CI run), against the 40 s that the sign-off tool asks for.
 - The clock tree builder puts clock gates and SRAMs on an earlier branch, which gives 1.6 ns of setup skew between a
   column register and its gate in R1.
 - Nets with pins on both sides of an SRAM row are routed round the row's end, which placement does not see; this
