@@ -61,5 +61,6 @@ Utilization (scan)       56.0%           56.0%           57.0%
 Trials that were not kept: a one-hot neighbour select, a column-mask search and a shared first-bit search deepened
 the logic under the area mapping (placed -1.78 and -1.99 ns), and one trial at -1.13 ns was folded into the next.
 One trial placed on a floorplan variant that was not kept (the room beside the summary SRAM added to the fence) and
-is not counted here. The scan data bound that the at-speed modes gained after P13 (commit d78502e) is read by
-placement too, and has not been placed with this RTL.
+is not counted here. A fresh clone of commit df463d6, whose at-speed modes also bound the scan data inputs, placed
+the same RTL in its CI run at 8 threads to the same figures (core_clk -0.279 ns, 2 endpoints), read by
+flow/scripts/report_timing.tcl from that run's detailed placement.

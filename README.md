@@ -57,8 +57,8 @@ current RTL, P and R runs are recorded in runs/.
 | No unknown control output after reset (four-state) | none | none in 19,691 samples | CI, `make xprop` | met |
 | Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | not run on the frozen RTL; failing items of R1 in signoff/pending | R1 | open |
 
-The bench figures come from commit df463d6, the current RTL. P13 placed that RTL with the flow of commit c5af5c6;
-the scan data bound of commit d78502e, which placement reads since, has not been placed with it.
+The bench figures come from commit df463d6, the current RTL. P13 placed that RTL with the flow of commit c5af5c6, and
+a fresh clone of df463d6 (the CI run, 8 threads, scan data bound included) placed it to the same timing figures.
 R2 ran the frozen RTL (commit 4252750) with the flow of commit ee07591 and the constraints of 85bcc30 (the scan data
 bound was added to the at-speed modes after its tree stage). R1 ran the P7 netlist (RTL of commit 661c630).
 
