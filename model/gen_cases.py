@@ -229,6 +229,14 @@ def class_cases():
     # full row-line table, every offset of the group search
     for engine in range(2):
         add(f"row_lines_32_{engine}", spread_row_lines())
+
+    # An alias through two merges in one row. Labels 0-26 are single bits,
+    # label 27 is a comb of three legs, and row 23 merges label 27 into root
+    # 28, then root 28 into root 29, before its last bit finds label 27 above.
+    chain = row_points(0, range(0, 108, 4)) | row_points(20, span(47, 60))
+    chain |= set().union(*(column_points(c, span(21, 22)) for c in (47, 54, 60)))
+    chain |= {(22, 45), (22, 52)} | row_points(23, (46, 53, 60))
+    add("alias_after_two_merges", chain)
     return cases
 
 

@@ -266,7 +266,7 @@ def read_set(name):
     return blocks, configs, lines
 
 
-@pytest.mark.parametrize("name, count", [("classes", 40), ("workload", 10), ("random", 21)])
+@pytest.mark.parametrize("name, count", [("classes", 41), ("workload", 10), ("random", 21)])
 def test_case_set(name, count):
     blocks, configs, lines = read_set(name)
     assert len(blocks) == count and len(configs) == count
