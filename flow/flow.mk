@@ -11,9 +11,9 @@ FLOW_BUILD         ?= $(BUILD)/flow
 FLOW_VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_CORE_SIDE     ?=
 
-# Database that the clock tree starts from: the scan stage's, or the
-# detailed placement on a netlist without stitched chains
-FLOW_PLACED        ?= 3_3_scan_stitch
+# Database that the clock tree starts from: the channel buffers on the scan
+# stage's, or the detailed placement on a netlist without stitched chains
+FLOW_PLACED        ?= 3_4_channel_buffers
 
 FLOW_RESULTS := $(FLOW_BUILD)/results
 FLOW_REPORTS := $(FLOW_BUILD)/reports
@@ -33,7 +33,7 @@ FLOW_SETTINGS := flow/config.mk flow/settings.tcl flow/scripts/load.tcl
 # other modes' files rebuild nothing
 FLOW_SDC      := flow/constraints/fbc_func.sdc flow/constraints/fbc_at_speed.sdc
 
-.PHONY: synth floorplan macro_place scan_replace pdn global_place detail_place place \
+.PHONY: synth floorplan macro_place scan_replace pdn global_place detail_place place channel_buffers \
         place_timing place_image check_floorplan check_floorplan_bad cts shift_hold global_route grt_repair \
         detail_route final gds route_timing route_image signoff FORCE
 
@@ -61,13 +61,14 @@ $(eval $(call content_stamp,scan_replace,flow/scripts/scan_replace.tcl $(FLOW_SE
 $(eval $(call content_stamp,pdn,flow/scripts/pdn.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,global_place,flow/scripts/global_place.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,detail_place,flow/scripts/detail_place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
+$(eval $(call content_stamp,channel_buffers,flow/scripts/channel_buffers.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,cts,flow/scripts/cts.tcl $(FLOW_SETTINGS) $(FLOW_SDC),placed $(FLOW_PLACED)))
 $(eval $(call content_stamp,shift_hold,flow/scripts/shift_hold.tcl flow/constraints/fbc_shift.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,global_route,flow/scripts/global_route.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,grt_repair,flow/scripts/grt_repair.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,final,flow/scripts/final.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
-$(eval $(call content_stamp,gds,flow/scripts/seal_fill.sh flow/scripts/activ_fill.py flow/settings.tcl))
+$(eval $(call content_stamp,gds,flow/scripts/seal_fill.sh flow/scripts/metal_fill.py flow/scripts/activ_fill.py flow/settings.tcl))
 
 # One stage: script, stamp, previous database, log
 define flow_stage
@@ -180,6 +181,7 @@ check_place_bad: $(FLOW_RESULTS)/3_1_place_global.odb
 # Clock trees and routing
 # ----------------------------------------------------------------------------
 
+$(eval $(call flow_stage,3_4_channel_buffers,channel_buffers,$(FLOW_RESULTS)/3_3_scan_stitch.odb))
 $(eval $(call flow_stage,4_1_cts,cts,$(FLOW_RESULTS)/$(FLOW_PLACED).odb))
 $(eval $(call flow_stage,4_2_shift_hold,shift_hold,$(FLOW_RESULTS)/4_1_cts.odb))
 $(eval $(call flow_stage,5_1_grt,global_route,$(FLOW_RESULTS)/4_2_shift_hold.odb))
@@ -187,6 +189,7 @@ $(eval $(call flow_stage,5_1_grt_repair,grt_repair,$(FLOW_RESULTS)/5_1_grt.odb))
 $(eval $(call flow_stage,5_2_route,detail_route,$(FLOW_RESULTS)/5_1_grt_repair.odb))
 $(eval $(call flow_stage,final,final,$(FLOW_RESULTS)/5_2_route.odb))
 
+channel_buffers: $(FLOW_RESULTS)/3_4_channel_buffers.odb
 cts:          $(FLOW_RESULTS)/4_1_cts.odb
 shift_hold:   $(FLOW_RESULTS)/4_2_shift_hold.odb
 global_route: $(FLOW_RESULTS)/5_1_grt.odb
@@ -233,7 +236,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/full
 # electromigration check reads its current files; either failing fails here
 signoff: $(FLOW_RESULTS)/final.gds route_timing
 	status=0; \
-	signoff run signoff/fbc_chip.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) -D flow=$(FLOW_BUILD) || status=1; \
+	signoff run signoff/fbc_chip.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) -D flow=$(FLOW_BUILD) || status=1; \
 	$(MAKE) scan_shift scan_shift_bad final_checks final_checks_bad SCAN_DB=$(FLOW_RESULTS)/final.odb \
 	    EM_RUN=$(SIGNOFF_OUT) || status=1; \
 	exit $$status

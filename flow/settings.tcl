@@ -54,7 +54,9 @@ set back_gap           [expr {2 * $macro_keepout}]
 # Share of the height left by the macro rows that each engine band takes;
 # the central band gets the rest. The central band is a placement fence
 # whose area the placer must see exceed its cells plus all SRAM keep-outs.
-set engine_band_share   0.12
+# The fence also takes the free rows of each cluster row, so the engine
+# bands are given more height to hold their cells.
+set engine_band_share   0.14
 
 # ----------------------------------------------------------------------------
 # Power grid

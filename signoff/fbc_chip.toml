@@ -31,6 +31,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The kit's extra rules are left out, as a release run leaves them out above
+# 10,000 cells. On the R1 GDS they took 2 h 40 min on one thread a deck and
+# gave no marker.
+[decks]
+extra_rules = false
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

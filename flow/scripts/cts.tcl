@@ -64,6 +64,15 @@ repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 30 -max_passes 
     -sequence unbuffer,sizeup,swap,clone
 detailed_placement
 
+# Hold repair stops (RSZ-3009) where a register's only load is a channel
+# buffer that is kept from repair, so the buffers are freed for it. Hold
+# repair only adds buffers.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match channel_buffer_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement

@@ -64,7 +64,7 @@ dict for {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_iterations 100 -allow_congestion -verbose \
+global_route -congestion_iterations 60 -allow_congestion -verbose \
     -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt
 
 # ----------------------------------------------------------------------------

@@ -84,10 +84,14 @@ if {$channel < 2 * $macro_keepout || $central_band < $engine_band} {
 }
 
 # Engine 0 from the north edge down: bank 0 (pins down), its band, bank 1
-# (pins up), then the cluster row back to back with it (pins down)
+# (pins up), then the cluster row back to back with it (pins down). Both
+# SRAMs of the cluster row meet bank 1 across the back gap, so that no rows
+# are left between the lower cluster SRAM and bank 1, from where cells
+# could reach their band only across bank 1.
 set bank0_y   [expr {$core_top - $bitmap_h}]
 set bank1_y   [expr {$bank0_y - $engine_band - $bitmap_h}]
-set cluster_y [expr {$bank1_y - $back_gap - $summary_h}]
+set summary_y [expr {$bank1_y - $back_gap - $summary_h}]
+set cluster_y [expr {$bank1_y - $back_gap - $cluster_h}]
 
 set north_places {}
 foreach half {0 1} {
@@ -95,7 +99,7 @@ foreach half {0 1} {
     lappend north_places [list bitmap 1 $half [lindex $column_x $half] $bank1_y   MX]
 }
 lappend north_places [list cluster - - [lindex $column_x 0] $cluster_y R0]
-lappend north_places [list summary - - [lindex $column_x 1] $cluster_y R0]
+lappend north_places [list summary - - [lindex $column_x 1] $summary_y R0]
 
 # ----------------------------------------------------------------------------
 # Placement, engine 1 mirrored about the horizontal centre line
@@ -127,8 +131,7 @@ foreach engine {0 1} {
             set y [expr {2 * $core_y + $core_h - $y - $h}]
             set orient [expr {$orient eq "R0" ? "MX" : "R0"}]
         }
-        # The pin edge goes on the row grid, so the cluster and summary SRAMs
-        # of a row face the band on one line
+        # The pin edge goes on the row grid
         set x [snap $x $core_x $site_width $core_x [expr {$core_x + $core_w - $w}]]
         if {$orient eq "R0"} {
             set y [snap $y $core_y $row_height $core_y [expr {$core_top - $h}]]
@@ -166,12 +169,50 @@ cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
 #
 # The placer counts the SRAMs and their keep-outs into the fence's area as
 # well, so the band must exceed their area plus its own cells (GPL-0301).
-set central_high [expr {$cluster_y - $macro_keepout}]
+#
+# Two more boxes of the fence in each cluster row: the room beside the
+# summary SRAM under bank 1, and the strip under the cluster SRAM. Cells of
+# the engine band placed there reached their band only across bank 1, and
+# the global router took those nets straight over the SRAMs (run R2).
+set central_high [expr {$summary_y - $macro_keepout}]
 set central_low  [expr {2 * $core_y + $core_h - $central_high}]
 set region [odb::dbRegion_create $block central]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {round($core_x * $dbu)}] [expr {round($central_low * $dbu)}] \
-    [expr {round(($core_x + $core_w) * $dbu)}] [expr {round($central_high * $dbu)}]
+
+proc fence_box {region x0 y0 x1 y1} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round(min($y0, $y1) * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round(max($y0, $y1) * $dbu)}]
+    puts [format "fence box %.2f %.2f %.2f %.2f" $x0 [expr {min($y0, $y1)}] $x1 [expr {max($y0, $y1)}]]
+}
+
+proc box_um {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                 [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+fence_box $region $core_x $central_low [expr {$core_x + $core_w}] $central_high
+foreach engine {0 1} {
+    lassign [box_um [dict get $cluster $engine]] cluster_x0 cluster_y0 cluster_x1 cluster_y1
+    lassign [box_um [dict get $summary $engine]] summary_x0 summary_y0 summary_x1 summary_y1
+    lassign [box_um [dict get $bitmap $engine 1 1]] bank_x0 bank_y0 bank_x1 bank_y1
+    if {$engine == 0} {
+        set fence_edge $central_high
+        set bank_face  [expr {$bank_y0 - $macro_keepout}]
+        set cluster_face [expr {$cluster_y0 - $macro_keepout}]
+    } else {
+        set fence_edge $central_low
+        set bank_face  [expr {$bank_y1 + $macro_keepout}]
+        set cluster_face [expr {$cluster_y1 + $macro_keepout}]
+    }
+    fence_box $region [expr {$summary_x1 + $macro_keepout}] $fence_edge $bank_x1 $bank_face
+    if {abs($cluster_face - $fence_edge) > $row_height} {
+        fence_box $region [expr {$cluster_x0 - $macro_keepout}] $fence_edge \
+            [expr {$cluster_x1 + $macro_keepout}] $cluster_face
+    }
+}
 set group [odb::dbGroup_create $region central]
 
 set band_units {u_column_accumulators u_row_unit u_bitmap_buffer u_mbist}

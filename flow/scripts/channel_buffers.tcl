@@ -1,0 +1,130 @@
+# ============================================================================
+# channel_buffers.tcl : buffers beside SRAMs for nets across them
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage 3_3_scan_stitch
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_dont_use [concat [flow_config DONT_USE_CELLS] {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+set_routing_layers -signal [flow_config MIN_ROUTING_LAYER]-[flow_config MAX_ROUTING_LAYER]
+
+# SRAMs block Metal1 to Metal4, and the global router routes a net with
+# pins on both sides of an SRAM straight over it rather than round it,
+# which leaves overflow that it cannot remove. Each such net gets a buffer
+# beside the SRAM, which takes the pins on the far side, so that both parts
+# pass the SRAM only through the channel beside it.
+set channel_master [$db findMaster sg13g2_buf_4]
+
+# ----------------------------------------------------------------------------
+# SRAMs and the nets across them
+# ----------------------------------------------------------------------------
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+proc is_clock {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A net crosses an SRAM when it has pins at or beyond both long edges and
+# its pins span part of the SRAM's width. The SRAM's own pins on its edge
+# count on that side. The buffer goes just outside the keep-out on the SRAM's nearer short side, at
+# half its height, and takes the pins on the side away from the driver. A
+# net across two stacked SRAMs is split again in the next pass.
+set added 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set pass_added 0
+    foreach sram [$block getInsts] {
+        if {![[$sram getMaster] isBlock]} {
+            continue
+        }
+        set box [$sram getBBox]
+        set x0 [expr {[$box xMin] / double($dbu) - $macro_keepout}]
+        set x1 [expr {[$box xMax] / double($dbu) + $macro_keepout}]
+        set y0 [expr {[$box yMin] / double($dbu)}]
+        set y1 [expr {[$box yMax] / double($dbu)}]
+        set middle [expr {($y0 + $y1) / 2.0}]
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+                continue
+            }
+            set driver NULL
+            set above {}
+            set below {}
+            set sum_x 0.0
+            set low_x  1e9
+            set high_x -1e9
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+                lassign [pin_xy $iterm] x y
+                set low_x  [expr {min($low_x, $x)}]
+                set high_x [expr {max($high_x, $x)}]
+                if {$y >= $y1 - $macro_keepout} {
+                    lappend above $iterm
+                    set sum_x [expr {$sum_x + $x}]
+                } elseif {$y <= $y0 + $macro_keepout} {
+                    lappend below $iterm
+                    set sum_x [expr {$sum_x + $x}]
+                }
+            }
+            if {$driver eq "NULL" || ![llength $above] || ![llength $below] || [is_clock $net]
+                || $high_x < $x0 || $low_x > $x1} {
+                continue
+            }
+            lassign [pin_xy $driver] driver_x driver_y
+            set far [expr {$driver_y > $middle ? $below : $above}]
+            set mean_x [expr {$sum_x / ([llength $above] + [llength $below])}]
+            set side_x [expr {$mean_x - $x0 < $x1 - $mean_x ? $x0 - 8.0 : $x1 + 8.0}]
+
+            set name "channel_buffer_${pass}_$pass_added"
+            set buffer [odb::dbInst_create $block $channel_master $name]
+            set output [odb::dbNet_create $block "${name}_net"]
+            foreach iterm $far {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            $buffer setLocation [expr {round($side_x * $dbu)}] [expr {round($middle * $dbu)}]
+            $buffer setPlacementStatus PLACED
+            incr pass_added
+        }
+    }
+    puts "pass $pass: $pass_added channel buffers"
+    incr added $pass_added
+    if {!$pass_added} {
+        break
+    }
+}
+puts "channel buffers: $added"
+
+# Kept through timing repair, which would otherwise take them out again as
+# buffers that serve no load or slew
+foreach inst [$block getInsts] {
+    if {[string match channel_buffer_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_design_area
+
+save_stage 3_4_channel_buffers
