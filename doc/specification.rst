@@ -235,8 +235,8 @@ tree of pipelined partial sums along the band. The cluster and row-summary SRAMs
 band.
 
 The following table gives the rows of the core from north to south. The three bands share the 1,457 um of height
-that the macro rows and their keep-outs leave in the 2,210 um core (section 9.4). Each engine band takes 12% of it
-(175 um) and the central band the rest (1,106 um), since the central band holds about 60% of the placed cells.
+that the macro rows and their keep-outs leave in the 2,210 um core (section 9.4). Each engine band takes 14% of it
+(204 um) and the central band the rest (1,048 um), since the central band holds about 60% of the placed cells.
 
 =====================================  ===========  ============  ============================================
 Row                                    Orientation  Height (um)   Contents
@@ -244,10 +244,12 @@ Row                                    Orientation  Height (um)   Contents
 Engine 0 bank 0                        R0           118.78        Two 256x64 SRAMs, pins south
 Band 0                                                            Engine 0 read registers, accumulators, row unit
 Engine 0 bank 1                        MX           118.78        Two 256x64 SRAMs, pins north
-Engine 0 cluster and summary SRAMs     R0           118.78        64x64 and 256x16 SRAMs, pins south
+Engine 0 cluster and summary SRAMs     R0           118.78        64x64 and 256x16 SRAMs, pins south, tops
+                                                                  20 um from bank 1
 Central band                                                      Labelers, rule units, FIFO, dispatch, ring,
                                                                   result, clock and reset control
-Engine 1 cluster and summary SRAMs     MX           118.78        64x64 and 256x16 SRAMs, pins north
+Engine 1 cluster and summary SRAMs     MX           118.78        64x64 and 256x16 SRAMs, pins north, tops
+                                                                  20 um from bank 1
 Engine 1 bank 1                        R0           118.78        Two 256x64 SRAMs, pins south
 Band 1                                                            Engine 1 read registers, accumulators, row unit
 Engine 1 bank 0                        MX           118.78        Two 256x64 SRAMs, pins north
@@ -263,6 +265,12 @@ buffers and BIST engines, which are placed in the engine bands and the channels.
 part of each labeler and rule unit in the engine band and part in the central band, and their inner nets then had to
 go round the end of the SRAM row between them, which placement does not see (run R1). With the fence only the
 interface nets between the units cross an SRAM row.
+
+Both SRAMs of a cluster row stand back to back with bank 1, 20 um apart, so the 64x64 SRAM (64.36 um high) leaves a
+strip of rows on its pin side and none behind it. The strip and the rows beside the 256x16 SRAM belong to the fence as
+well. Cells of the engine band placed there in run R2 could reach their band only across bank 1, and the global
+router took those nets straight over the SRAMs. Every net that still has pins on both sides of an SRAM gets a buffer
+beside the SRAM's nearer end, which takes the pins on the far side, so that both parts pass the SRAM through a channel.
 
 With one engine the core is about 1.4 mm wide, narrower than a row of two bitmap SRAMs. That floorplan gives columns 0
 to 63 and columns 64 to 127 each their own band, stacked north and south, with the two banks' SRAMs for those columns

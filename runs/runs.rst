@@ -32,8 +32,9 @@ P12    first-word flag, delayed pending copy,    detailed place   -1.414      -2
        gated registers, repair with margins
        and bounded buffering (commit 4252750)
 P13    third engine round: rule unit search in   detailed place   -0.279      -0.33        -0.231      -         -      2,917,844
-       clusters, labeler merge check and lookup,
-       rows registered on arrival (commit df463d6)
+       clusters, labeler merge check and
+       lookup, rows registered on arrival
+       (commit df463d6)
 R1     P7 without chains: tree, global route,    GDS              -8.193      -16,113      -0.049      0         0      3,038,013
        route repair, detailed route, GDS
 R1s    P7 with stitched chains, tree only        global route     -3.64       -            -0.063      not       -      3,060,757
@@ -41,10 +42,13 @@ R1s    P7 with stitched chains, tree only        global route     -3.64       - 
 R2     frozen RTL with chains, central fence,    global route     -2.036      -497.7       -0.249      not       -      2,872,164
        tie cells split, ports on Metal5, shift   (stopped)                                             cleared
        hold stage (commits ee07591, 85bcc30)
+R3     current RTL, cluster SRAM against bank    global route     -0.654      -25.4        -0.238      not       -      2,920,892
+       1, cluster rows in the fence, buffers     (stopped)                                             cleared
+       beside the SRAMs (commit 91cf81a)
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
-the tree. R2's figures are from its placement (build/flow/reports/place_timing.rpt). Area is the placed design area (cells and SRAMs) from the detailed placement log.
+the tree. R2's and R3's figures are from their placement (build/flow/reports/place_timing.rpt). Area is the placed design area (cells and SRAMs) from the detailed placement log.
 
 2 Records
 =========
@@ -60,6 +64,8 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
 - r1_first_pass.rst: R1 and R1s, the first pass from placement to GDS and the sign-off checks on it, and the DRC and
   LVS decks on R1's GDS.
 - p13_engines.rst: P13, the third round of engine timing changes, which meets the placed allowance.
+- r3_cluster_row.rst: R3, the current RTL with the cluster rows in the fence and buffers beside the SRAMs, to global
+  routing.
 - r2_fenced_tree.rst: R2, the frozen RTL with its chains on a fenced placement, its trees, the shift-mode hold stage
   and the global route that did not converge.
 

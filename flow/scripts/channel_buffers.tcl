@@ -39,9 +39,18 @@ proc is_clock {net} {
 
 # A net crosses an SRAM when it has pins at or beyond both long edges and
 # its pins span part of the SRAM's width. The SRAM's own pins on its edge
-# count on that side. The buffer goes just outside the keep-out on the SRAM's nearer short side, at
-# half its height, and takes the pins on the side away from the driver. A
+# count on that side. The buffer goes just outside the keep-out at one of
+# the SRAM's short sides and takes the pins on the side away from the driver. A
 # net across two stacked SRAMs is split again in the next pass.
+# The buffers of one channel share its vertical tracks, so each net takes
+# the end whose distance plus a charge for the buffers already there is the
+# smaller, and the buffers of an end are spread over the SRAM's height and
+# three columns of the channel.
+set channel_load [dict create]
+set channel_charge 1.5
+proc channel_key {x} {
+    return [expr {int(round($x / 50.0))}]
+}
 set added 0
 for {set pass 0} {$pass < 3} {incr pass} {
     set pass_added 0
@@ -87,7 +96,22 @@ for {set pass 0} {$pass < 3} {incr pass} {
             lassign [pin_xy $driver] driver_x driver_y
             set far [expr {$driver_y > $middle ? $below : $above}]
             set mean_x [expr {$sum_x / ([llength $above] + [llength $below])}]
-            set side_x [expr {$mean_x - $x0 < $x1 - $mean_x ? $x0 - 8.0 : $x1 + 8.0}]
+            set left_key  [channel_key [expr {$x0 - 8.0}]]
+            set right_key [channel_key [expr {$x1 + 8.0}]]
+            set left_load  [expr {[dict exists $channel_load $left_key] ? [dict get $channel_load $left_key] : 0}]
+            set right_load [expr {[dict exists $channel_load $right_key] ? [dict get $channel_load $right_key] : 0}]
+            set left_cost  [expr {abs($mean_x - $x0) + $channel_charge * $left_load}]
+            set right_cost [expr {abs($x1 - $mean_x) + $channel_charge * $right_load}]
+            if {$left_cost <= $right_cost} {
+                set slot $left_load
+                set side_x [expr {$x0 - 8.0 - 6.0 * ($slot % 3)}]
+                dict set channel_load $left_key [expr {$left_load + 1}]
+            } else {
+                set slot $right_load
+                set side_x [expr {$x1 + 8.0 + 6.0 * ($slot % 3)}]
+                dict set channel_load $right_key [expr {$right_load + 1}]
+            }
+            set spread_y [expr {$y0 + 5.0 + (($slot * 37) % 100) / 100.0 * ($y1 - $y0 - 10.0)}]
 
             set name "channel_buffer_${pass}_$pass_added"
             set buffer [odb::dbInst_create $block $channel_master $name]
@@ -98,7 +122,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
             }
             [$buffer findITerm A] connect $net
             [$buffer findITerm X] connect $output
-            $buffer setLocation [expr {round($side_x * $dbu)}] [expr {round($middle * $dbu)}]
+            $buffer setLocation [expr {round($side_x * $dbu)}] [expr {round($spread_y * $dbu)}]
             $buffer setPlacementStatus PLACED
             incr pass_added
         }
