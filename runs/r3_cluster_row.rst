@@ -47,7 +47,8 @@ core_clk WNS with the channel buffers           -1.786 ns       -1.908 ns
 core_clk WNS after the tree and setup repair    -2.661 ns       -0.672 ns
 ==============================================  ==============  ==============
 
-R3a's tree stage stopped on RSZ-3009 like R3's first one and was not run again, so R3 went on alone. Placement noise between runs is about 1 ns
+R3's placement also reads -0.537 ns on the asynchronous (recovery) checks with ideal clocks, over 727 endpoints,
+where P13 read +0.57 ns; they are judged again after the tree. R3a's tree stage stopped on RSZ-3009 like R3's first one and was not run again, so R3 went on alone. Placement noise between runs is about 1 ns
 (runs/p8_engines.rst), so the table does not rank the two floorplans. P13 placed the same RTL at -0.279 ns with the
 engine bands at 175 um.
 
