@@ -51,6 +51,11 @@ set cluster_master     RM_IHPSG13_1P_64x64_c2_bm_bist
 set macro_keepout      10.0
 set back_gap           [expr {2 * $macro_keepout}]
 
+# Width of rows kept beside each SRAM end in the channels at the height of
+# bank 1 and the cluster row, for the channel buffers (8 to 20 um beyond the
+# keep-out); the rest of those channels has no rows and carries only wires
+set channel_strip      30.0
+
 # Share of the height left by the macro rows that each engine band takes;
 # the central band gets the rest. The central band is a placement fence
 # whose area the placer must see exceed its cells plus all SRAM keep-outs.

@@ -39,18 +39,66 @@ proc is_clock {net} {
 
 # A net crosses an SRAM when it has pins at or beyond both long edges and
 # its pins span part of the SRAM's width. The SRAM's own pins on its edge
-# count on that side. The buffer goes just outside the keep-out at one of
-# the SRAM's short sides and takes the pins on the side away from the driver. A
-# net across two stacked SRAMs is split again in the next pass.
-# The buffers of one channel share its vertical tracks, so each net takes
-# the end whose distance plus a charge for the buffers already there is the
-# smaller, and the buffers of an end are spread over the SRAM's height and
-# three columns of the channel.
+# count on that side. Each such net gets a buffer that takes the pins on
+# the side away from the driver, at one of the SRAM's short sides: where
+# that side is a channel without rows (beside bank 1 and the cluster row),
+# at the channel's mouth on the far side, spread over the channel's width,
+# so that the driver's part runs down the channel and the far part starts
+# beyond the row; elsewhere just outside the keep-out, spread over the
+# SRAM's height and three columns. Run R4's trial routes before the tree
+# gave 6,077 overflow with the buffers beside the SRAMs and 1,912 with them
+# at the mouths. A channel buffer's own input is not counted, since its net
+# reaches it through the channel; a net across two stacked SRAMs that
+# still crosses one is split again in the next pass. The buffers of one
+# channel share its tracks, so each net takes the end whose distance plus
+# a charge for the buffers already there is the smaller.
 set channel_load [dict create]
 set channel_charge 1.5
 proc channel_key {x} {
     return [expr {int(round($x / 50.0))}]
 }
+# Channels without rows (flow/scripts/macro_place.tcl): the blockages that
+# meet no SRAM
+set channel_boxes {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set meets_sram 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set ibox [$inst getBBox]
+        if {[$ibox xMin] < [$box xMax] && [$ibox xMax] > [$box xMin] && [$ibox yMin] < [$box yMax] && [$ibox yMax] > [$box yMin]} {
+            set meets_sram 1
+            break
+        }
+    }
+    if {!$meets_sram} {
+        lappend channel_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                                    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+puts "channels without rows: [llength $channel_boxes]"
+
+# The channel beside an SRAM end: the box next to it on that side whose
+# height takes in the SRAM's middle
+proc channel_box {side x y} {
+    set best {}
+    set best_gap 1e9
+    foreach box $::channel_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$y < $by0 || $y > $by1} {
+            continue
+        }
+        set gap [expr {$side eq "left" ? $x - $bx1 : $bx0 - $x}]
+        if {$gap >= -1.0 && $gap < $best_gap} {
+            set best $box
+            set best_gap $gap
+        }
+    }
+    return $best
+}
+
 set added 0
 for {set pass 0} {$pass < 3} {incr pass} {
     set pass_added 0
@@ -77,6 +125,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
                     set driver $iterm
+                }
+                # A channel buffer's input stands at a channel's mouth, so
+                # the net reaches it through the channel
+                if {[string match channel_buffer_* [[$iterm getInst] getName]]} {
+                    continue
                 }
                 lassign [pin_xy $iterm] x y
                 set low_x  [expr {min($low_x, $x)}]
@@ -112,6 +165,16 @@ for {set pass 0} {$pass < 3} {incr pass} {
                 dict set channel_load $right_key [expr {$right_load + 1}]
             }
             set spread_y [expr {$y0 + 5.0 + (($slot * 37) % 100) / 100.0 * ($y1 - $y0 - 10.0)}]
+            # Where the channel has no rows, the buffer stands at its mouth
+            # on the far side, spread over the channel's width and four rows
+            set box [channel_box [expr {$left_cost <= $right_cost ? "left" : "right"}] \
+                         [expr {$left_cost <= $right_cost ? $x0 : $x1}] $middle]
+            if {[llength $box]} {
+                lassign $box bx0 by0 bx1 by1
+                set side_x [expr {$bx0 + 3.0 + (($slot * 37) % 100) / 100.0 * ($bx1 - $bx0 - 10.0)}]
+                set rows_out [expr {4.0 + $row_height * ($slot % 4)}]
+                set spread_y [expr {$driver_y > $middle ? $by0 - $rows_out : $by1 + $rows_out}]
+            }
 
             set name "channel_buffer_${pass}_$pass_added"
             set buffer [odb::dbInst_create $block $channel_master $name]

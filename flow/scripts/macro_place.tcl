@@ -154,8 +154,81 @@ foreach engine {0 1} {
 puts [format "channels %.1f um, engine bands %.1f um, central band %.1f um" \
     $channel $engine_band $central_band]
 
-# Rows end at the keep-outs
+# ----------------------------------------------------------------------------
+# Channels without rows beside bank 1 and the cluster row
+# ----------------------------------------------------------------------------
+
+# The channels beside bank 1 and the cluster row carry every vertical route
+# between an engine band and the central band. In R3 the placer filled them
+# with the column accumulators (82 to 99% of their area with cells, most of
+# it the accumulators'), and global routing after the tree overflowed there
+# and detoured through the pad ring. Their rows are now taken out, except a
+# strip beside each SRAM end for the channel buffers.
+set channel_blockages {}
+foreach engine {0 1} {
+    set low  [expr {$summary_y - $macro_keepout}]
+    set high [expr {$bank1_y + $bitmap_h + $macro_keepout}]
+    if {$engine == 1} {
+        lassign [list [expr {2 * $core_y + $core_h - $high}] [expr {2 * $core_y + $core_h - $low}]] low high
+    }
+    set x_left  [lindex $column_x 0]
+    set x_right [lindex $column_x 1]
+    set spans [list \
+        [list $core_x [expr {$x_left - $macro_keepout - $channel_strip}]] \
+        [list [expr {$x_left + $bitmap_w + $macro_keepout + $channel_strip}] \
+              [expr {$x_right - $macro_keepout - $channel_strip}]] \
+        [list [expr {$x_right + $bitmap_w + $macro_keepout + $channel_strip}] [expr {$core_x + $core_w}]]]
+    foreach span $spans {
+        lassign $span x0 x1
+        if {$x1 - $x0 < 10.0} {
+            error "channel beside bank 1 too narrow for rows of $channel_strip um at both ends"
+        }
+        odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($low * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($high * $dbu)}]
+        lappend channel_blockages [list $x0 $low $x1 $high]
+        puts [format "channel without rows %.2f %.2f %.2f %.2f" $x0 $low $x1 $high]
+    }
+}
+
+# Rows end at the keep-outs (cut_rows sees the SRAMs only)
 cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
+
+# and at the channel blockages: each row that meets one keeps its parts on
+# either side, on whole sites
+set row_count 0
+set removed_sites 0
+foreach box $channel_blockages {
+    lassign $box bx0 by0 bx1 by1
+    set bx0 [expr {round($bx0 * $dbu)}]
+    set by0 [expr {round($by0 * $dbu)}]
+    set bx1 [expr {round($bx1 * $dbu)}]
+    set by1 [expr {round($by1 * $dbu)}]
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox yMax] <= $by0 || [$rbox yMin] >= $by1 || [$rbox xMax] <= $bx0 || [$rbox xMin] >= $bx1} {
+            continue
+        }
+        set site   [$row getSite]
+        set pitch  [$row getSpacing]
+        set orient [$row getOrient]
+        set name   [$row getName]
+        lassign [$row getOrigin] ox oy
+        set sites  [$row getSiteCount]
+        set first_cut [expr {max(0, ($bx0 - $ox) / $pitch)}]
+        set last_cut  [expr {min($sites, ($bx1 - $ox + $pitch - 1) / $pitch)}]
+        odb::dbRow_destroy $row
+        if {$first_cut > 0} {
+            odb::dbRow_create $block ${name}_w $site $ox $oy $orient HORIZONTAL $first_cut $pitch
+        }
+        if {$last_cut < $sites} {
+            odb::dbRow_create $block ${name}_e $site [expr {$ox + $last_cut * $pitch}] $oy $orient \
+                HORIZONTAL [expr {$sites - $last_cut}] $pitch
+        }
+        incr removed_sites [expr {$last_cut - $first_cut}]
+        incr row_count
+    }
+}
+puts "channel blockages: $row_count rows cut, $removed_sites sites removed"
 
 # ----------------------------------------------------------------------------
 # Central fence
