@@ -261,7 +261,7 @@ between the bands pass through channels left between the two SRAMs of a row and 
 pins on the north edge reach the FIFO through them. Every SRAM output is registered within about 100 um of its pins.
 
 The central band is a placement fence. It holds every core cell except the column accumulators, row units, bitmap
-buffers and BIST engines, which are placed in the engine bands and the channels. Without the fence, placement put
+buffers and BIST engines, which are placed in the engine bands and the channels beside bank 0. Without the fence, placement put
 part of each labeler and rule unit in the engine band and part in the central band, and their inner nets then had to
 go round the end of the SRAM row between them, which placement does not see (run R1). With the fence only the
 interface nets between the units cross an SRAM row.
@@ -269,8 +269,13 @@ interface nets between the units cross an SRAM row.
 Both SRAMs of a cluster row stand back to back with bank 1, 20 um apart, so the 64x64 SRAM (64.36 um high) leaves a
 strip of rows on its pin side and none behind it. The strip and the rows beside the 256x16 SRAM belong to the fence as
 well. Cells of the engine band placed there in run R2 could reach their band only across bank 1, and the global
-router took those nets straight over the SRAMs. Every net that still has pins on both sides of an SRAM gets a buffer
-beside the SRAM's nearer end, which takes the pins on the far side, so that both parts pass the SRAM through a channel.
+router took those nets straight over the SRAMs.
+
+The channels beside bank 1 and the cluster row have no rows, except a strip of 30 um at each SRAM end, so that they
+carry only wires. In run R3 the placer filled them with the column accumulators (82 to 99% of their area), and global
+routing after the tree overflowed there. Every net that still has pins on both sides of an SRAM gets a buffer at the
+mouth of the nearer channel on the far side, which takes the pins on that side, so that the driver's part runs down
+the channel and the far part starts beyond the SRAM row.
 
 With one engine the core is about 1.4 mm wide, narrower than a row of two bitmap SRAMs. That floorplan gives columns 0
 to 63 and columns 64 to 127 each their own band, stacked north and south, with the two banks' SRAMs for those columns

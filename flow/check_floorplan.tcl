@@ -209,6 +209,52 @@ foreach inst $cells {
 }
 result [expr {$intruders == 0}] "keep-out cells" "$intruders cells inside SRAM keep-outs"
 
+# Channels beside bank 1 and the cluster rows: six blockages that meet no
+# SRAM, with no row and no cell inside
+set channels {}
+foreach blockage [$block getBlockages] {
+    lassign [box $blockage] bx0 by0 bx1 by1
+    set meets 0
+    foreach keepout $keepouts {
+        lassign $keepout kx0 ky0 kx1 ky1
+        if {$bx0 < $kx1 - 0.01 && $bx1 > $kx0 + 0.01 && $by0 < $ky1 - 0.01 && $by1 > $ky0 + 0.01} {
+            set meets 1
+        }
+    }
+    if {!$meets} {
+        lappend channels [list $bx0 $by0 $bx1 $by1]
+    }
+}
+result [expr {[llength $channels] == 6}] "channel blockages" "[llength $channels] channels without rows, 6 planned"
+proc inside_channel {x0 y0 x1 y1} {
+    foreach channel $::channels {
+        lassign $channel cx0 cy0 cx1 cy1
+        if {$x0 < $cx1 - 0.01 && $x1 > $cx0 + 0.01 && $y0 < $cy1 - 0.01 && $y1 > $cy0 + 0.01} {
+            return 1
+        }
+    }
+    return 0
+}
+set channel_rows 0
+foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[inside_channel [expr {[$rbox xMin] / $dbu}] [expr {[$rbox yMin] / $dbu}] \
+             [expr {[$rbox xMax] / $dbu}] [expr {[$rbox yMax] / $dbu}]]} {
+        incr channel_rows
+    }
+}
+set channel_cells 0
+foreach inst $cells {
+    if {[inside_channel {*}[box $inst]]} {
+        incr channel_cells
+        if {$channel_cells <= 5} {
+            puts "      [$inst getName] at ([lindex [box $inst] 0], [lindex [box $inst] 1]) is inside a channel"
+        }
+    }
+}
+result [expr {$channel_rows == 0 && $channel_cells == 0}] "channel cells" \
+    "$channel_rows rows and $channel_cells cells inside the channels beside bank 1"
+
 # ----------------------------------------------------------------------------
 # Pad sides
 # ----------------------------------------------------------------------------

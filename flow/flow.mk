@@ -140,8 +140,9 @@ check_floorplan: $(FLOW_RESULTS)/3_2_place_detail.odb
 	$(FLOW_ENV) $(OPENROAD) flow/check_floorplan.tcl
 
 # The checker must fail on a database that breaks the targets: an SRAM
-# turned, the clock pad on the west edge and a cell inside a keep-out. Each
-# of the three must be listed, so a crash is no pass.
+# turned, the clock pad on the west edge, a cell inside a keep-out and one
+# inside a channel beside bank 1. Each of the four must be listed, so a crash
+# is no pass.
 check_floorplan_bad: $(FLOW_RESULTS)/3_2_place_detail.odb
 	$(FLOW_ENV) $(OPENROAD) flow/scripts/make_bad_floorplan.tcl > $(FLOW_LOGS)/bad_floorplan.log 2>&1
 	! $(FLOW_ENV) FLOW_CHECK_DB=$(abspath $(FLOW_RESULTS))/bad_floorplan.odb \
@@ -149,6 +150,7 @@ check_floorplan_bad: $(FLOW_RESULTS)/3_2_place_detail.odb
 	grep '^FAIL  macro orientation' $(FLOW_REPORTS)/bad_floorplan.rpt
 	grep '^FAIL  pad side .*clk.*west' $(FLOW_REPORTS)/bad_floorplan.rpt
 	grep '^FAIL  keep-out cells' $(FLOW_REPORTS)/bad_floorplan.rpt
+	grep '^FAIL  channel cells' $(FLOW_REPORTS)/bad_floorplan.rpt
 
 # ----------------------------------------------------------------------------
 # Placement gate

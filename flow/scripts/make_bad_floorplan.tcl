@@ -33,4 +33,18 @@ foreach inst [$block getInsts] {
 set box [$turned getBBox]
 $cell setLocation [expr {[$box xMin] + 50 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]
 
+# and a second cell in the middle of a channel beside bank 1
+set channel_cell NULL
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE" && $inst ne $cell} {
+        set channel_cell $inst
+        break
+    }
+}
+foreach blockage [$block getBlockages] {
+    set bbox [$blockage getBBox]
+    if {[$bbox xMin] == [[$block getCoreArea] xMin] && [$bbox yMin] > [[$block getCoreArea] yMin] + 1000 * $dbu} {
+        $channel_cell setLocation [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    }
+}
 write_db $::env(FLOW_RESULTS)/bad_floorplan.odb
