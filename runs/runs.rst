@@ -45,10 +45,13 @@ R2     frozen RTL with chains, central fence,    global route     -2.036      -4
 R3     current RTL, cluster SRAM against bank    global route     -0.654      -25.4        -0.238      not       -      2,920,892
        1, cluster rows in the fence, buffers     (stopped)                                             cleared
        beside the SRAMs (commit 91cf81a)
+R4     current RTL, channels beside bank 1       detailed route   -0.373      -7.0         -0.204      0         -      2,921,277
+       without rows, channel buffers at the
+       channel mouths (commit 447de75)
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
-the tree. R2's and R3's figures are from their placement (build/flow/reports/place_timing.rpt). Area is the placed design area (cells and SRAMs) from the detailed placement log.
+the tree. R2's, R3's and R4's figures are from their placement (build/flow/reports/place_timing.rpt). Area is the placed design area (cells and SRAMs) from the detailed placement log.
 
 2 Records
 =========
@@ -66,6 +69,8 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
 - p13_engines.rst: P13, the third round of engine timing changes, which meets the placed allowance.
 - r3_cluster_row.rst: R3, the current RTL with the cluster rows in the fence and buffers beside the SRAMs, to global
   routing.
+- r4_channels.rst: R4, the channels beside bank 1 without rows and the channel buffers at their mouths, through
+  global and detailed routing.
 - r2_fenced_tree.rst: R2, the frozen RTL with its chains on a fenced placement, its trees, the shift-mode hold stage
   and the global route that did not converge.
 

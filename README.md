@@ -7,7 +7,7 @@ signatures as 6-byte records on an 8-bit result port. Two analysis engines, each
 is built flat in IHP SG13G2 inside a 64-pad ring. The specification is in doc/specification.rst and the port, register
 and record definitions are in doc/interface.rst.
 
-![Placed fbc_chip, run R3](runs/img/placed_r3.png)
+![Placed fbc_chip, run R4: the channels without rows beside bank 1 and the cluster rows are hatched](runs/img/placed_r4.png)
 
 ## Status
 
@@ -20,17 +20,14 @@ full chip (two engines, twelve SRAMs, about 97,600 standard cells) on its design
 fence, stitches eight scan chains, builds the clock trees and repairs hold in every mode, and reaches a GDS with seal
 ring and metal, Activ and GatPoly fill.
 
-The frozen RTL with its chains (run R2, before the change) stopped at global routing, which did not converge:
-cells beside the summary SRAM and above the cluster SRAM reached their engine band only across a bank 1 SRAM, and the
-router took about 70 nets straight over each such SRAM (runs/r2_fenced_tree.rst). Run R3 puts the current RTL on a
-floorplan in which both cluster-row SRAMs meet bank 1 and the cluster rows' free rows belong to the central fence, with
-a buffer beside the SRAM on every net that still crosses one (runs/r3_cluster_row.rst). R3 placed and built its
-trees, but its global route did not converge either: the channels beside bank 1 and the cluster rows carry the
-column accumulators' own wiring, the nets across bank 1 and the tree's wires into the bands, and a short trial route
-gives 39,149 overflow after the tree against 4,775 before it. No routed database of the current RTL exists yet, so
-the sign-off run of every check in every mode has not been made on it. The
-older routed run R1 (without chains) and its sign-off groups, including its DRC and LVS decks, are recorded in
-runs/r1_first_pass.rst. Every open item stands in signoff/pending.
+The frozen RTL with its chains (run R2, before the change) and the current RTL in run R3 stopped at global routing,
+which did not converge (runs/r2_fenced_tree.rst, runs/r3_cluster_row.rst). In R3 the placer filled the channels
+beside bank 1 and the cluster rows with the column accumulators, and the nets across bank 1 and the tree's wires met
+there. Run R4 takes the rows out of those channels, except a strip at each SRAM end, and puts the buffer of each net
+across an SRAM row at the channel's far mouth (runs/r4_channels.rst). Its global route after the tree converged with
+no overflow after 28 extra iterations, and it went on to detailed routing. The older routed run R1 (without chains)
+and its sign-off groups, including its DRC and LVS decks, are recorded in runs/r1_first_pass.rst. Every open item
+stands in signoff/pending.
 
 The following table gives the targets of the requirements against the measured results. Figures name the run that
 made them: "bench" is `signoff run signoff/fbc_chip.toml --only lock,design,bench,coverage,mutants,size` on the
@@ -48,11 +45,11 @@ current RTL, P and R runs are recorded in runs/.
 | core_clk setup, 7.5 ns, slow corner, placed | WNS no worse than -0.375 ns | -0.279 ns (TNS -0.33 ns, 2 endpoints); -1.414 ns in P12 and -2.036 ns in R2 before the change | P13 | met at placement, 0.096 ns of margin |
 | cap_clk and ring_clk setup, placed | 0 | +2.41 ns, +17.5 ns | P13 | met at placement |
 | Scan, eight chains through capture and result pins | stitched, shift passes | 8 chains of 2,337 to 2,338 flops (18,701, 5 lock-up latches), 0 and 1 through every register; every SCE on scan_en | P13, `make scan_shift scan_enable` | met before the tree |
-| core_clk setup, placed | WNS no worse than -0.375 ns | -0.654 ns (TNS -25.4 ns, 71 endpoints) with the engine bands at 204 um | R3 | open |
-| core_clk setup after the tree, placement parasitics | 0 | -0.672 ns (TNS -2.8 ns, 17 endpoints) | R3 | open |
-| Hold in shift mode after the tree | 0 | -2.803 ns to -0.002 ns with 1,934 buffers (R2: +0.021 ns with 317) | R3 | open by 2 ps |
+| core_clk setup, placed | WNS no worse than -0.375 ns | -0.373 ns (TNS -7.0 ns, 32 endpoints) with the engine bands at 204 um and the channels beside bank 1 without rows (R3: -0.654 ns) | R4 | met, 2 ps of margin |
+| core_clk setup after the tree, placement parasitics | 0 | -0.679 ns (R3: -0.672 ns); -1.890 ns (TNS -298.9 ns, 744 endpoints) on global-route parasitics after route repair | R4 | open |
+| Hold in shift mode after the tree | 0 | -3.028 ns to +0.038 ns with 1,713 buffers (R3: -0.002 ns) | R4 | met after the tree |
 | Constraints of every mode | sdc, constrained, exceptions | pass | R3 tree, `signoff run --early` | met before routing |
-| Global route | no overflow | not converged after 60 iterations; 39,149 after three in a trial route (4,775 before the tree) | R3 | open |
+| Global route | no overflow | 0 after 28 extra iterations (15 min 47 s); R3 did not converge in 60 | R4 | met |
 | Clock trees, trunks at twice minimum width | every trunk piece | 131 of 1,612 trunk nets with default-width pieces | R1, `make trunk_width` | open |
 | core_clk setup, routed | 0 | -8.19 ns (older netlist, no chains) | R1 | open |
 | Routing, antennas | clean | 0 router markers; 7 antenna nets | R1 | open |
@@ -66,8 +63,7 @@ current RTL, P and R runs are recorded in runs/.
 
 The bench figures come from commit df463d6, the current RTL. P13 placed that RTL with the flow of commit c5af5c6, and
 a fresh clone of df463d6 (the CI run, 8 threads, scan data bound included) placed it to the same timing figures.
-R3 ran the current RTL with the flow of commit 91cf81a; the channel buffer stage has changed since (section 4 of its
-record). R2 ran the frozen RTL (commit 4252750) with the flow of commit ee07591 and the constraints of 85bcc30 (the scan data
+R4 ran the current RTL with the flow of commit 447de75, R3 with that of commit 91cf81a. R2 ran the frozen RTL (commit 4252750) with the flow of commit ee07591 and the constraints of 85bcc30 (the scan data
 bound was added to the at-speed modes after its tree stage). R1 ran the P7 netlist (RTL of commit 661c630).
 
 ## Known weaknesses
@@ -98,8 +94,14 @@ These were found by reading the RTL against the specification, in the runs or by
 - The placer counts all SRAMs and their keep-out blockages into the central fence's area, so the fence must be far
   larger than its cells and the engine bands are only 204 um high.
 - The clock trees reach the SRAM clock pins up to 2.99 ns before the last registers (R3; 3.45 ns in R2).
-- The engine band's cells fill the channels beside bank 1 and the cluster rows, which the nets across bank 1 and the
-  clock trees need for routing (R3).
+- The channels beside bank 1 and the cluster rows are kept for wires by taking their rows out, so the engine band's
+  cells stand at a minimum density of 0.75 in global placement (R4).
+- In the at-speed modes every scan data pin is bounded to one core period from launch. The paths from cap_data to
+  the chains' first scan data pins carry the hold buffers of both the functional and the shift-mode repair (up to
+  seven delay cells, 5.1 ns), so that bound fails by 3.5 ns and the capture FIFO's input registers on the same nets
+  by 0.9 ns (R4, global-route parasitics).
+- The pass control's accumulator clear reaches the 128 columns of an engine through some 25 buffers and gates, which
+  is the worst core_clk path on the global route (R4, -1.890 ns).
 - The buffers beside the SRAMs are kept from setup repair, so they stay at sg13g2_buf_4 however long their nets are.
 - The electromigration check reads the via limits per cut (specification 9.6) and shares an array's current evenly
   over its cuts; uneven sharing inside an array is not modelled.
