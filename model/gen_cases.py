@@ -84,11 +84,11 @@ def threshold_tiles():
     return set().union(*(rectangle(16 * k + 2, 8 * k, 2, 8) for k in range(16)))
 
 
-def spread_row_lines():
+def spread_row_lines(first_offset=5):
     # 32 row lines, 4 in each 32-row group, each offset 0 to 31 in exactly
-    # one group (rows 96, 104, 112 and 120 in group 3). Line n holds 33 + n
-    # fails, so no two row records are alike.
-    rows = sorted(32 * group + (group + 5) % 8 + 8 * k for group in range(8) for k in range(4))
+    # one group (with the first offset 5, rows 96, 104, 112 and 120 in group
+    # 3). Line n holds 33 + n fails, so no two row records are alike.
+    rows = sorted(32 * group + (group + first_offset) % 8 + 8 * k for group in range(8) for k in range(4))
     return set().union(*(row_points(row, span(0, 32 + number)) for number, row in enumerate(rows)))
 
 
@@ -229,6 +229,12 @@ def class_cases():
     # full row-line table, every offset of the group search
     for engine in range(2):
         add(f"row_lines_32_{engine}", spread_row_lines())
+
+    # The next offset in every group. The table fill takes the lowest line
+    # left, so with the first set its search meets 62 different rows that
+    # still have lines above them.
+    for engine in range(2):
+        add(f"row_lines_shifted_{engine}", spread_row_lines(6))
 
     # An alias through two merges in one row. Labels 0-26 are single bits,
     # label 27 is a comb of three legs, and row 23 merges label 27 into root

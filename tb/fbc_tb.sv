@@ -47,6 +47,7 @@ module fbc_tb;
     localparam int CLASSES_FULL_COUNT  = 3;
     localparam int CLASSES_TILES_FIRST = 36;
     localparam int CLASSES_ROWS_FIRST  = 38;
+    localparam int CLASSES_ROWS_COUNT  = 4;
     localparam int BYTE_PERIODS        = 682;
 
     localparam int JOB_BLOCK   = 0;
@@ -969,7 +970,7 @@ module fbc_tb;
     real         header_time = -1.0;
     int          full_block_spans [$];
     logic [NUM_ENGINES-1:0] tiles_engines = '0;
-    logic [NUM_ENGINES-1:0] rows_engines = '0;
+    int          rows_reports [NUM_ENGINES] = '{default: 0};
 
     // Labeling that waited for the engine's previous records starts as they leave
     bit          check_label_wait = 1'b0;
@@ -1046,8 +1047,8 @@ module fbc_tb;
         end
         if (file_block >= CLASSES_TILES_FIRST && file_block < CLASSES_TILES_FIRST + NUM_ENGINES)
             tiles_engines[current.engine] = 1'b1;
-        if (file_block >= CLASSES_ROWS_FIRST && file_block < CLASSES_ROWS_FIRST + NUM_ENGINES)
-            rows_engines[current.engine] = 1'b1;
+        if (file_block >= CLASSES_ROWS_FIRST && file_block < CLASSES_ROWS_FIRST + CLASSES_ROWS_COUNT)
+            rows_reports[current.engine]++;
         if (block_is_fail(file_block)) begin
             if (cycles > FAIL_CYCLES)
                 fail($sformatf("file block %0d: block fail took %0d cycles, over %0d", file_block, cycles, FAIL_CYCLES));
@@ -1438,10 +1439,10 @@ module fbc_tb;
         check_threshold_blocks();
     endtask
 
-    // Every column and row exactly at its thresholds, and a full row-line table, on each engine
+    // Every column and row exactly at its thresholds, and full row-line tables in two row orders, on each engine
     function automatic void check_threshold_blocks();
         logic [47:0] header;
-        if (block_count < CLASSES_ROWS_FIRST + NUM_ENGINES) begin
+        if (block_count < CLASSES_ROWS_FIRST + CLASSES_ROWS_COUNT) begin
             fail($sformatf("case set %s has no threshold or row-line blocks", case_set));
             return;
         end
@@ -1449,13 +1450,18 @@ module fbc_tb;
             header = record_lines[record_first[CLASSES_TILES_FIRST + e]][47:0];
             if (header[42:41] != 2'd0 || header[23:16] != 8'd0)
                 fail($sformatf("file block %0d is not a one-pass block without lines", CLASSES_TILES_FIRST + e));
-            header = record_lines[record_first[CLASSES_ROWS_FIRST + e]][47:0];
-            if (header[23:16] != 8'd32)
-                fail($sformatf("file block %0d does not hold 32 row lines", CLASSES_ROWS_FIRST + e));
         end
-        if (tiles_engines != '1 || rows_engines != '1)
-            fail($sformatf("threshold blocks reported by engines %b, row-line blocks by %b, expected both",
-                           tiles_engines, rows_engines));
+        for (int block = CLASSES_ROWS_FIRST; block < CLASSES_ROWS_FIRST + CLASSES_ROWS_COUNT; block++) begin
+            header = record_lines[record_first[block]][47:0];
+            if (header[23:16] != 8'd32)
+                fail($sformatf("file block %0d does not hold 32 row lines", block));
+        end
+        if (tiles_engines != '1)
+            fail($sformatf("threshold blocks reported by engines %b, expected both", tiles_engines));
+        for (int e = 0; e < NUM_ENGINES; e++)
+            if (rows_reports[e] != CLASSES_ROWS_COUNT / NUM_ENGINES)
+                fail($sformatf("engine %0d reported %0d row-line blocks, expected %0d", e, rows_reports[e],
+                               CLASSES_ROWS_COUNT / NUM_ENGINES));
     endfunction
 
     // 97-record blocks back to back: each must leave within one block period of the port

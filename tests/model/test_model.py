@@ -209,13 +209,17 @@ def test_tiles_stand_exactly_at_thresholds():
 
 
 def test_row_lines_use_every_group_offset():
-    for engine in range(2):
-        result, records = class_case(f"row_lines_32_{engine}")
-        assert len(result.row_lines) == 32 and result.column_lines == [] and result.passes == 2
-        assert sorted(row % 32 for row in result.row_lines) == list(range(32))
-        assert {96, 104, 112, 120} <= set(result.row_lines)
-        assert [record[1] for record in records[1:]] == result.row_lines
-        assert len({record[2] for record in records[1:]}) == 32
+    for name in ("row_lines_32", "row_lines_shifted"):
+        for engine in range(2):
+            result, records = class_case(f"{name}_{engine}")
+            assert len(result.row_lines) == 32 and result.column_lines == [] and result.passes == 2
+            assert sorted(row % 32 for row in result.row_lines) == list(range(32))
+            assert [record[1] for record in records[1:]] == result.row_lines
+            assert len({record[2] for record in records[1:]}) == 32
+    first, _ = class_case("row_lines_32_0")
+    shifted, _ = class_case("row_lines_shifted_0")
+    assert {96, 104, 112, 120} <= set(first.row_lines)
+    assert {146, 154} <= set(shifted.row_lines) and not set(first.row_lines) & set(shifted.row_lines)
 
 
 def test_diagonal_counts():
@@ -266,7 +270,7 @@ def read_set(name):
     return blocks, configs, lines
 
 
-@pytest.mark.parametrize("name, count", [("classes", 41), ("workload", 10), ("random", 21)])
+@pytest.mark.parametrize("name, count", [("classes", 43), ("workload", 10), ("random", 21)])
 def test_case_set(name, count):
     blocks, configs, lines = read_set(name)
     assert len(blocks) == count and len(configs) == count
