@@ -48,10 +48,21 @@ R3     current RTL, cluster SRAM against bank    global route     -0.654      -2
 R4     current RTL, channels beside bank 1       detailed route   -0.373      -7.0         -0.204      0         -      2,921,277
        without rows, channel buffers at the
        channel mouths (commit 447de75)
+R5     R4 from a clean checkout, through the     GDS, sign-off    -4.125      -1,726       -0.300      0         0      3,277,296
+       GDS to one whole sign-off run (commit
+       797b174)
+R6     scan-in pads split from the FIFO inputs   global route     -1.832      -502.6       -0.657      0         -      3,245,947
+       in shift-hold repair, scan-in bound of    (route stopped)
+       two periods in the at-speed modes
+R7     R6 with the accumulator clear in copies   global route     -0.013      -0.025       -           not       -      3,254,059
+       beside the columns                        (stopped)                                             cleared
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
-the tree. R2's, R3's and R4's figures are from their placement (build/flow/reports/place_timing.rpt). Area is the placed design area (cells and SRAMs) from the detailed placement log.
+the tree. R2's, R3's, R4's and R7's figures are from their placement (build/flow/reports/place_timing.rpt). R5's are
+the sign-off run's on the routed GDS (all corners, every mode), and R6's are the worst setup and hold of all groups on
+the global route's parasitics after the route repair. R5 to R7 give the design area after the shift-hold stage, R5
+that of its final database. Area is the placed design area (cells and SRAMs) from the detailed placement log.
 
 2 Records
 =========
@@ -73,6 +84,14 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
   global and detailed routing.
 - r2_fenced_tree.rst: R2, the frozen RTL with its chains on a fenced placement, its trees, the shift-mode hold stage
   and the global route that did not converge.
+- r5_clean_rebuild.rst: R5, the current RTL from a clean checkout to the GDS, the whole sign-off run on it, the own
+  checks on the final database and a trial repair on the routed wires.
+- r6_scan_in_split.rst: R6 and R7, the scan-in pads split from the capture FIFO inputs in the shift-hold repair, and
+  the accumulator clear in copies beside the columns.
 
 The placed layout picture, img/placed.png, was written by flow/scripts/save_image.tcl from run P7, and the routed
-picture, img/routed.png, by the same script from run R1 (``make route_image``); both were reduced to 600 pixels. Excerpts of the reports are in excerpts/, each naming its generator.
+picture, img/routed.png, by the same script from run R1 (``make route_image``), and img/routed_r5.png from run R5;
+all were reduced to 600 pixels. Excerpts of the reports are in excerpts/, each naming its generator.
+
+runs/signoff.csv holds the main figures of run R5's sign-off run, written by ``signoff run --record``, which the
+check 'record' compares later runs with.

@@ -7,64 +7,67 @@ signatures as 6-byte records on an 8-bit result port. Two analysis engines, each
 is built flat in IHP SG13G2 inside a 64-pad ring. The specification is in doc/specification.rst and the port, register
 and record definitions are in doc/interface.rst.
 
-![Placed fbc_chip, run R4: the channels without rows beside bank 1 and the cluster rows are hatched](runs/img/placed_r4.png)
+![Routed fbc_chip, run R5](runs/img/routed_r5.png)
 
 ## Status
 
 The chip is NOT signed off. The RTL, the reference model and the self-checking bench are complete, and all eleven bench
 runs pass under the sign-off tool with the coverage and mutant bars met. The RTL was frozen (specification 9.7) and
 the outline derived from the scan netlist at 56%, a 2,210 um core in a 2,920 um die. One RTL change has been made
-since, for the placed timing report: with it, placed core_clk timing meets the allowance, -0.279 ns against
--0.375 ns with 2 failing endpoints (run P13), and the scan netlist stays at 57.0% of the core. The flow builds the
-full chip (two engines, twelve SRAMs, about 97,600 standard cells) on its designed floorplan with a central placement
-fence, stitches eight scan chains, builds the clock trees and repairs hold in every mode, and reaches a GDS with seal
-ring and metal, Activ and GatPoly fill.
+since, for the placed timing report (run P13).
 
-The frozen RTL with its chains (run R2, before the change) and the current RTL in run R3 stopped at global routing,
-which did not converge (runs/r2_fenced_tree.rst, runs/r3_cluster_row.rst). In R3 the placer filled the channels
-beside bank 1 and the cluster rows with the column accumulators, and the nets across bank 1 and the tree's wires met
-there. Run R4 takes the rows out of those channels, except a strip at each SRAM end, and puts the buffer of each net
-across an SRAM row at the channel's far mouth (runs/r4_channels.rst). Its global route after the tree converged with
-no overflow after 28 extra iterations, and it went on to detailed routing. The older routed run R1 (without chains)
-and its sign-off groups, including its DRC and LVS decks, are recorded in runs/r1_first_pass.rst. Every open item
-stands in signoff/pending.
+Run R5 built the current RTL from a clean checkout to the GDS with seal ring and fill (two engines, twelve SRAMs,
+eight scan chains, 107,450 cells after synthesis), and one whole sign-off run in every mode (func, shift, mbist)
+checked it (runs/r5_clean_rebuild.rst). It gave SIGNOFF FAIL. DRC and LVS of the GDS are clean, gate-level simulation
+passes all 22 runs on the routed netlist, equivalence, crossings, structure, routing, grid, IR drop, power and the
+constraint checks pass. What fails is timing (core_clk setup -4.125 ns at the slow corner, hold -0.300 ns at the
+fast one), electrical limits, clock slew on 8 pins and 10 antenna nets, each in signoff/pending with its figure. The
+other failures of that run were pending rows under which nothing failed any more; they are removed. Among the own
+checks, scan shift through all eight chains and BIST of all twelve SRAMs pass on the final netlist, and the trunk
+widths and electromigration of the Metal1 rails fail.
+
+A repair by sizing on R5's routed wires took setup from -3.397 ns to -0.531 ns and hold to +0.080 ns
+(flow/scripts/eco.tcl, OpenRCX parasitics), but its detailed route of the changed nets stopped on a wire that the
+router cannot read back (DRT-1010), so it is not yet a stage of the flow. Run R6 splits the scan-in pads from the
+capture FIFO inputs in the shift-mode hold repair (cap_clk +0.168 ns after the tree, R5 -0.890 ns), and run R7 tried
+the accumulator clear in copies beside the columns, whose global route did not converge (runs/r6_scan_in_split.rst).
 
 The following table gives the targets of the requirements against the measured results. Figures name the run that
-made them: "bench" is `signoff run signoff/fbc_chip.toml --only lock,design,bench,coverage,mutants,size` on the
-current RTL, P and R runs are recorded in runs/.
+made them: R5 is `signoff run signoff/fbc_chip.toml -j 5 --record` on the R5 GDS (build/signoff/r5), and P and R
+runs are recorded in runs/.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Capture cycles per block, dense four-pass stream | at most 1,024 | 1,024 | bench, workload | met |
-| Longest analysis of one block | at most 2,000 core cycles | 1,984 | bench, workload | met |
-| Bench runs on the RTL | all pass | 16 of 16 bench items (53 s of simulation) | bench (build/signoff/r3_function) | met |
-| Coverage of lines and branches | 90% | 99.8% lines, 99.4% branches | bench | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench (build/signoff/r3_function) | met |
-| Standard cells | about 33,000 (sign-off bar 99,000) | 97,628, buffers and ties aside (18,701 registers) | P13, `--only size` | planned size corrected, see specification 9.4 |
-| Utilization of the scan netlist | 56% within 2 points (specification 9.7) | 57.0% (1.876 mm2 cells, 0.903 mm2 SRAMs, 2,210 um core, 2,920 um die); 56.0% at freeze (R2) | P13, R2 | met |
-| core_clk setup, 7.5 ns, slow corner, placed | WNS no worse than -0.375 ns | -0.279 ns (TNS -0.33 ns, 2 endpoints); -1.414 ns in P12 and -2.036 ns in R2 before the change | P13 | met at placement, 0.096 ns of margin |
-| cap_clk and ring_clk setup, placed | 0 | +2.41 ns, +17.5 ns | P13 | met at placement |
-| Scan, eight chains through capture and result pins | stitched, shift passes | 8 chains of 2,337 to 2,338 flops (18,701, 5 lock-up latches), 0 and 1 through every register; every SCE on scan_en | P13, `make scan_shift scan_enable` | met before the tree |
-| core_clk setup, placed | WNS no worse than -0.375 ns | -0.373 ns (TNS -7.0 ns, 32 endpoints) with the engine bands at 204 um and the channels beside bank 1 without rows (R3: -0.654 ns) | R4 | met, 2 ps of margin |
-| core_clk setup after the tree, placement parasitics | 0 | -0.679 ns (R3: -0.672 ns); -1.890 ns (TNS -298.9 ns, 744 endpoints) on global-route parasitics after route repair | R4 | open |
-| Hold in shift mode after the tree | 0 | -3.028 ns to +0.038 ns with 1,713 buffers (R3: -0.002 ns) | R4 | met after the tree |
-| Constraints of every mode | sdc, constrained, exceptions | pass | R3 tree, `signoff run --early` | met before routing |
-| Global route | no overflow | 0 after 28 extra iterations (15 min 47 s); R3 did not converge in 60 | R4 | met |
-| Clock trees, trunks at twice minimum width | every trunk piece | 131 of 1,612 trunk nets with default-width pieces | R1, `make trunk_width` | open |
-| core_clk setup, routed | 0 | -8.19 ns (older netlist, no chains) | R1 | open |
-| Routing, antennas | clean | 0 router markers; 7 antenna nets | R1 | open |
-| DRC of the GDS | clean | 66 markers on R1: metal density in 800 um windows, TopMetal2 spacing at a supply pad pair, Activ and GatPoly density. All three are addressed in the flow since (fill of every layer, a strap-to-ring bridge); on R1's routed results the new fill gives no marker of the kit's fill table and density deck | R1, fill on a copy of R1 | open until a GDS of the current RTL is checked |
-| LVS of the GDS | clean | all items pass | R1 | met on R1 |
-| Static IR drop at peak workload | at most 1.6% | sign-off ir passed | R1 | met on R1 |
-| Electromigration at 1.25 times peak current | under half the LEF DC limit | Metal1 rails at 2.63 times the bar near the west and east core edges; all other layers pass | R1, `make em` | open |
-| Memory BIST on a netlist, through the ring | all 12 SRAMs pass | 12 of 12 on the synthesized netlist | CI, `make bist_netlist` | met on the synthesized netlist |
-| No unknown control output after reset (four-state) | none | none in 19,691 samples | CI, `make xprop` | met |
-| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | not run on the current RTL; failing items of R1 in signoff/pending | R1 | open |
+| Capture cycles per block, dense four-pass stream | at most 1,024 | 1,024 | R5, bench workload | met |
+| Longest analysis of one block | at most 2,000 core cycles | 1,984 | R5, bench workload | met |
+| Bench runs on the RTL | all pass | 16 of 16 bench items | R5 | met |
+| Coverage of lines and branches | 90% | 99.8% lines, 99.4% branches | R5 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R5 | met |
+| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R5 | met |
+| Standard cells | about 33,000 (sign-off bar 99,000) | 97,628, buffers and ties aside (18,701 registers); 107,450 with them | P13, R5 `size` | planned size corrected, see specification 9.4 |
+| Utilization of the scan netlist | 56% within 2 points (specification 9.7) | 57.0% (1.876 mm2 cells, 0.903 mm2 SRAMs, 2,210 um core, 2,920 um die); 56.0% at freeze (R2) | P13, R5 | met |
+| core_clk setup, placed | WNS no worse than -0.375 ns | -0.373 ns (TNS -7.0 ns, 32 endpoints) | R5 (as R4) | met, 2 ps of margin |
+| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,337 to 2,338 flops (18,701, 5 lock-up latches), 0 and 1 through every register | R5, `make scan_shift` | met |
+| Global route | no overflow | 0 after 28 extra iterations | R5 | met |
+| Detailed route | no violation | 0, after one antenna repair round and a second route | R5 | met |
+| core_clk setup, routed, every mode | 0 | -4.125 ns (1,864 endpoints); -0.531 ns after a trial repair by sizing | R5 | open |
+| Hold, routed, every mode | 0 | -0.300 ns fast (158 endpoints in func, 557 in shift) | R5 | open |
+| cap_clk setup, routed | 0 | -0.735 ns (7 endpoints), own report; +0.168 ns after the tree with the scan-in split | R5, R6 | open |
+| Constraints of every mode | sdc, constrained, exceptions | pass | R5 | met |
+| Clock trees, trunks at twice minimum width | every trunk piece | 165 of 1,793 trunk nets with Metal2 pieces of 0.21 to 3.98 um at 0.20 um | R5, `make trunk_width` | open |
+| Antennas | clean | 10 nets (worst ratio 561 of 200) | R5 | open |
+| DRC of the GDS | clean | clean (kit's extra rules left out) | R5 | met |
+| LVS of the GDS | clean | 25 of 25 items | R5 | met |
+| Static IR drop at peak workload | at most 1.6% | 0.99% (171 mW) | R5 | met |
+| Electromigration at 1.25 times peak current | under half the LEF DC limit | Metal1 rails at 1.53 times the bar beside the east core edge (1,418 segments); all other layers pass, TopMetal1 at 0.58 | R5, `make em` | open |
+| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R5, `make bist_netlist` | met |
+| No unknown control output after reset (four-state) | none | none | R5, `make xprop` | met |
+| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, antenna open | R5 | open |
 
-The bench figures come from commit df463d6, the current RTL. P13 placed that RTL with the flow of commit c5af5c6, and
-a fresh clone of df463d6 (the CI run, 8 threads, scan data bound included) placed it to the same timing figures.
-R4 ran the current RTL with the flow of commit 447de75, R3 with that of commit 91cf81a. R2 ran the frozen RTL (commit 4252750) with the flow of commit ee07591 and the constraints of 85bcc30 (the scan data
-bound was added to the at-speed modes after its tree stage). R1 ran the P7 netlist (RTL of commit 661c630).
+R5 ran commit 797b174 with the bench blocks of commit 2082a9d, from an empty build folder: the stages of `make signoff`
+took 3 h 19 min to the GDS (2 h 36 min of it in detailed routing) and the sign-off run 67 min at 5 jobs
+(runs/r5_clean_rebuild.rst). Earlier runs: R4 ran the current RTL with the flow of commit 447de75, R3 with that of
+commit 91cf81a, R2 the frozen RTL (commit 4252750), R1 the P7 netlist (RTL of commit 661c630).
 
 ## Known weaknesses
 
@@ -97,11 +100,18 @@ These were found by reading the RTL against the specification, in the runs or by
 - The channels beside bank 1 and the cluster rows are kept for wires by taking their rows out, so the engine band's
   cells stand at a minimum density of 0.75 in global placement (R4).
 - In the at-speed modes every scan data pin is bounded to one core period from launch. The paths from cap_data to
-  the chains' first scan data pins carry the hold buffers of both the functional and the shift-mode repair (up to
-  seven delay cells, 5.1 ns), so that bound fails by 3.5 ns and the capture FIFO's input registers on the same nets
-  by 0.9 ns (R4, global-route parasitics).
-- The pass control's accumulator clear reaches the 128 columns of an engine through some 25 buffers and gates, which
-  is the worst core_clk path on the global route (R4, -1.890 ns).
+  the chains' first scan data pins carry the hold buffers of both the functional and the shift-mode repair, so that
+  bound fails (-0.957 ns at the typical corner in R5) and the capture FIFO's input registers on the same nets miss
+  cap_clk setup (-0.735 ns, R5). The flow of run R6 splits those nets and bounds the scan-in paths at two periods,
+  judged at the global route only.
+- The pass control's accumulator clear reaches the 128 columns of an engine through some 25 buffers and gates, and
+  the routed wires make it the worst core_clk path (-4.125 ns in R5). Copies of the clear beside the columns (R7)
+  met placement but took hold delay after the tree and did not route.
+- The repair on the global route does not repair setup or hold, so gates sized for the global route's estimate drive
+  long routed wires. A trial repair by sizing on R5's routed wires took setup to -0.531 ns, but its reroute stops on
+  a non-orthogonal wire that the router drew itself (DRT-1010), so it is not part of the flow.
+- Make targets of one build folder must not run side by side: both rewrite the content stamps and can leave one
+  truncated, which reruns the stages behind it (seen in R5).
 - The buffers beside the SRAMs are kept from setup repair, so they stay at sg13g2_buf_4 however long their nets are.
 - The electromigration check reads the via limits per cut (specification 9.6) and shares an array's current evenly
   over its cuts; uneven sharing inside an array is not modelled.
