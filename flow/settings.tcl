@@ -135,3 +135,8 @@ set antenna_iterations   5
 set antenna_margin      15
 set route_iterations    64
 set fill_masters         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Margins of the repair on the routed wires (eco.tcl). The sign-off run
+# extracts its own parasitics, so a few tens of picoseconds are kept.
+set eco_setup_margin     0.10
+set eco_hold_margin      0.08

@@ -2,9 +2,9 @@ R6 and R7: scan-in pads split from the FIFO inputs, accumulator clear in copies
 ================================================================================
 
 R6 and R7 start from run R5's findings (runs/r5_clean_rebuild.rst). R6 changes the flow and the at-speed constraints
-on R5's RTL. R7 adds an RTL change of the column accumulators' clear to R6. Both ran in folders of their own beside
-R5, at 2 threads up to the repair on the global route, which gives the same placement as 12 threads (R6's placed
-timing report is identical to R5's).
+on R5's RTL; its flow change is kept and its constraint change is not. R7 adds an RTL change of the column
+accumulators' clear to R6. Both ran in folders of their own beside R5, at 2 threads up to the repair on the global
+route, which gives the same placement as 12 threads (R6's placed timing report is identical to R5's).
 
 1 Scan-in pads (R6)
 -------------------
@@ -27,15 +27,18 @@ from the pad, so the D pin carried the scan data pin's larger need:
 The same path kept +0.701 ns of hold slack in shift mode at the fast corner, so about three of the eight delay cells
 served the scan branch alone. Fix: flow/scripts/shift_hold.tcl holds the nets from each scan-in pad down to their
 first split out of hold repair, gives every register pin on them a buffer of its own, and repairs each branch for
-its own need. The at-speed modes bound the pads to the scan data pins at two core periods, since one period from
-the pads' 4.5 ns input delay cannot hold the scan branch's delay, and no register takes those pins while scan_en is
-0 (flow/constraints/fbc_at_speed.sdc gives the reason).
+its own need. R6 also bounded the pads to the scan data pins at two core periods in the at-speed modes, since one
+period from the pads' 4.5 ns input delay cannot hold the scan branch's delay. The specification's limits allow no
+set_max_delay above 7.5 ns, and an early sign-off run on R6's placement failed on it (``fail limits/func:
+set_max_delay: 15 (at most 7.5)``), so that constraint is dropped and only the split is kept in the flow. The scan
+branch still needs its hold delay in shift mode; a lock-up latch open on the low clock phase between each scan-in
+pad and its chain would give that hold without delay cells, and is left for a later run.
 
 ====================================================  ===========  ===========
 After the shift-hold stage, placement parasitics      R5           R6
 ====================================================  ===========  ===========
 cap_clk setup (capture FIFO input registers)          -0.890 ns    +0.168 ns
-Scan data bound from the scan-in pads                 -3.603 ns    +4.025 ns
+Scan data bound from the scan-in pads                 -3.603 ns    +4.025 ns (15 ns bound, dropped)
 Shift-mode hold                                       +0.038 ns    +0.038 ns
 Hold buffers of the shift-hold stage                  1,713        1,759
 ====================================================  ===========  ===========
@@ -87,5 +90,6 @@ the pass control's side of their groups, which is left for a later run.
 
 R6's detailed route was started at 8 threads with lower priority than R5's sign-off, and stopped in its first pass
 (34,334 violations at 80% of it, after 24 minutes) to leave the cores to R5's sign-off, its own checks and the trial of
-the repair on R5's routed wires. R6 has no routed result. Its flow is the one of the next run, together with the
-repair stage 5_3_eco (runs/r5_clean_rebuild.rst, section 2).
+the repair on R5's routed wires. R6 has no routed result. Its shift-hold split is in the flow of the next run, and
+the repair stage 5_3_eco is a make target of its own, outside the chain to the final database
+(runs/r5_clean_rebuild.rst, section 2).

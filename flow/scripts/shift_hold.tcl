@@ -24,7 +24,77 @@ report_tns -min -digits 3
 # Hold repair
 # ----------------------------------------------------------------------------
 
+# Each scan-in pad (cap_data[7:0]) feeds a capture FIFO input register's D
+# pin and a chain's first scan data pin. In this mode both need delay, since
+# the tester's inputs have 0 ns of hold against clk at the pin and the trees
+# reach the registers 1.9 ns later at the fast corner. Repaired on the
+# shared net, the scan data pin's larger need lands on the D pin too, where
+# the functional mode's cap_clk setup has no room for it (R4: -0.89 ns at
+# global route). The nets from the pad to the first split are therefore held
+# from hold repair, each register pin on them gets a buffer of its own, and
+# each branch is repaired for its own need.
+proc pad_core_net {pad_name} {
+    set inst [[ord::get_db_block] findInst $pad_name]
+    if {$inst eq "NULL"} {
+        error "no pad $pad_name"
+    }
+    return [[$inst findITerm p2c] getNet]
+}
+
+set held_nets {}
+set split_buffers 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set net [pad_core_net u_pad_cap_data_$chain]
+    # Down the single-load buffers to the first net with more than one load
+    while 1 {
+        lappend held_nets [$net getName]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            break
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    # Every register pin on the held net gets a buffer of its own, so that
+    # hold repair can reach it
+    set k 0
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -load_pins $pin \
+                -buffer_name scan_in_split_${chain}_$k -net_name scan_in_split_${chain}_$k
+            incr k
+            incr split_buffers
+        }
+    }
+}
+puts "scan-in nets held from hold repair: [llength $held_nets], split buffers: $split_buffers"
+if {[llength $held_nets] < 8} {
+    error "expected at least one held net for each of the 8 scan-in pads"
+}
+foreach name $held_nets {
+    set_dont_touch [get_nets $name]
+}
+estimate_parasitics -placement
+
 repair_timing -hold -hold_margin $cts_hold_margin -verbose
+
+foreach name $held_nets {
+    unset_dont_touch [get_nets $name]
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

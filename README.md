@@ -28,7 +28,8 @@ widths and electromigration of the Metal1 rails fail.
 
 A repair by sizing on R5's routed wires took setup from -3.397 ns to -0.531 ns and hold to +0.080 ns
 (flow/scripts/eco.tcl, OpenRCX parasitics), but its detailed route of the changed nets stopped on a wire that the
-router cannot read back (DRT-1010), so it is not yet a stage of the flow. Run R6 splits the scan-in pads from the
+router cannot read back (DRT-1010), so it is a make target of its own (`make eco`), outside the chain to the final
+database. Run R6 splits the scan-in pads from the
 capture FIFO inputs in the shift-mode hold repair (cap_clk +0.168 ns after the tree, R5 -0.890 ns), and run R7 tried
 the accumulator clear in copies beside the columns, whose global route did not converge (runs/r6_scan_in_split.rst).
 
@@ -102,8 +103,9 @@ These were found by reading the RTL against the specification, in the runs or by
 - In the at-speed modes every scan data pin is bounded to one core period from launch. The paths from cap_data to
   the chains' first scan data pins carry the hold buffers of both the functional and the shift-mode repair, so that
   bound fails (-0.957 ns at the typical corner in R5) and the capture FIFO's input registers on the same nets miss
-  cap_clk setup (-0.735 ns, R5). The flow of run R6 splits those nets and bounds the scan-in paths at two periods,
-  judged at the global route only.
+  cap_clk setup (-0.735 ns, R5). The flow now splits those nets in the shift-hold repair (run R6, judged at the
+  global route only), which clears cap_clk; the scan-in paths still need the shift mode's hold delay, which the
+  one-period bound cannot hold.
 - The pass control's accumulator clear reaches the 128 columns of an engine through some 25 buffers and gates, and
   the routed wires make it the worst core_clk path (-4.125 ns in R5). Copies of the clear beside the columns (R7)
   met placement but took hold delay after the tree and did not route.
@@ -146,6 +148,7 @@ The project needs the tools installed on the `chip` machine image, used where th
 | `make scan_stitch scan_shift` | eight scan chains stitched after placement, and shift simulation through every chain |
 | `make scan_enable` | every scan flop's SCE traced to the scan_en pad, the proof behind the scan data bound of the at-speed modes |
 | `make channel_buffers cts shift_hold global_route grt_repair detail_route final gds` | the back-end stages: buffers beside the SRAMs on nets across them, clock trees with setup and hold repair, hold repair in shift mode, global route with antenna diodes, repair on the global route, detailed route, final database with the strap-to-ring bridges, GDS with seal ring, TopMetal fill by the kit's filler, Metal1 to Metal5 fill and Activ and GatPoly fill in tiles |
+| `make eco` | repair by sizing and hold buffers on the routed wires, and their reroute (5_3_eco.odb); not yet used by `make final` |
 | `make FLOW_BUILD=build/flow signoff` | the whole flow to GDS, `signoff run` on it, then the own checks (scan shift and BIST on the final netlist, four-state run, electromigration, trunk widths) |
 | `make cases` | regenerates tests/cases/ from the model |
 
