@@ -32,9 +32,11 @@ detailed_route {*}$route_args
 # Antennas on the routed wires
 # ----------------------------------------------------------------------------
 
-# One round of diodes and rerouting for what the global route's estimate
-# missed. The fill is taken out first to leave the diodes room.
-if {[check_antennas]} {
+# Diodes and rerouting for what the global route's estimate missed, at
+# most three rounds (R8: 98 nets after the route, 7 left after one round).
+# The fill is taken out first to leave the diodes room.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    puts "antenna round $round"
     remove_fillers
     repair_antennas $antenna_master -iterations $antenna_iterations -ratio_margin $antenna_margin
     filler_placement $fill_masters
