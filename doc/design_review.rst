@@ -112,10 +112,12 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
 22  Accumulator clear reaches 128 columns     RTL copies of the clear (R7) not taken    Open
     through about 25 cells (10.2 ns)          this round. The routed repair sizes the
                                               fan
-23  Routed repair stops on DRT-1010           The router reads a path that ends in an   R8: no DRT-1010, but the
-                                              extended point as running on into the     reroute reached 1.2 million
-                                              next one. Every such net is routed again  violations in its first pass
-                                              with the changed nets                     and was stopped. Open
+23  Routed repair stops on DRT-1010           OpenRCX rewrites the wires that it        R8e: extraction alone gives
+                                              extracts, and the router reads some of    DRT-1010 (43 nets); the
+                                              them as diagonal. The extraction runs in  repair's reroute converges
+                                              a session of its own (extract.tcl). The   (R8 record, section 6)
+                                              extended points first blamed were not
+                                              the cause
 24  Scan-in paths miss the one-period         False paths from the scan-in pads to the  R8: bound passes, but four
     bound in func and mbist (-0.957 ns)       first scan data pins tried in R8 and      chains begin on core_clk
                                               taken back. Chains must begin on a        registers, so the false

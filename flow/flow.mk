@@ -67,7 +67,7 @@ $(eval $(call content_stamp,shift_hold,flow/scripts/shift_hold.tcl flow/constrai
 $(eval $(call content_stamp,global_route,flow/scripts/global_route.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,grt_repair,flow/scripts/grt_repair.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,eco,flow/scripts/eco.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
+$(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,final,flow/scripts/final.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,gds,flow/scripts/seal_fill.sh flow/scripts/metal_fill.py flow/scripts/activ_fill.py flow/settings.tcl))
 
@@ -192,9 +192,10 @@ $(eval $(call flow_stage,5_1_grt_repair,grt_repair,$(FLOW_RESULTS)/5_1_grt.odb))
 $(eval $(call flow_stage,5_2_route,detail_route,$(FLOW_RESULTS)/5_1_grt_repair.odb))
 $(eval $(call flow_stage,final,final,$(FLOW_RESULTS)/5_2_route.odb))
 
-# Repair on the routed wires. Not yet a step to the final database: its
-# reroute of the changed nets ran into 422,247 violations within the first
-# pass over the die (R8)
+# Repair on the routed wires. Not yet a step to the final database: R8's
+# reroute of the changed nets failed, since the extraction had rewritten the
+# wires in the same session; with the extraction in a session of its own
+# (R8e) the reroute converges, but the stage has not yet been signed off
 $(eval $(call flow_stage,5_3_eco,eco,$(FLOW_RESULTS)/5_2_route.odb))
 
 channel_buffers: $(FLOW_RESULTS)/3_4_channel_buffers.odb

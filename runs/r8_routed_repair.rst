@@ -151,3 +151,30 @@ Electromigration, R8's currents     Metal1 rails 1.174 times the bar on 17 segme
 
 The rails that end at the core edge removed every electromigration miss beside the edges. What is left lies inside
 the core, at x 2,093 um and x 2,368 um near y 1,970 um, where the rail pieces next to a strap feed dense cells.
+
+6 Repair on the routed wires: cause of the failed reroute (R8e)
+---------------------------------------------------------------
+
+Four sessions read R8's routed database (5_2_route) and ran the router's first two passes, at 4 or 6 threads, with one
+change each:
+
+=============================================================  =========================================
+Session                                                        Router's first two passes
+=============================================================  =========================================
+E1: loaded, routed again with no change                        1,731 violations at 30% of the first
+                                                               pass, 6,679 after each pass
+E2: as E1, with an empty incremental global route before       the same
+E3: as E1, with the fill taken out and placed again            the same
+E5: as E1, after ``extract_parasitics`` in the same session    DRT-1010 on 43 nets at 10% to 20% of the
+                                                               first pass (Metal1 and Metal2 pieces of
+                                                               0.1 to 14 um at the SRAM pin rows), and a
+                                                               stop
+=============================================================  =========================================
+
+OpenRCX rewrites the wires of every net that it extracts, and the router reads some of the rewritten paths as
+diagonal pieces. That is the DRT-1010 of R5's trial, which the repair stage met because it extracted the wires in its
+own session before routing. R8's stage took out the 4,414 nets whose paths end in an extended point, which hid the
+error but left the other rewritten wires, and so gave the 1.2 million violations of section 3. The extended points
+were therefore not the cause, and the stage no longer takes those nets out. The extraction now runs in a session of
+its own (flow/scripts/extract.tcl), whose SPEF the repair reads.
+

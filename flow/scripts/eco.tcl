@@ -8,6 +8,7 @@
 # nets that changed are routed again.
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 set ::clock_tree_built 1
 load_stage 5_2_route
@@ -29,58 +30,15 @@ set_false_path -to [get_ports {res_data* res_valid}]
 # State of the first route
 # ----------------------------------------------------------------------------
 
-# The router reads a path that ends in an extended point as running on into
-# the next path, so it sees a diagonal wire there (DRT-1010) and stops. Every
-# net with such a path is routed again. They are found on
-# the wires as loaded, since the repair below rewrites some.
-proc ends_extended {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set extended 0
-    while {1} {
-        set op [$decoder next]
-        if {$op == $odb::dbWireDecoder_END_DECODE} {
-            return 0
-        }
-        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
-                        $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-            if {$extended} {
-                return 1
-            }
-        } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-            set extended 0
-        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-            set extended 1
-        }
-    }
-}
-
-set extended {}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND} && [ends_extended $wire]} {
-        lappend extended [$net getName]
-    }
-}
-puts "eco: [llength $extended] nets with a path that ends in an extended point"
-
 # Each cell's master and place, to find what the repairs touch
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [cell_state]
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------------
 
 set spef [file join $::env(FLOW_REPORTS) eco_routed.spef]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-foreach corner [dict keys $corner_views] {
-    read_spef -corner $corner $spef
-}
+extract_stage 5_2_route $spef
 
 puts "before the change"
 report_worst_slack -max -digits 3
@@ -113,112 +71,15 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer
     -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
-# Only the new and resized cells move: all others are locked through the
-# legalization and placed again after it
-proc legalize_changed {before} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-}
 legalize_changed $before
 
-# ----------------------------------------------------------------------------
-# Nets to route again
-# ----------------------------------------------------------------------------
+reroute_changed $before eco
 
-# Every net of a new, resized or moved cell, and every net with a path that
-# the router would read as diagonal
-set changed_nets [dict create]
-set new_cells 0
-set changed_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name]} {
-        if {[dict get $before $name] eq $now} {
-            continue
-        }
-        incr changed_cells
-    } else {
-        incr new_cells
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set changed_nets [$net getName] $net
-        }
-    }
-}
-foreach name $extended {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        dict set changed_nets $name $net
-    }
-}
+save_stage 5_3_eco
 
-set removed_wires 0
-dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed_wires
-    }
-}
-puts "eco: $new_cells new cells, $changed_cells resized or moved, [llength $extended] nets read as diagonal,\
-      [dict size $changed_nets] nets to route again, $removed_wires of them with wires"
-
-global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/congestion_eco.rpt
-
-# ----------------------------------------------------------------------------
-# Route again
-# ----------------------------------------------------------------------------
-
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-
-set route_args [list \
-    -droute_end_iter $route_iterations \
-    -output_drc $::env(FLOW_REPORTS)/eco_route_drc.rpt \
-    -save_guide_updates \
-    -verbose 1]
-detailed_route {*}$route_args
-
-# Rerouted long nets can break the antenna rule again, so diodes and a route
-# follow until none is left, at most three rounds
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    remove_fillers
-    repair_antennas $antenna_master -iterations $antenna_iterations -ratio_margin $antenna_margin
-    filler_placement $fill_masters
-    global_connect
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(FLOW_REPORTS)/eco_antenna.rpt
-
-# ----------------------------------------------------------------------------
-# Timing on the new wires
-# ----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-foreach corner [dict keys $corner_views] {
-    read_spef -corner $corner $spef
-}
+extract_stage 5_3_eco [file join $::env(FLOW_REPORTS) eco_rerouted.spef]
 puts "after the change"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_design_area
-
-save_stage 5_3_eco
