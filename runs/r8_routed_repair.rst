@@ -178,3 +178,20 @@ error but left the other rewritten wires, and so gave the 1.2 million violations
 were therefore not the cause, and the stage no longer takes those nets out. The extraction now runs in a session of
 its own (flow/scripts/extract.tcl), whose SPEF the repair reads.
 
+R8e ran the repair stage so changed on R8's route, at 6 threads beside the release run's route (so the machine was
+oversubscribed, at 18 threads on 15 cores), with the current at-speed constraints, in which the scan-in paths are
+timed again. It ran before the stage's procedures were moved into eco_procs.tcl; the nets with extended points were
+not taken out. Before the change the extracted wires gave core_clk -3.302 ns (the scan-in scan data pins, which R8's
+constraints had cut) and hold -0.132 ns. ``repair_design`` inserted 41 buffers and resized 5 cells, setup sizing
+resized 404 cells (-0.862 ns on 13 endpoints, TNS -11.1 ns, on the first route's wires) and hold repair inserted 142
+buffers (+0.080 ns). Legalizing the 495 new and changed cells moved one by 507 um. 1,109 nets were routed again:
+
+::
+
+    pass          1       2       3      4    5    6    7   ...  20   21 to 33
+    violations    19,368  10,490  10,136 1,721 862  567  210 ...  7    5
+
+The reroute converges, unlike R8's, but 5 violations stayed from pass 21 to pass 33, and the run was stopped there
+after 2 h 50 min of routing to give the release run the cores. The stage stays outside the chain to the final
+database until its reroute ends clean; the five are to be read from its DRC report in the next run, and the 507 um
+move suggests that new cells find no room beside their nets in places.
