@@ -127,9 +127,15 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
 25  Shift mode: res_clk output setup          res_clk is launched on the falling edge   R8: res_clk passes; rst_n
     -0.348 ns, rst_n removal -0.132 ns        and strobed against it (S 8). Removal     removal -0.154 ns fast,
                                               is left to the repairs                    open
-26  Hold -0.300 ns at the fast corner         Hold repair on the routed wires           R8 sign-off: -0.094 ns fast
-                                                                                        in func (38 endpoints),
-                                                                                        -0.279 ns in shift. Open
+26  Hold -0.300 ns at the fast corner         Hold repair on the routed wires, func     R8 sign-off: -0.094 ns fast
+                                              mode only. The shift misses are SCE pins  in func (38 endpoints),
+                                              whose clock leaf beside an SRAM arrives   -0.279 ns in shift. A
+                                              late on its routed input wire             0.30 ns scan_en and rst_n
+                                              (clkbuf_leaf_1695, 0.537 ns at the fast   margin in the shift-hold
+                                              corner), not the scan_en tree             stage stalled the repair
+                                                                                        (one pass) or added 3
+                                                                                        buffers (second pass), and
+                                                                                        was not kept. Open
 27  110 slew and 12 capacitance pins          repair_design on the routed wires, the    R8: part of the routed
                                               channel buffers freed for sizing          repair, so not in its final
                                                                                         database (103 and 14 pins).

@@ -117,8 +117,11 @@ These were found by reading the RTL against the specification, in the runs or by
   the routed wires make it the worst core_clk path (-4.125 ns in R5). Copies of the clear beside the columns (R7)
   met placement but took hold delay after the tree and did not route.
 - The repair on the global route does not repair setup or hold, so gates sized for the global route's estimate drive
-  long routed wires. A trial repair by sizing on R5's routed wires took setup to -0.531 ns, but its reroute stops on
-  a non-orthogonal wire that the router drew itself (DRT-1010), so it is not part of the flow.
+  long routed wires. The repair on the routed wires (`make eco`) took setup to -0.862 ns and hold to +0.080 ns on
+  R8's wires. Its reroute failed in R5 and R8 because the extraction in the same session had rewritten the wires; with
+  the extraction in a session of its own it converged to 5 violations (R8e) but did not reach 0 within 33 passes, so
+  it is not yet part of the chain to the final database. It repairs the functional mode only: shift-mode hold on the
+  routed wires is not repaired.
 - Make targets of one build folder must not run side by side: both rewrite the content stamps and can leave one
   truncated, which reruns the stages behind it (seen in R5).
 - The buffers beside the SRAMs are kept from setup repair, so they stay at sg13g2_buf_4 however long their nets are.
@@ -153,14 +156,14 @@ The project needs the tools installed on the `chip` machine image, used where th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case files, unit benches, bench, coverage and mutants under `signoff`, the four-state run, the flow through placement and scan stitching, `signoff run --early`, the floorplan and placement checks, shift simulation, the scan enable trace and BIST on the synthesized netlist, each own check with its failing case |
+| `make ci` | the test command (CI runs it as `make -j3 --output-sync=target ci NUM_CORES=6`): model tests, case files, unit benches, bench, coverage and mutants under `signoff`, the four-state run, the flow through placement and scan stitching, `signoff run --early`, the floorplan and placement checks, shift simulation, the scan enable trace and BIST on the synthesized netlist, each own check with its failing case |
 | `make bench` | `signoff run signoff/fbc_chip.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan and pad ring, macro placement, scan replacement, power grid, global and detailed placement |
 | `make check_floorplan` | utilization, macro orientation and keep-outs, pad sides and routing layers of the placed database |
 | `make scan_stitch scan_shift` | eight scan chains stitched after placement, and shift simulation through every chain |
 | `make scan_enable` | every scan flop's SCE traced to the scan_en pad, the proof behind the scan data bound of the at-speed modes |
 | `make channel_buffers cts shift_hold global_route grt_repair detail_route final gds` | the back-end stages: buffers beside the SRAMs on nets across them, clock trees with setup and hold repair, hold repair in shift mode, global route with antenna diodes, repair on the global route, detailed route, final database with the strap-to-ring bridges, GDS with seal ring, TopMetal fill by the kit's filler, Metal1 to Metal5 fill and Activ and GatPoly fill in tiles |
-| `make eco` | slew, setup and hold repair on the routed wires and the reroute of the changed nets (5_3_eco.odb); not yet used by `make final`, since its reroute did not converge in R8 |
+| `make eco` | slew, setup and hold repair on the routed wires, with their parasitics extracted in a session of their own, and the reroute of the changed nets (5_3_eco.odb); not yet used by `make final`, since its reroute ended at 5 violations in R8e |
 | `make clock_groups` | clock arrival per sink group (SRAMs, clock gates, free and gated registers, lock-up latches) after the tree and on the routed wires |
 | `make pinout pinout_check` | the pad table doc/pinout.rst from the final database, and the pads held against the pin plan of specification section 5 |
 | `make views` | hand-off views from the final database into build/views: GDS, LEF abstract, netlists, Liberty and SPEF at three corners, SDC per mode (doc/views.rst) |
