@@ -59,12 +59,16 @@ R7     R6 with the accumulator clear in copies   global route     -0.013      -0
 R8     R5's RTL, scan-in false paths, rails to   GDS, timing      -2.234      -420.4       -0.094      0         0      3,278,156
        the core edge, routed repair (reroute     sign-off
        stopped), commit 64393fb
+R8e    R8's route, repair on the routed wires    routed repair    -0.862      -11.1        +0.080      -         5      -
+       with its extraction in a session of its   (reroute
+       own, current constraints                  stopped)
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
 the tree. R2's, R3's, R4's and R7's figures are from their placement (build/flow/reports/place_timing.rpt). R5's are
 the sign-off run's on the routed GDS (all corners, every mode), R8's those of its timing sign-off run with the design
-area after the repair on the global route, and R6's are the worst setup and hold of all groups on
+area after the repair on the global route, R8e's those of the repair's own estimate on the first route's wires before
+its reroute, with the violations left when the reroute was stopped, and R6's are the worst setup and hold of all groups on
 the global route's parasitics after the route repair. R5 to R7 give the design area after the shift-hold stage, R5
 that of its final database. Area is the placed design area (cells and SRAMs) from the detailed placement log.
 
