@@ -141,8 +141,9 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
                                                                                         database (103 and 14 pins).
                                                                                         Open
 28  Clock slew 501 ps on 8 pins               Not changed                               Open
-29  10 nets over the antenna ratio            Up to three rounds of diodes after the    R8: 7 nets after the first
-                                              routed repair                             route's one round. Open
+29  10 nets over the antenna ratio            Up to three rounds of diodes and          R9: 92 nets, then 7, then
+                                              rerouting after the detailed route, and   1 left after the third
+                                              after the routed repair                   round (308 of 200). Open
 30  Narrow Metal2 pieces on 165 trunk nets    The router draws every width-rule net at  ``make trunk_width``. Open:
                                               the default width within about 2.8 um of  176 nets fail on R5
                                               each pin. The check now joins touching

@@ -19,6 +19,14 @@ and checked it with one whole sign-off run in every mode (``signoff run signoff/
 run is recorded in *R5: the current RTL from a clean checkout to GDS, and the whole sign-off*, section 3. It gave
 SIGNOFF FAIL, so the chip is not signed off (section 9).
 
+Release 1.0 is run R9, a later build of the same RTL (*R9: release 1.0 run*). Its figures are not yet carried into
+these notes, which still give R5's. Where they differ for a board: power 171.1 mW at the workload; IR drop at the
+workload 1.246% on VDD and 1.053% on VSS; core_clk setup -3.395 ns at the slow corner on the scan-in paths, hold
+-0.148 ns in func and -0.227 ns in shift at the fast corner (worst ring_in into its input register), rst_n removal in
+shift -0.130 ns; one antenna net over the ratio (308 of 200); 183 trunk nets with minimum-width pieces; Metal1 rails
+at 1.207 times the electromigration bar on 12 segments inside the core. The *fbc_chip Pinout* document is written from
+R9's final database; its pads stand as in R5.
+
 2 Pinout and bond order
 =======================
 
@@ -305,8 +313,9 @@ Electromigration            Metal1 rails at 1.53 times the bar beside    The lim
                             the east core edge                           9.6, is not met on those rails
 ==========================  ===========================================  =============================================
 
-A repair by sizing on R5's routed wires took setup to -0.531 ns and hold to +0.080 ns in a trial, but its reroute
-stops on a wire that the router cannot read back, so it is not part of the flow (``make eco``).
+A repair by sizing on R5's routed wires took setup to -0.531 ns and hold to +0.080 ns in a trial. Its reroute failed
+because the extraction in the same session had rewritten the wires; with the extraction in a session of its own it
+ended at 5 violations on R8's route, so it is not yet part of the flow to the final database (``make eco``).
 
 The 10 pF board load lies above the output pad's own ``max_capacitance`` of 2.1 pF in the kit's slow pad Liberty.
 Sign-off accepts it, since 10 pF lies inside the pad's delay tables, which run from 1 pF to 15 pF, and the output

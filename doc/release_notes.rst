@@ -34,25 +34,26 @@ The hand-off views are built by ``make views`` and are listed in the *Hand-off v
 2 Sign-off state
 ================
 
-Release 1.0 is not signed off. The last full build, run R5, took commit 797b174 from a clean checkout to the GDS and
-ran the whole sign-off in every mode. It gave SIGNOFF FAIL on slack, electrical, clocks and antenna. The following
-table gives its result by class.
+Release 1.0 is not signed off. It is run R9: one ``make signoff NUM_CORES=12`` on a clean clone of commit d678ce3,
+from an empty build folder to the GDS with seal ring and fill, the whole sign-off run in every mode and the own checks
+(*fbc_chip Runs*, record r9_release). The sign-off run gave SIGNOFF OPEN (not signed off). The following table gives
+its result by class.
 
 ==============  ==========================================================================================
-Class           Result, R5
+Class           Result, R9
 ==============  ==========================================================================================
-Function        bench, coverage (99.8% lines, 99.4% branches), mutants (29 of 30) and gate-level simulation
-                of the routed netlist (22 of 22) pass
-Logic           size, structure, equivalence and crossings pass
-Layout          placement, grid, routing, power (171 mW) and IR drop (0.99%) pass, 10 antenna nets fail
-Timing          core_clk setup -4.125 ns (slow), hold -0.300 ns (fast), 110 slew pins and 8 clock pins
-                over their limits
+Function        bench (16 of 16), coverage, mutants (2 survivors, each with an induction proof under the
+                assumptions that the README lists) and gate-level simulation of the routed netlist (22 of
+                22) pass
+Logic           size, structure, equivalence, crossings, sdc, constrained and exceptions pass
+Layout          placement, grid, routing, power (171.1 mW) and IR drop pass; 1 antenna net (308 of 200)
+Timing          core_clk setup -3.395 ns (slow, on the scan-in paths), hold -0.148 ns (fast, func) and
+                -0.227 ns (fast, shift), recovery -0.610 ns; 105 slew and 15 capacitance pins and 6 clock
+                pins (515 ps) over their limits
 Decks           DRC clean with the kit's extra rules left out, LVS 25 of 25 items
-Own checks      scan shift and BIST of all twelve SRAMs pass on the final netlist, trunk widths (165 nets)
-                and Metal1 electromigration (1.53 times the bar) fail
+Own checks      scan shift through all eight chains, BIST of all twelve SRAMs, pinout and hand-off views pass
+                on the final database; trunk widths fail on 183 of 1,793 trunk nets
 ==============  ==========================================================================================
-
-Release run: to be filled from the release run.
 
 Every open item stands in the pending list of the sign-off configuration with its figure. What each means for a
 board is given in the *fbc_chip Integration Notes*, section 9, and the README's Status section gives the run history.
@@ -61,6 +62,7 @@ board is given in the *fbc_chip Integration Notes*, section 9, and the README's 
 ===================
 
 The routed core_clk paths miss 133 MHz at the slow corner and hold misses at every corner, so the layout is not fit
-for silicon as it stands. A repair by sizing on the routed wires (``make eco``) took setup to -0.531 ns and hold to
-+0.080 ns in a trial on R5, but its reroute does not complete and it is not part of the flow. The weaknesses of the
+for silicon as it stands. The repair on the routed wires (``make eco``) took setup to -0.862 ns and hold to +0.080 ns
+on R8's first-route wires; its reroute now converges but ended at 5 violations (R8e), so it is not in the chain to the
+final database, and release 1.0 does not contain it. The weaknesses of the
 RTL that a host must work around are listed in the *fbc_chip Integration Notes*, section 9.2.

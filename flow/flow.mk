@@ -255,10 +255,13 @@ route_image: $(FLOW_BUILD)/routed.png
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 
 # The own checks follow the sign-off run whatever its verdict, since the
-# electromigration check reads its current files; either failing fails here
+# electromigration check reads its current files; either failing fails here.
+# They run with -k, so that one failing check does not hide the rest (R9's
+# run stopped at the electromigration check, before the grid reports, the
+# trunk widths and the failing cases)
 signoff: $(FLOW_RESULTS)/final.gds route_timing clock_groups
 	status=0; \
 	signoff run signoff/fbc_chip.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) -D flow=$(FLOW_BUILD) || status=1; \
-	$(MAKE) scan_shift scan_shift_bad final_checks final_checks_bad SCAN_DB=$(FLOW_RESULTS)/final.odb \
+	$(MAKE) -k scan_shift scan_shift_bad final_checks final_checks_bad SCAN_DB=$(FLOW_RESULTS)/final.odb \
 	    EM_RUN=$(SIGNOFF_OUT) || status=1; \
 	exit $$status

@@ -7,66 +7,68 @@ signatures as 6-byte records on an 8-bit result port. Two analysis engines, each
 is built flat in IHP SG13G2 inside a 64-pad ring. The specification is in doc/specification.rst and the port, register
 and record definitions are in doc/interface.rst.
 
-![Routed fbc_chip, run R8](runs/img/routed_r8.png)
+![Routed fbc_chip, run R9 (release 1.0)](runs/img/routed_r9.png)
 
 ## Status
 
-The chip is NOT signed off. The RTL, the reference model and the self-checking bench are complete, and all eleven bench
-runs pass under the sign-off tool with the coverage and mutant bars met. The RTL was frozen (specification 9.7) and
-the outline derived from the scan netlist at 56%, a 2,210 um core in a 2,920 um die. One RTL change has been made
-since, for the placed timing report (run P13).
+The chip is NOT signed off. Release 1.0 is run R9 (runs/r9_release.rst): one `make signoff NUM_CORES=12` on a clean
+clone of commit d678ce3, from an empty build folder to the GDS with seal ring and fill, the whole sign-off run in every
+mode and the own checks. Its sign-off run gave SIGNOFF OPEN (not signed off): 24 items passed, among them DRC (clean),
+LVS (25 of 25), gate-level simulation (22 of 22), bench, coverage, mutants, equivalence, crossings, constrained, IR
+and power (171.1 mW); antenna, slack, clocks and electrical are open. core_clk setup is -3.395 ns at the slow corner,
+on the scan-in paths, which are timed again since R8's false paths on them were taken back; hold is -0.148 ns fast in
+func and -0.227 ns in shift; recovery -0.610 ns; 105 pins over the slew limit, 15 over capacitance, 6 clock pins at
+515 ps and one antenna net (308 of 200). Scan shift through all eight chains, BIST of all twelve SRAMs, the pinout
+check and the hand-off views pass on R9's final database; the trunk-width check fails on 183 of 1,793 trunk nets.
 
-Run R5 built the current RTL from a clean checkout to the GDS with seal ring and fill and checked it by one whole
-sign-off run in every mode (runs/r5_clean_rebuild.rst): SIGNOFF FAIL on slack, electrical, clocks and antenna, with
-DRC and LVS clean. Run R8 (runs/r8_routed_repair.rst) took R5's findings into the constraints and the grid. Its
-timing sign-off run gave core_clk setup -2.234 ns at the slow corner (R5 -4.125 ns), hold -0.094 ns fast in func
-(R5 -0.300 ns) and -0.279 ns in shift, recovery -0.639 ns, and passed crossings, sdc and exceptions. It failed the
-constrained check, because the false paths that it put on the scan-in paths leave four chains' first registers,
-clocked by core_clk, without a bound. Those false paths were taken back afterwards, so the committed at-speed
-constraints are R5's and the scan data bound fails as in R5 (-0.957 ns typical) until the chains begin on registers
-that need no shift-mode hold delay. R8's whole sign-off run passed DRC, LVS (25 of 25), gate-level simulation (22 of
-22), IR, power, routing, equivalence, mutants and the other logic checks. Scan shift through all eight chains and BIST of all twelve
-SRAMs pass on R8's final netlist.
+The RTL, the reference model and the self-checking bench are complete, and all bench runs pass under the sign-off
+tool with the coverage and mutant bars met. The RTL was frozen (specification 9.7) and the outline derived from the
+scan netlist at 56%, a 2,210 um core in a 2,920 um die. One RTL change has been made since, for the placed timing
+report (run P13).
 
-The repair on the routed wires (flow/scripts/eco.tcl, `make eco`) no longer stops on DRT-1010: every net whose
-routed path the router would read as diagonal is routed again with the changed nets. On R8's route it took setup from
--1.681 ns to -0.862 ns and hold to +0.080 ns on the first route's wires, but its reroute grew to 1.2 million
-violations within the first pass and was stopped, so the final database is still written from the detailed route.
+The repair on the routed wires (flow/scripts/eco.tcl, `make eco`) failed in R5 and R8 because the extraction in its
+session rewrote the wires that the router then read. With the extraction in a session of its own it converged on R8's
+route to 5 violations (R8e, runs/r8_routed_repair.rst section 6), after taking setup to -0.862 ns and hold to
++0.080 ns on the first route's wires, but it did not reach 0, so the final database is still written from the
+detailed route and R9 does not contain it.
 
 The following table gives the targets of the requirements against the measured results. Figures name the run that
-made them: R5 is `signoff run signoff/fbc_chip.toml -j 5 --record` on the R5 GDS (build/signoff/r5), R8 the timing
-sign-off run on the R8 GDS, and P and R runs are recorded in runs/.
+made them: R9 is the release run's `signoff run signoff/fbc_chip.toml -j 12 --record` (build/signoff/full) and its own
+checks, R5 the whole sign-off run of the R5 GDS, R8 the timing sign-off run on the R8 GDS, and P and R runs are
+recorded in runs/.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Capture cycles per block, dense four-pass stream | at most 1,024 | 1,024 | R5, bench workload | met |
 | Longest analysis of one block | at most 2,000 core cycles | 1,984 | R5, bench workload | met |
-| Bench runs on the RTL | all pass | 16 of 16 bench items | R5 | met |
+| Bench runs on the RTL | all pass | 16 of 16 bench items | R9 | met |
 | Coverage of lines and branches | 90% | 99.8% lines, 99.4% branches | R5 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R5 | met |
-| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R5 | met |
+| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R9 | met |
 | Standard cells | about 33,000 (sign-off bar 99,000) | 97,628, buffers and ties aside (18,701 registers); 107,450 with them | P13, R5 `size` | planned size corrected, see specification 9.4 |
 | Utilization of the scan netlist | 56% within 2 points (specification 9.7) | 57.0% (1.876 mm2 cells, 0.903 mm2 SRAMs, 2,210 um core, 2,920 um die); 56.0% at freeze (R2) | P13, R5 | met |
 | core_clk setup, placed | WNS no worse than -0.375 ns | -0.373 ns (TNS -7.0 ns, 32 endpoints) | R5 (as R4) | met, 2 ps of margin |
-| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,337 to 2,338 flops (18,701, 5 lock-up latches), 0 and 1 through every register | R5, `make scan_shift` | met |
-| Global route | no overflow | 0 after 28 extra iterations | R5 | met |
-| Detailed route | no violation | 0, after one antenna repair round and a second route | R5 | met |
-| core_clk setup, routed, every mode | 0 | -2.234 ns (1,089 endpoints, TNS -420.4 ns); R5 -4.125 ns | R8 | open |
-| Hold, routed, every mode | 0 | -0.094 ns fast in func (38 endpoints), -0.279 ns in shift (537, scan_en into SCE pins); R5 -0.300 ns | R8 | open |
-| cap_clk setup, routed | 0 | -0.735 ns (7 endpoints), own report; +0.168 ns after the tree with the scan-in split | R5, R6 | open |
-| Constraints of every mode | sdc, constrained, exceptions | pass | R5 | met |
-| Clock trees, trunks at twice minimum width | every trunk piece | 188 of 1,793 trunk nets with default-width pieces beyond the 5 um pin access chains, mostly where a trunk passes a buffer pin; R5 176 | R8, `make trunk_width` | open |
-| Antennas | clean | 7 nets (worst ratio 290 of 200); R5 10 nets | R8 | open |
-| DRC of the GDS | clean | clean (kit's extra rules left out) | R5, R8 | met |
-| LVS of the GDS | clean | 25 of 25 items | R5, R8 | met |
-| Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.24%, VSS 1.19% (at the workload 0.99% and 0.95%, 171 mW) | R5, `make grid_ir` | met |
-| Electromigration at 1.25 times peak current | under half the LEF DC limit | Metal1 rails at 1.174 times the bar on 17 segments inside the core; R5 1.53 on 1,418 beside the edges | R8, `make em` | open |
-| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R5, `make bist_netlist` | met |
-| No unknown control output after reset (four-state) | none | none | R5, `make xprop` | met |
-| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, antenna open (R5); constrained failed with the scan-in false paths since taken back (R8) | R5, R8 | open |
+| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,337 to 2,338 flops (18,701, 5 lock-up latches), 0 and 1 through every register | R9, `make scan_shift` | met |
+| Global route | no overflow | 0 after 31 extra iterations | R9 | met |
+| Detailed route | no violation | 0, after three rounds of antenna diodes, each with a reroute | R9 | met |
+| core_clk setup, routed, every mode | 0 | -3.395 ns (2,263 endpoints, TNS -1,571 ns), worst on the scan-in paths; R8 -2.234 ns with those paths cut; R5 -4.125 ns | R9 | open |
+| Hold, routed, every mode | 0 | -0.148 ns fast in func (152 endpoints), -0.227 ns fast in shift (880); R8 -0.094 and -0.279 ns | R9 | open |
+| cap_clk setup, routed | 0 | -1.516 ns (1 endpoint), own report; +0.168 ns after the tree with the scan-in split (R6) | R9 | open |
+| Constraints of every mode | sdc, constrained, exceptions | pass | R9 | met |
+| Clock trees, trunks at twice minimum width | every trunk piece | 183 of 1,793 trunk nets with default-width pieces beyond the 5 um pin access chains, mostly where a trunk passes a buffer pin; R8 188 | R9, `make trunk_width` | open |
+| Antennas | clean | 1 net (ratio 308 of 200 on Metal3) after three rounds; R8 7 nets after one | R9 | open |
+| DRC of the GDS | clean | clean (kit's extra rules left out) | R9 | met |
+| LVS of the GDS | clean | 25 of 25 items | R9 | met |
+| Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.558%, VSS 1.316% (at the workload 1.246% and 1.053%, 171.1 mW); R5 VDD 1.24% | R9, `make grid_reports` | met |
+| Electromigration at 1.25 times peak current | under half the LEF DC limit | Metal1 rails at 1.207 times the bar on 12 segments inside the core; R8 1.174 on 17; R5 1.53 on 1,418 beside the edges | R9, `make em` | open |
+| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R9, `make bist_netlist` | met |
+| No unknown control output after reset (four-state) | none | none | R9, `make xprop` | met |
+| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF OPEN (not signed off): antenna, slack, clocks and electrical open, 24 items passed | R9 | open |
 
-R5 ran commit 797b174 with the bench blocks of commit 2082a9d, from an empty build folder: the stages of `make signoff`
-took 3 h 19 min to the GDS (2 h 36 min of it in detailed routing) and the sign-off run 67 min at 5 jobs
+R9 ran commit d678ce3 from a clean clone and an empty build folder as one `make signoff NUM_CORES=12`: 4 h 16 min to
+the GDS (2 h 01 min of detailed routing and 1 h 29 min of antenna rounds) and 46 min of sign-off run; the whole
+command's wall time is in runs/r9_release.rst. R5 ran commit 797b174 with the bench blocks of commit 2082a9d, from an
+empty build folder: the stages of `make signoff` took 3 h 19 min to the GDS (2 h 36 min of it in detailed routing) and the sign-off run 67 min at 5 jobs
 (runs/r5_clean_rebuild.rst). Earlier runs: R4 ran the current RTL with the flow of commit 447de75, R3 with that of
 commit 91cf81a, R2 the frozen RTL (commit 4252750), R1 the P7 netlist (RTL of commit 661c630).
 
