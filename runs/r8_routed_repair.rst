@@ -1,5 +1,5 @@
 R8: constraints and grid from R5's findings, repair on the routed wires
-======================================================================
+=======================================================================
 
 R8 builds R5's RTL with the flow and constraints of commit 64393fb: scan-in pads to the first scan data pins false in
 func and mbist, res_clk strobed on the falling edge in shift, Metal1 rails ending at the core edge, and the repair on
@@ -33,15 +33,15 @@ After one repair round (151 diodes)            10             7
 
 The own report of the final database (route_report.tcl, OpenRCX, one corner a session) against R5's:
 
-======================  =====================  =====================
-Group                   R5 WNS / TNS / ep      R8 WNS / TNS / ep
-======================  =====================  =====================
-core_clk setup, slow    -3.397 / -989.7 / 1,370  -1.681 / -130.2 / 381
-cap_clk setup, slow     -0.735 / -2.9 / 7      -0.657 / -0.7 / 2
-path delay, slow        -3.352 / -22.1 / 8     +1.564
-asynchronous, slow      -0.025 / -0.2 / 15     -0.143 / -6.3 / 103
-core_clk hold, fast     -0.367 / -14.8 / 181   -0.132 / -2.3 / 43
-======================  =====================  =====================
+======================  =========================  =========================
+Group                   R5 WNS / TNS / ep          R8 WNS / TNS / ep
+======================  =========================  =========================
+core_clk setup, slow    -3.397 / -989.7 / 1,370    -1.681 / -130.2 / 381
+cap_clk setup, slow     -0.735 / -2.9 / 7          -0.657 / -0.7 / 2
+path delay, slow        -3.352 / -22.1 / 8         +1.564
+asynchronous, slow      -0.025 / -0.2 / 15         -0.143 / -6.3 / 103
+core_clk hold, fast     -0.367 / -14.8 / 181       -0.132 / -2.3 / 43
+======================  =========================  =========================
 
 The worst core_clk path is still the accumulator clear, from engine 1's pass control to column 89's run distance
 (11.47 ns against 9.79 ns). The worst cap_clk path is cap_data[30] into the capture FIFO's input register, whose D pin

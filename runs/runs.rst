@@ -62,7 +62,7 @@ R8     R5's RTL, scan-in false paths, rails to   GDS, timing      -2.234      -4
 R8e    R8's route, repair on the routed wires    routed repair    -0.862      -11.1        +0.080      -         5      -
        with its extraction in a session of its   (reroute
        own, current constraints                  stopped)
-R9     release 1.0: clean clone of commit       GDS, sign-off    -3.395      -1,571       -0.227      0         0      3,276,774
+R9     release 1.0: clean clone of commit        GDS, sign-off    -3.395      -1,571       -0.227      0         0      3,276,774
        d678ce3, one make signoff, up to three
        antenna rounds
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
