@@ -141,3 +141,19 @@ The IR drop at the workload grew from R5's 0.99% to 1.246% with the rails that e
 electromigration), since the rails no longer take current from the core ring. It stays within the 1.6% and 2%
 limits of the specification. The failing cases (four-state, electromigration, grid reports, trunk width) were run
 after the command, with ``make -k``; their results are in section 6.
+
+6 Failing cases
+---------------
+
+``make -k grid_reports xprop_bad em_bad grid_reports_bad trunk_width_bad`` on R9's final database and sign-off run
+ended with one error, grid_em, which is the real electromigration miss of section 5. Every failing case failed as it
+should:
+
+- four-state: the copy without the phase register's reset leaves res_clk and res_valid unknown;
+- electromigration: scaled currents fail TopVia2 and TopMetal2; a shortened current file, a line on an unknown layer,
+  a segment off its supply shape and a missing file each fail the check;
+- grid reports: scaled currents fail a pad strap and the pad connections; a broken voltage file fails the IR report;
+- trunk width: a 20 um piece at the default width on a clk trunk and a chain of two 3.2 um pieces on a cap_clk trunk
+  each fail.
+
+The scan and BIST failing cases ran earlier on the same database (section 5).
