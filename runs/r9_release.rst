@@ -9,7 +9,7 @@ electrical are open. The own checks of ``make signoff`` followed it; the wall ti
 section 5.
 
 The clone stood outside the repository's usual place, so the sign-off run found no lock beside it and its lock item
-was not applicable ("there is no ../shared/lock, so nothing was compared"); signoff/fbc_chip.limits.toml is the one
+was not applicable (nothing was compared); signoff/fbc_chip.limits.toml is the one
 that R8's sign-off run compared and passed.
 
 1 Stages
