@@ -9,7 +9,7 @@ electrical are open. The own checks of ``make signoff`` followed it; the wall ti
 section 5.
 
 The clone stood outside the repository's usual place, so the sign-off run found no lock beside it and its lock item
-was not applicable (nothing was compared). The same limits at the same commit pass the lock item when the sign-off
+was not applicable (nothing was compared). The same limits, unchanged since, pass the lock item when the sign-off
 command is run from the repository's usual place (``signoff run --only lock``, after the run).
 
 1 Stages
