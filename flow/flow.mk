@@ -190,13 +190,12 @@ $(eval $(call flow_stage,4_2_shift_hold,shift_hold,$(FLOW_RESULTS)/4_1_cts.odb))
 $(eval $(call flow_stage,5_1_grt,global_route,$(FLOW_RESULTS)/4_2_shift_hold.odb))
 $(eval $(call flow_stage,5_1_grt_repair,grt_repair,$(FLOW_RESULTS)/5_1_grt.odb))
 $(eval $(call flow_stage,5_2_route,detail_route,$(FLOW_RESULTS)/5_1_grt_repair.odb))
-$(eval $(call flow_stage,final,final,$(FLOW_RESULTS)/5_2_route.odb))
-
-# Repair on the routed wires. Not yet a step to the final database: R8's
-# reroute of the changed nets failed, since the extraction had rewritten the
-# wires in the same session; with the extraction in a session of its own
-# (R8e) the reroute converges, but the stage has not yet been signed off
+# Repair on the routed wires, the last stage before the final database.
+# The extraction runs in a session of its own, since in the routing session
+# it rewrites the wires (R8); the reroute ends with the changed nets routed
+# again until the router reports no violation (R8e stopped at 5)
 $(eval $(call flow_stage,5_3_eco,eco,$(FLOW_RESULTS)/5_2_route.odb))
+$(eval $(call flow_stage,final,final,$(FLOW_RESULTS)/5_3_eco.odb))
 
 channel_buffers: $(FLOW_RESULTS)/3_4_channel_buffers.odb
 cts:          $(FLOW_RESULTS)/4_1_cts.odb

@@ -32,6 +32,21 @@ proc legalize_changed {before} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+
+    # Cells that found no room near their old place (R8e: one moved 507 um)
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            continue
+        }
+        lassign [lrange [dict get $before $name] 1 2] x y
+        lassign [$inst getLocation] nx ny
+        set moved [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
+        if {$moved > 20.0} {
+            puts [format "legalize: %s moved %.1f um" $name $moved]
+        }
+    }
 }
 
 # Every net of a new, resized or moved cell loses its wires, the global
@@ -78,12 +93,7 @@ proc reroute_changed {before name} {
     global_connect
     check_placement -verbose
 
-    set route_args [list \
-        -droute_end_iter $::route_iterations \
-        -output_drc $::env(FLOW_REPORTS)/${name}_route_drc.rpt \
-        -save_guide_updates \
-        -verbose 1]
-    detailed_route {*}$route_args
+    route_clean $name
 
     # Rerouted long nets can break the antenna rule again
     for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
@@ -91,9 +101,127 @@ proc reroute_changed {before name} {
         repair_antennas $::antenna_master -iterations $::antenna_iterations -ratio_margin $::antenna_margin
         filler_placement $::fill_masters
         global_connect
-        detailed_route {*}$route_args
+        route_clean ${name}_antenna_$round
     }
     check_antennas -report_file $::env(FLOW_REPORTS)/${name}_antenna.rpt
+}
+
+# The router's passes on a repaired chip. R8e's reroute came to 5 Metal2
+# shorts by pass 20 and kept them through pass 33, so the passes end at
+# eco_route_iterations. The nets named at each violation left then lose
+# their wires, and the router draws them again in their guides, at most
+# eco_route_retries times. The stage ends with the count of the violations
+# left; the sign-off DRC judges the result.
+set ::eco_route_iterations 24
+set ::eco_route_retries    3
+
+proc route_clean {name} {
+    set report $::env(FLOW_REPORTS)/${name}_route_drc.rpt
+    set route_args [list \
+        -droute_end_iter $::eco_route_iterations \
+        -output_drc $report \
+        -save_guide_updates \
+        -verbose 1]
+    for {set retry 0} {1} {incr retry} {
+        file delete $report
+        detailed_route {*}$route_args
+        lassign [drc_report_nets $report] count nets
+        puts "$name: route [expr {$retry + 1}] ends with $count violations, naming [dict size $nets] nets"
+        if {$count == 0 || $retry >= $::eco_route_retries} {
+            break
+        }
+        set removed 0
+        dict for {net_name net} $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr removed
+            }
+        }
+        puts "$name: $removed nets at the violations lose their wires"
+        if {$removed == 0} {
+            break
+        }
+    }
+    if {$count > 0} {
+        puts "WARNING: $name: $count routing violations left ($report)"
+    }
+    return $count
+}
+
+# The count of a router DRC report's violations, and the signal nets that
+# they name, directly or through a cell or pin. A missing report is an error,
+# since the router writes one, empty when clean.
+proc drc_report_nets {report} {
+    if {![file exists $report]} {
+        error "no router DRC report $report"
+    }
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set count 0
+    set source [open $report]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\s*violation type:} $line]} {
+            incr count
+            continue
+        }
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        # An obstruction is written "obstruction: NAME"
+        set kind ""
+        foreach item [regexp -all -inline {\S+} $sources] {
+            if {![regexp {^([a-z]+):(.*)$} $item -> kind object]} {
+                if {$kind eq "obstruction"} {
+                    continue
+                }
+                error "unparsed source '$item' in $report"
+            }
+            set found {}
+            switch $kind {
+                net {
+                    lappend found [$block findNet $object]
+                }
+                iterm {
+                    set slash [string last / $object]
+                    set inst [$block findInst [string range $object 0 [expr {$slash - 1}]]]
+                    if {$inst ne "NULL"} {
+                        set iterm [$inst findITerm [string range $object [expr {$slash + 1}] end]]
+                        if {$iterm ne "NULL"} {
+                            lappend found [$iterm getNet]
+                        }
+                    }
+                }
+                inst {
+                    # A standard cell's nets; an SRAM's or a pad's would be
+                    # a hundred nets for one marker, so they are left
+                    set inst [$block findInst $object]
+                    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
+                        foreach iterm [$inst getITerms] {
+                            lappend found [$iterm getNet]
+                        }
+                    }
+                }
+                bterm {
+                    set bterm [$block findBTerm $object]
+                    if {$bterm ne "NULL"} {
+                        lappend found [$bterm getNet]
+                    }
+                }
+                obstruction {}
+                default {
+                    error "unknown source kind '$kind' in $report"
+                }
+            }
+            foreach net $found {
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    close $source
+    return [list $count $nets]
 }
 
 # Each cell's master and place, to find what a repair touches
