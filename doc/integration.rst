@@ -14,18 +14,11 @@ host on an 8-bit result port with a forwarded clock, and is configured and teste
 function, clocks and floorplan are given in the *fbc_chip Specification*, and the ports, registers and records in
 the *fbc_chip Interface*. These notes give what a board or package integrator needs on top of those.
 
-Figures marked R5 come from run R5, the last full build. R5 built commit 797b174 from a clean checkout to the GDS
-and checked it with one whole sign-off run in every mode (``signoff run signoff/fbc_chip.toml -j 5 --record``). The
-run is recorded in *R5: the current RTL from a clean checkout to GDS, and the whole sign-off*, section 3. It gave
-SIGNOFF FAIL, so the chip is not signed off (section 9).
-
-Release 1.0 is run R9, a later build of the same RTL (*R9: release 1.0 run*). Its figures are not yet carried into
-these notes, which still give R5's. Where they differ for a board: power 171.1 mW at the workload; IR drop at the
-workload 1.246% on VDD and 1.053% on VSS; core_clk setup -3.395 ns at the slow corner on the scan-in paths, hold
--0.148 ns in func and -0.227 ns in shift at the fast corner (worst ring_in into its input register), rst_n removal in
-shift -0.130 ns; one antenna net over the ratio (308 of 200); 183 trunk nets with minimum-width pieces; Metal1 rails
-at 1.207 times the electromigration bar on 12 segments inside the core. The *fbc_chip Pinout* document is written from
-R9's final database; its pads stand as in R5.
+Figures marked R9 come from run R9, release 1.0. R9 built commit d678ce3 from a clean checkout to the GDS with one
+``make signoff``, which ends in one whole sign-off run in every mode (``signoff run signoff/fbc_chip.toml -j 12
+--record``), and the project's own checks ran on its final database. The run is recorded in *R9: release 1.0 run*.
+Its sign-off verdict is SIGNOFF OPEN, so the chip is not signed off (section 9). The *fbc_chip Pinout* document is
+written from R9's final database.
 
 2 Pinout and bond order
 =======================
@@ -61,7 +54,7 @@ Position  West (S to N)     North (W to E)    South (W to E)    East (S to N)
 16        ``cap_clk``       ``cap_data[22]``  ``scan_en``       ``ring_out``
 ========  ================  ================  ================  ================
 
-The following table gives the pad cells of the kit that the ring uses (R5).
+The following table gives the pad cells of the kit that the ring uses (R9).
 
 =======================  =====  ==============================================
 Cell                     Count  Use
@@ -84,42 +77,43 @@ runs from IOVDD at 3.3 V, from 3.0 V to 3.6 V over the same corners, so the boar
 3.3 V interface. Core supply enters only at the eight core pads, and the grid behind them is described in the
 *fbc_chip Specification*, section 7.
 
-R5 measured 171.3 mW at the typical corner (1.2 V, 25 C), in functional mode, with the activity of the bench's
+R9 measured 171.1 mW at the typical corner (1.2 V, 25 C), in functional mode, with the activity of the bench's
 workload run (10 blocks of the dense four-pass stream, 141 us), which is the peak workload of the specification,
 section 7. The following table splits the total as the sign-off power report gives it.
 
 ========================  ===========
 Group                     Power (mW)
 ========================  ===========
-Clock network             79.5
+Clock network             79.3
 Registers                 66.7
-Combinational logic       3.3
+Combinational logic       3.2
 SRAMs                     10.1
 Pad cells                 11.8
-Total                     171.3
+Total                     171.1
 ========================  ===========
 
-The IR analysis of R5 loads the core grid with the core's 159.5 mW, 133.0 mA on each rail at 1.2 V, and feeds it at
+The IR analysis of R9 loads the core grid with the core's 159.4 mW, 132.8 mA on each rail at 1.2 V, and feeds it at
 the bond pads of the eight core pads. The following table gives the current through each core pad at the peak
-workload. It is the sum of the IR analysis' segment currents that cross the edge of each bond pad.
+workload. It is the sum of the IR analysis' segment currents that leave the feed points of each bond pad, as
+checks/grid/pad_currents.py gives it from the sign-off run's current files.
 
 ===================  =====  ========  =============
 Pad                  Side   Position  Current (mA)
 ===================  =====  ========  =============
-``u_pad_vdd_west``   West   8         37.4
-``u_pad_vdd_north``  North  8         29.4
-``u_pad_vdd_south``  South  8         27.1
-``u_pad_vdd_east``   East   8         39.1
-``u_pad_vss_west``   West   9         45.7
-``u_pad_vss_north``  North  9         19.5
-``u_pad_vss_south``  South  9         22.4
-``u_pad_vss_east``   East   9         45.4
+``u_pad_vdd_west``   West   8         31.9
+``u_pad_vdd_north``  North  8         34.7
+``u_pad_vdd_south``  South  8         32.5
+``u_pad_vdd_east``   East   8         33.7
+``u_pad_vss_west``   West   9         43.8
+``u_pad_vss_north``  North  9         21.9
+``u_pad_vss_south``  South  9         23.8
+``u_pad_vss_east``   East   9         43.2
 ===================  =====  ========  =============
 
-The worst static drop is 0.99% (11.9 mV) on VDD and 0.95% (11.4 mV) on VSS, against the limit of 1.6% at the peak
-workload (*fbc_chip Specification*, section 9.5). The pad connections carry at most 0.32 of the electromigration
-bar on TopMetal2, the layer that carries them, at 1.25 times the peak current (R5, ``make em``). The Metal1 rails
-do not pass (section 9).
+The worst static drop is 1.246% (14.95 mV) on VDD and 1.053% (12.63 mV) on VSS, against the limit of 1.6% at the
+peak workload (*fbc_chip Specification*, section 9.5). The pad connections carry at most 0.40 of the
+electromigration bar, on the TopMetal2 strap of ``u_pad_vdd_north``, at 1.25 times the peak current (R9, ``make
+grid_reports``). The Metal1 rails do not pass (section 9).
 
 The pad cells' 11.8 mW is not split between VDD and IOVDD by the power report, and the IO supplies were not part of
 the IR analysis. Their currents, and the simultaneous switching of the twelve outputs into their board loads, have
@@ -205,7 +199,7 @@ closed until that datapath reset, because BIST overwrites the bitmap banks. The 
 in the *fbc_chip Interface*, section 8.
 
 Only one BIST start should be written per run, and no datapath reset should be written while BIST runs (section
-9.2). In R5 the BIST of all twelve SRAMs passed in a simulation of the final netlist through the ring, and a stuck
+9.2). In R9 the BIST of all twelve SRAMs passed in a simulation of the final netlist through the ring, and a stuck
 bit failed its own SRAM alone (``make bist_netlist``, ``make bist_netlist_bad``).
 
 7 Port timing
@@ -217,31 +211,35 @@ corner (*fbc_chip Specification*, section 5). Every input is driven by ``sg13g2_
 stands for the board driver's edge. The sign-off run times the ports with 5% on-chip variation at the slow, typical
 and fast corners.
 
-The following table gives the budgets of the functional mode with R5's worst slack over the three corners, read from
-the sign-off run's timing tables. The BIST mode has the same budgets and results.
+The following table gives the budgets of the functional mode with R9's worst slack over the three corners, read from
+the sign-off run's timing tables. The BIST mode has the same budgets and results. The scan data pins that
+``cap_data[7:0]`` also reach are left out here; they are given in section 9.
 
 =================  ==========  ========================  ===========================  ===========================
-Ports              Clock       Budget (min, max)         Setup slack, R5              Hold slack, R5
+Ports              Clock       Budget (min, max)         Setup slack, R9              Hold slack, R9
 =================  ==========  ========================  ===========================  ===========================
-``cap_data``       cap_clk     input 1.0, 4.5 ns         -0.870 ns (slow)             +1.922 ns (fast)
-``cap_valid``      cap_clk     input 1.0, 4.5 ns         +0.768 ns (slow)             +2.049 ns (fast)
-``cap_ready``      cap_clk     output 0.0, 5.0 ns,       +7.419 ns (slow)             +2.370 ns (fast)
+``cap_data``       cap_clk     input 1.0, 4.5 ns         -1.850 ns (slow)             +1.859 ns (fast)
+``cap_valid``      cap_clk     input 1.0, 4.5 ns         +0.785 ns (slow)             +2.043 ns (fast)
+``cap_ready``      cap_clk     output 0.0, 5.0 ns,       +7.411 ns (slow)             +2.374 ns (fast)
                                two cycles
-``res_data``       res_clk     output 0.0, 7.0 ns        +4.115 ns (fast)             +1.377 ns (slow)
-``res_valid``      res_clk     output 0.0, 7.0 ns        +4.201 ns (fast)             +1.442 ns (slow)
-``ring_in``        ring_clk    input 0.0, 16.0 ns        +19.847 ns (slow)            +0.849 ns (fast)
-``ring_out``       ring_clk    output 0.0, 16.0 ns       +16.266 ns (slow)            +2.419 ns (fast)
+``res_data``       res_clk     output 0.0, 7.0 ns        +4.105 ns (fast)             +1.343 ns (slow)
+``res_valid``      res_clk     output 0.0, 7.0 ns        +4.197 ns (fast)             +1.430 ns (slow)
+``ring_in``        ring_clk    input 0.0, 16.0 ns        +19.792 ns (slow)            +0.870 ns (fast)
+``ring_out``       ring_clk    output 0.0, 16.0 ns       +16.266 ns (slow)            +2.415 ns (fast)
 =================  ==========  ========================  ===========================  ===========================
 
-The capture inputs miss their budget at the slow corner, because in R5 the capture FIFO's input registers share
-their nets with the scan-in paths and carry those paths' hold delay. Until that is repaired the sender must present
-``cap_data`` valid 0.87 ns earlier than the budget at the slow corner. The flow change of run R6 splits those nets
-and gave +0.168 ns after the clock tree, but it has not been routed and signed off.
+Four capture inputs miss their budget at the slow corner in R9: ``cap_data[30]`` by 1.850 ns, ``cap_data[22]`` by
+0.162 ns, and ``cap_data[27]`` and ``cap_data[29]`` by less than 0.02 ns. The pad net of ``cap_data[30]`` carries five
+hold delay cells, one of which drives a 370 fF wire to the capture FIFO (slew 1.92 ns). They leave that register
+2.910 ns of hold slack in func and 0.915 ns in shift at the fast corner, so more delay was inserted than either
+mode needs at sign-off; which repair stage inserted it has not been traced. Until that is repaired the sender must
+present ``cap_data[30]`` valid 1.85 ns earlier than the budget at the slow corner.
 
 In scan shift every timed port has 10 ns in and out against ``clk`` at 25 MHz (*fbc_chip Interface*, section 9).
-There R5 misses the output setup of ``res_clk`` by 0.348 ns at the slow corner, and the hold of ``ring_in``
-(-0.257 ns), ``scan_en`` (-0.238 ns), ``cap_data`` (-0.084 ns) and the removal of ``rst_n`` (-0.132 ns) at the fast
-corner. A tester that holds its inputs at least 0.3 ns past the ``clk`` edge at the pins covers these hold misses.
+There R9 meets every setup, the output setup of ``res_clk`` with +19.651 ns, and misses at the fast corner the hold of
+``ring_in`` (-0.227 ns), ``scan_en`` (-0.215 ns) and ``cap_data`` (-0.135 ns) and the removal of ``rst_n``
+(-0.130 ns). A tester that holds its inputs at least 0.3 ns past the ``clk`` edge at the pins covers these hold
+misses.
 
 8 Test mode and scan
 ====================
@@ -254,7 +252,7 @@ cycles are timed at 25 MHz only.
 
 There are eight chains. Chain k (k = 0 to 7) enters on ``cap_data[k]`` and leaves on ``res_data[k]``, and a
 lock-up latch is placed where a chain passes from one clock tree to another. The following table gives the chains
-as stitched in R5 (18,701 registers, each on exactly one chain).
+as stitched in R9 (18,701 registers, each on exactly one chain).
 
 =====  =========  ================
 Chain  Registers  Lock-up latches
@@ -271,7 +269,7 @@ Chain  Registers  Lock-up latches
 
 Chain 3 holds the one register clocked on the falling edge of ``clk``, the ``res_clk`` divider. A full load or
 unload takes 2,338 shift cycles, 93.5 us at 25 MHz. The SRAMs are not on the chains and are tested by the BIST of
-section 6.2. In R5 a shift simulation of the final netlist passed 0 and 1 through every register of every chain
+section 6.2. In R9 a shift simulation of the final netlist passed 0 and 1 through every register of every chain
 (``make scan_shift``).
 
 9 Known limitations
@@ -280,42 +278,46 @@ section 6.2. In R5 a shift simulation of the final netlist passed 0 and 1 throug
 9.1 Sign-off state
 ------------------
 
-The chip is not signed off. R5 gave SIGNOFF FAIL on four checks, slack, electrical, clocks and antenna, and two of
-the project's own checks fail. DRC (with the kit's extra rules left out) and LVS of the GDS are clean, and the
-gate-level simulation of the routed netlist, equivalence, crossings and the IR drop pass. The README's Status
-section and the run record of R5 give the whole result. The following table gives what stays open and what it means
+The chip is not signed off. R9 gave SIGNOFF OPEN on four checks, slack, electrical, clocks and antenna, and two of
+the project's own checks fail, the clock trunk width and electromigration. DRC and LVS of the GDS are clean, and the
+gate-level simulation of the routed netlist, equivalence, crossings, the IR drop and power pass. The README's Status
+section and the run record of R9 give the whole result. The following table gives what stays open and what it means
 for the board.
 
 ==========================  ===========================================  =============================================
-Item                        Figure, R5                                   Effect on the board
+Item                        Figure, R9                                   Effect on the board
 ==========================  ===========================================  =============================================
-core_clk setup              -4.125 ns at the slow corner, 1,864          133 MHz is not met at the slow corner. At the
-                            endpoints                                    typical corner the functional paths keep
-                                                                         +0.529 ns (scan data pins aside).
-Hold                        -0.300 ns at the fast corner, also           Misses at the cluster and row-summary SRAM
-                            -0.240 ns at the slow and typical ones       inputs and in the labeler do not depend on
-                                                                         the clock rate, so a slower ``clk`` does not
-                                                                         remove them.
-Reset recovery              -0.506 ns at the slow corner, 606            The release of ``rst_n`` in the core domain
+core_clk setup              -3.395 ns at the slow corner, 2,263          133 MHz is not met at the slow corner. At the
+                            endpoints. Worst on the scan-in paths to     typical corner the functional paths keep
+                            the chains' first scan data pins; the        +1.001 ns; only the scan-in paths miss there
+                            functional paths reach -3.364 ns (engine     (-0.967 ns), and they carry no value while
+                            1's accumulator clear to a column's run      ``scan_en`` is 0.
+                            distance)
+Hold                        -0.148 ns at the fast corner (152            Misses in the labeler and at the cluster SRAM
+                            endpoints), -0.083 ns typical, -0.045 ns     inputs do not depend on the clock rate, so a
+                            slow                                         slower ``clk`` does not remove them.
+Reset recovery              -0.610 ns at the slow corner, 770            The release of ``rst_n`` in the core domain
                             registers                                    is not certain to reach every register in the
                                                                          same cycle.
-Capture input setup         -0.870 ns at the slow corner                 Section 7
-Shift-mode ports            -0.348 ns setup, -0.257 ns hold              Section 7
-Electrical limits           110 pins over slew, 12 over capacitance,     Delays there rest on slews and loads beyond
-                            cluster SRAM clock slew 0.62 ns              the library's limits
-Clock slew                  501 ps on 8 clock pins (typical)             Over the 150 ps limit at eight read
-                                                                         registers of engine 0's bitmap buffer
-Antenna                     10 nets over the ratio (worst 561 of 200)    Gate damage in manufacture is possible on
-                                                                         those nets
-Clock trunk width           165 of 1,793 trunk nets with Metal2          The twice-minimum trunk width of the
-                            pieces at minimum width                      specification, section 3.1, is not met
-Electromigration            Metal1 rails at 1.53 times the bar beside    The limit of the specification, section
-                            the east core edge                           9.6, is not met on those rails
+Capture input setup         -1.850 ns at the slow corner                 Section 7
+                            (``cap_data[30]``)
+Shift-mode ports            hold -0.227 ns, removal -0.130 ns (fast)     Section 7
+Electrical limits           105 pins over slew (worst 3.512 ns of        Delays there rest on slews and loads beyond
+                            2.507 ns), 15 over capacitance (worst        the library's limits
+                            423 fF of 300 fF)
+Clock slew                  515 ps on 6 clock pins (typical)             Over the 150 ps limit at six read registers
+                                                                         of engine 0's bitmap buffer
+Antenna                     1 net over the ratio (308 of 200, Metal3)    Gate damage in manufacture is possible on
+                                                                         that net
+Clock trunk width           183 of 1,793 trunk nets with pieces at       The twice-minimum trunk width of the
+                            minimum width                                specification, section 3.1, is not met
+Electromigration            Metal1 rails at 1.207 times the bar on 12    The limit of the specification, section
+                            segments inside the core                     9.6, is not met on those rails
 ==========================  ===========================================  =============================================
 
-A repair by sizing on R5's routed wires took setup to -0.531 ns and hold to +0.080 ns in a trial. Its reroute failed
-because the extraction in the same session had rewritten the wires; with the extraction in a session of its own it
-ended at 5 violations on R8's route, so it is not yet part of the flow to the final database (``make eco``).
+A repair by sizing on R8's routed wires took setup to -0.862 ns and hold to +0.080 ns in a trial (R8e), but its
+reroute ended at 5 violations, so R9 does not contain it. It is the last stage before the final database from
+commit e51d1c7 on (``make eco``).
 
 The 10 pF board load lies above the output pad's own ``max_capacitance`` of 2.1 pF in the kit's slow pad Liberty.
 Sign-off accepts it, since 10 pF lies inside the pad's delay tables, which run from 1 pF to 15 pF, and the output
