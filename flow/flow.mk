@@ -35,7 +35,7 @@ FLOW_SDC      := flow/constraints/fbc_func.sdc flow/constraints/fbc_at_speed.sdc
 
 .PHONY: synth floorplan macro_place scan_replace pdn global_place detail_place place channel_buffers \
         place_timing place_image check_floorplan check_floorplan_bad cts shift_hold global_route grt_repair \
-        detail_route eco final gds route_timing clock_groups route_image signoff FORCE
+        detail_route eco eco_shift final gds route_timing clock_groups route_image signoff FORCE
 
 FORCE:
 
@@ -68,6 +68,7 @@ $(eval $(call content_stamp,global_route,flow/scripts/global_route.tcl $(FLOW_SE
 $(eval $(call content_stamp,grt_repair,flow/scripts/grt_repair.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
+$(eval $(call content_stamp,eco_shift,flow/scripts/eco_shift.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl flow/constraints/fbc_shift.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,final,flow/scripts/final.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,gds,flow/scripts/seal_fill.sh flow/scripts/metal_fill.py flow/scripts/activ_fill.py flow/settings.tcl))
 
@@ -197,6 +198,10 @@ $(eval $(call flow_stage,5_2_route,detail_route,$(FLOW_RESULTS)/5_1_grt_repair.o
 $(eval $(call flow_stage,5_3_eco,eco,$(FLOW_RESULTS)/5_2_route.odb))
 $(eval $(call flow_stage,final,final,$(FLOW_RESULTS)/5_3_eco.odb))
 
+# Hold repair of the shift mode on the routed wires. Not yet a step to the
+# final database: it is judged on the functional repair's result first
+$(eval $(call flow_stage,5_4_eco_shift,eco_shift,$(FLOW_RESULTS)/5_3_eco.odb))
+
 channel_buffers: $(FLOW_RESULTS)/3_4_channel_buffers.odb
 cts:          $(FLOW_RESULTS)/4_1_cts.odb
 shift_hold:   $(FLOW_RESULTS)/4_2_shift_hold.odb
@@ -204,6 +209,7 @@ global_route: $(FLOW_RESULTS)/5_1_grt.odb
 grt_repair:   $(FLOW_RESULTS)/5_1_grt_repair.odb
 detail_route: $(FLOW_RESULTS)/5_2_route.odb
 eco:          $(FLOW_RESULTS)/5_3_eco.odb
+eco_shift:    $(FLOW_RESULTS)/5_4_eco_shift.odb
 final:        $(FLOW_RESULTS)/final.odb
 
 # ----------------------------------------------------------------------------

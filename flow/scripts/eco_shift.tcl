@@ -1,0 +1,53 @@
+# ============================================================================
+# eco_shift.tcl : hold repair of the shift mode on the routed wires
+# ============================================================================
+
+# The repair on the routed wires (eco.tcl) reads the functional constraints,
+# where scan_en is held at 0, so the scan enables, the chains between trees
+# and the tester's inputs keep the hold that the shift-mode stage gave them
+# on the placement estimate (shift_hold.tcl). On R9's wires that left 880
+# endpoints at up to -0.227 ns at the fast corner: 492 scan enable pins,
+# 228 scan data pins, 117 data pins, about 40 SRAM inputs, ring_in and
+# rst_n. This stage repairs the shift mode's hold on the extracted wires and
+# routes the changed nets again. The functional mode's setup cannot be seen
+# here; the sign-off run judges it.
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
+
+# The shift constraints are read alone, since they redefine the clocks
+set ::clock_tree_built 1
+read_db [file join $results_dir 5_3_eco.odb]
+read_liberty_corners
+read_sdc [file join $flow_root flow constraints fbc_shift.sdc]
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+set_dont_use [concat [flow_config DONT_USE_CELLS] {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}]
+set_routing_layers -signal [flow_config MIN_ROUTING_LAYER]-[flow_config MAX_ROUTING_LAYER]
+set_routing_layers -clock  [flow_config MIN_ROUTING_LAYER]-[flow_config MAX_ROUTING_LAYER]
+dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set before [cell_state]
+extract_stage 5_3_eco [file join $::env(FLOW_REPORTS) eco_shift_routed.spef]
+
+puts "before the change"
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+legalize_changed $before
+reroute_changed $before eco_shift
+
+save_stage 5_4_eco_shift
+
+extract_stage 5_4_eco_shift [file join $::env(FLOW_REPORTS) eco_shift_rerouted.spef]
+puts "after the change"
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+report_tns -min -digits 3
+report_design_area
