@@ -115,9 +115,14 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
 23  Routed repair stops on DRT-1010           OpenRCX rewrites the wires that it        R8e: extraction alone gives
                                               extracts, and the router reads some of    DRT-1010 (43 nets); the
                                               them as diagonal. The extraction runs in  repair's reroute converges
-                                              a session of its own (extract.tcl). The   (R8 record, section 6)
-                                              extended points first blamed were not
-                                              the cause
+                                              a session of its own (extract.tcl). The   (R8 record, section 6).
+                                              extended points first blamed were not     R10: reroute clean, but 690
+                                              the cause. A routed database read back    clock nets open at sign-off
+                                              shows every clock net with a non-default  (R10 record, sections 3 and
+                                              rule in breach of its spacing, so the     4); the stage is taken out
+                                              repair's reroute redraws them; the next   of the chain again. Open
+                                              fix takes that rule off the nets or
+                                              reroutes them first
 24  Scan-in paths miss the one-period         False paths from the scan-in pads to the  R8: bound passes, but four
     bound in func and mbist (-0.957 ns)       first scan data pins tried in R8 and      chains begin on core_clk
                                               taken back. Chains must begin on a        registers, so the false
@@ -139,11 +144,14 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
 27  110 slew and 12 capacitance pins          repair_design on the routed wires, the    R8: part of the routed
                                               channel buffers freed for sizing          repair, so not in its final
                                                                                         database (103 and 14 pins).
-                                                                                        Open
+                                                                                        R10, with the repair: 37
+                                                                                        and 7 pins. Open
 28  Clock slew 501 ps on 8 pins               Not changed                               Open
 29  10 nets over the antenna ratio            Up to three rounds of diodes and          R9: 92 nets, then 7, then
                                               rerouting after the detailed route, and   1 left after the third
-                                              after the routed repair                   round (308 of 200). Open
+                                              after the routed repair                   round (308 of 200). R10:
+                                                                                        none left after the
+                                                                                        repair's rounds. Open
 30  Narrow Metal2 pieces on 165 trunk nets    The router draws every width-rule net at  ``make trunk_width``. Open:
                                               the default width within about 2.8 um of  176 nets fail on R5
                                               each pin. The check now joins touching

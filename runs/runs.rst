@@ -65,14 +65,17 @@ R8e    R8's route, repair on the routed wires    routed repair    -0.862      -1
 R9     release 1.0: clean clone of commit        GDS, sign-off    -3.395      -1,571       -0.227      0         0      3,276,774
        d678ce3, one make signoff, up to three
        antenna rounds
+R10    R9's route, repair on the routed wires    GDS, sign-off    -1.365      -246.3       -1.242      0         1,294  3,287,882
+       in the chain (commit e51d1c7); clock       (SIGNOFF FAIL)
+       nets left open, chain taken back
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
 the tree. R2's, R3's, R4's and R7's figures are from their placement (build/flow/reports/place_timing.rpt). R5's are
 the sign-off run's on the routed GDS (all corners, every mode), R8's those of its timing sign-off run with the design
 area after the repair on the global route, R8e's those of the repair's own estimate on the first route's wires before
-its reroute, with the violations left when the reroute was stopped, R9's those of its whole sign-off run (hold the worst of all
-modes, here shift at the fast corner) with the design area after the repair on the global route, and R6's are the worst setup and hold of all groups on
+its reroute, with the violations left when the reroute was stopped, R9's and R10's those of their whole sign-off runs (hold the worst of all
+modes, for R9 shift at the fast corner, for R10 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10: after the repair on the routed wires), and R6's are the worst setup and hold of all groups on
 the global route's parasitics after the route repair. R5 to R7 give the design area after the shift-hold stage, R5
 that of its final database. Area is the placed design area (cells and SRAMs) from the detailed placement log.
 
@@ -104,6 +107,8 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
   reroute that did not converge, the timing sign-off run on its GDS and the own checks on its final database.
   Its section 6 is R8e, the cause of the failed reroute and the repair with its extraction in a session of its own.
 - r9_release.rst: R9, release 1.0, one ``make signoff`` from a clean clone, its sign-off run, own checks and views.
+- r10_routed_repair.rst: R10, the repair on the routed wires in the chain on R9's route, its sign-off run, the cause
+  of its open clock nets, and the reroute diagnostics.
 
 The placed layout picture, img/placed.png, was written by flow/scripts/save_image.tcl from run P7, and the routed
 picture, img/routed.png, by the same script from run R1 (``make route_image``), img/routed_r5.png from run R5 and
