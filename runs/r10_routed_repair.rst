@@ -71,7 +71,9 @@ LVS                               25 of 25                        24 of 25: 690 
 The own checks of ``make signoff`` ran on R10's final database after the sign-off run: scan shift through all 8
 chains passes, BIST of all 12 SRAMs passes, the four-state run passes, IR passes, electromigration fails on 8 Metal1
 segments at 1.196 times the bar (R9: 12 at 1.207), and the trunk-width check fails on 139 of 1,793 trunk nets (R9:
-183); the failing cases fail as they should. The whole command took 3 h 52 min of wall time.
+183). The failing cases of scan shift, BIST, four-state, electromigration, IR and trunk width fail as they should;
+with the electromigration, grid and trunk checks failing, make left the rest of final_checks unmade, so the
+floorplan, pin-side and pinout checks were not run on R10. The whole command took 3 h 52 min of wall time.
 
 The timing figures of R10 rest on clock nets whose parasitics are partial, so they show what the repair gains but
 are not sign-off figures. The repair's setup sizing sped up the scan-in paths from ``cap_data[7:0]`` to the chains'
@@ -91,7 +93,7 @@ A diagnostic session read R9's routed database, clean at the end of its first ro
 change (section 4). Its first pass found 6,756 spacing violations, and every one of them names a net with a
 non-default rule: once the database is read back, the router judges the clock nets' routed wires against their rule
 and finds them in breach, so a repair's reroute rips up and redraws clock nets that it was not asked to touch, and in
-R10 left them open. R8's E1 session (R8 record, section 6) was the same effect.
+R10 left them open. R8's E1 session (R8 record, section 6) showed the same effect.
 
 The diagnostics of section 4 narrow the cause down and give the fix for the next run. Either fix is to be judged by
 the sign-off routing and LVS items on a repaired database, not by the router's count alone.
