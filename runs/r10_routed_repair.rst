@@ -122,7 +122,7 @@ cannot be routed again without the router redrawing some of them, whatever the r
 run are therefore: (a) in the repair, take the wires of all 1,793 clock nets out with the changed nets, so that the
 router draws them from their guides with their rule, as the first route did, in the same pass (R9's first route
 passed the sign-off routing and LVS items); or (b) have the first route draw the trunks without narrow pin pieces, which
-would also answer finding 30. Neither was run in this session.
+would also answer finding 30. Neither has been run yet.
 
 5 Shift-mode repair on the routed wires, stopped
 ------------------------------------------------
