@@ -191,14 +191,13 @@ $(eval $(call flow_stage,4_2_shift_hold,shift_hold,$(FLOW_RESULTS)/4_1_cts.odb))
 $(eval $(call flow_stage,5_1_grt,global_route,$(FLOW_RESULTS)/4_2_shift_hold.odb))
 $(eval $(call flow_stage,5_1_grt_repair,grt_repair,$(FLOW_RESULTS)/5_1_grt.odb))
 $(eval $(call flow_stage,5_2_route,detail_route,$(FLOW_RESULTS)/5_1_grt_repair.odb))
-$(eval $(call flow_stage,final,final,$(FLOW_RESULTS)/5_2_route.odb))
-
-# Repair on the routed wires. Not a step to the final database: its reroute
-# ends with no router violation (R10), but leaves the clock nets with a
-# non-default rule open or broken (R10: 690 open nets, 1,294 routing rule
-# violations at sign-off, all on clock nets). The extraction runs in a
-# session of its own, since in the routing session it rewrites the wires (R8)
+# Repair on the routed wires, the last stage before the final database.
+# The extraction runs in a session of its own, since in the routing session
+# it rewrites the wires (R8). The reroute draws every clock net with a
+# non-default rule again whole, with the changed nets: R10 rerouted only
+# the changed nets and left 690 clock nets open
 $(eval $(call flow_stage,5_3_eco,eco,$(FLOW_RESULTS)/5_2_route.odb))
+$(eval $(call flow_stage,final,final,$(FLOW_RESULTS)/5_3_eco.odb))
 
 # Hold repair of the shift mode on the routed wires. Not yet a step to the
 # final database: it is judged on the functional repair's result first

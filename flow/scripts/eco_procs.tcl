@@ -76,6 +76,22 @@ proc reroute_changed {before name} {
             }
         }
     }
+    # A clock net with a non-default rule, read back from the database,
+    # breaks its own spacing rule in the router's view: R9's route, routed
+    # again with no change, gave 6,756 markers, every one on such a net
+    # (1,229 on their Metal2 notches with the rule taken off). R10 routed
+    # only the changed nets, and the router, mending those markers, left
+    # 690 clock nets open. So every net with a non-default rule loses its
+    # wires here too, and the router draws it whole from new guides, as in
+    # the first route.
+    set rule_nets 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $changed_nets [$net getName]]} {
+            dict set changed_nets [$net getName] $net
+            incr rule_nets
+        }
+    }
+    puts "$name: $rule_nets more nets with a non-default rule to route again whole"
     set removed_wires 0
     dict for {net_name net} $changed_nets {
         set wire [$net getWire]
