@@ -126,8 +126,13 @@ proc reroute_changed {before name} {
 # shorts by pass 20 and kept them through pass 33, so the passes end at
 # eco_route_iterations. The nets named at each violation left then lose
 # their wires, and the router draws them again in their guides, at most
-# eco_route_retries times. The stage ends with the count of the violations
-# left; the sign-off DRC judges the result.
+# eco_route_retries times. A short against a supply net is a pin access
+# beside a neighbour's supply metal, which rerouting the net alone does not
+# change (R11: one net shorted to VSS on Metal1 through all four routes), so
+# the cells under such a marker are also mirrored in place (flip_cells) and
+# their nets routed again. Each route's report is kept with its number. The
+# stage ends with the count of the violations left; the sign-off DRC judges
+# the result.
 set ::eco_route_iterations 24
 set ::eco_route_retries    3
 
@@ -138,13 +143,28 @@ proc route_clean {name} {
         -output_drc $report \
         -save_guide_updates \
         -verbose 1]
+    set flipped [dict create]
     for {set retry 0} {1} {incr retry} {
         file delete $report
         detailed_route {*}$route_args
+        file copy -force $report $report.[expr {$retry + 1}]
         lassign [drc_report_nets $report] count nets
         puts "$name: route [expr {$retry + 1}] ends with $count violations, naming [dict size $nets] nets"
         if {$count == 0 || $retry >= $::eco_route_retries} {
             break
+        }
+        foreach inst [supply_short_cells $report] {
+            if {[dict exists $flipped [$inst getName]]} {
+                continue
+            }
+            dict set flipped [$inst getName] 1
+            flip_cell $inst
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set nets [$net getName] $net
+                }
+            }
         }
         set removed 0
         dict for {net_name net} $nets {
@@ -238,6 +258,76 @@ proc drc_report_nets {report} {
     }
     close $source
     return [list $count $nets]
+}
+
+# The standard cells under each short marker that names a supply net
+proc supply_short_cells {report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells [dict create]
+    set source [open $report]
+    set type ""
+    set supply 0
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\s*violation type:\s*(.*?)\s*$} $line -> type]} {
+            set supply 0
+            continue
+        }
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach item [regexp -all -inline {\S+} $sources] {
+                if {[regexp {^net:(.*)$} $item -> net_name]} {
+                    set net [$block findNet $net_name]
+                    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+                        set supply 1
+                    }
+                }
+            }
+            continue
+        }
+        if {$type ne "Short" || !$supply} {
+            continue
+        }
+        if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            continue
+        }
+        set box [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isPad] || [$master getType] eq "CORE_SPACER"} {
+                continue
+            }
+            set bbox [$inst getBBox]
+            if {[$bbox xMin] < [lindex $box 2] && [$bbox xMax] > [lindex $box 0]
+                && [$bbox yMin] < [lindex $box 3] && [$bbox yMax] > [lindex $box 1]} {
+                dict set cells [$inst getName] $inst
+            }
+        }
+    }
+    close $source
+    return [dict values $cells]
+}
+
+# Mirrors a cell about its vertical axis in its own place: its rails stay
+# where they are, and its pins and supply metal change sides
+proc flip_cell {inst} {
+    set mirror [dict create R0 MY MY R0 MX R180 R180 MX]
+    set orient [$inst getOrient]
+    if {![dict exists $mirror $orient]} {
+        puts "flip: [$inst getName] left as $orient"
+        return
+    }
+    set bbox [$inst getBBox]
+    set before [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    lassign [$inst getLocation] x y
+    $inst setOrient [dict get $mirror $orient]
+    $inst setLocation $x $y
+    set bbox [$inst getBBox]
+    set after [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    if {$after ne $before} {
+        error "flip: [$inst getName] moved from $before to $after"
+    }
+    puts "flip: [$inst getName] [[$inst getMaster] getName] $orient to [$inst getOrient]"
 }
 
 # Each cell's master and place, to find what a repair touches
