@@ -114,15 +114,18 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
                                               fan
 23  Routed repair stops on DRT-1010           OpenRCX rewrites the wires that it        R8e: extraction alone gives
                                               extracts, and the router reads some of    DRT-1010 (43 nets); the
-                                              them as diagonal. The extraction runs in  repair's reroute converges
-                                              a session of its own (extract.tcl). The   (R8 record, section 6).
-                                              extended points first blamed were not     R10: reroute clean, but 690
-                                              the cause. A routed database read back    clock nets open at sign-off
-                                              shows every clock net with a non-default  (R10 record, sections 3 and
-                                              rule in breach of its spacing, so the     4); the stage is taken out
-                                              repair's reroute redraws them; the next   of the chain again. Open
-                                              fix takes that rule off the nets or
-                                              reroutes them first
+                                              them as diagonal. The extraction runs in  repair's reroute converges (R8
+                                              a session of its own (extract.tcl). The   record, section 6). R10:
+                                              extended points first blamed were not     reroute clean, but 690 clock
+                                              the cause. A routed database read back    nets open at sign-off (R10
+                                              in a new session shows every clock net    record, sections 3 and 4). R11:
+                                              with a non-default rule in breach of its  with the clock nets drawn
+                                              spacing, so a reroute there rewrites      again, 24,402 violations to 1
+                                              pieces of them. The repair now takes the  short to VSS that four routes
+                                              wires of all those nets out with the      kept; stopped, no sign-off (R11
+                                              changed nets and draws them whole, and    record). Open: the mirroring
+                                              mirrors a cell under a short to a supply  has not yet run to the end
+                                              net
 24  Scan-in paths miss the one-period         False paths from the scan-in pads to the  R8: bound passes, but four
     bound in func and mbist (-0.957 ns)       first scan data pins tried in R8 and      chains begin on core_clk
                                               taken back. Chains must begin on a        registers, so the false

@@ -317,8 +317,11 @@ Electromigration            Metal1 rails at 1.207 times the bar on 12    The lim
 
 A repair by sizing on R8's routed wires took setup to -0.862 ns and hold to +0.080 ns in a trial (R8e), but its
 reroute ended at 5 violations, so R9 does not contain it. Run R10 put it in the chain after the release; its
-reroute left 690 clock nets open, so it is out of the chain again (``make eco``, *R10: the repair on the routed wires
-in the chain to the final database, on R9's route*).
+reroute left 690 clock nets open (``make eco``, *R10: the repair on the routed wires in the chain to the final
+database, on R9's route*). Run R11 drew every clock net again in that reroute and was stopped on one short to VSS
+(*R11: the repair on the routed wires with every clock net drawn again, stopped on a short to VSS*). The stage is in
+the chain of the current flow, but no final database has yet been written through it; the figures of this document
+are R9's.
 
 The 10 pF board load lies above the output pad's own ``max_capacitance`` of 2.1 pF in the kit's slow pad Liberty.
 Sign-off accepts it, since 10 pF lies inside the pad's delay tables, which run from 1 pF to 15 pF, and the output

@@ -68,13 +68,16 @@ R9     release 1.0: clean clone of commit        GDS, sign-off    -3.395      -1
 R10    R9's route, repair on the routed wires    GDS, sign-off    -1.365      -246.3       -1.242      0         1,294  3,287,882
        in the chain (commit e51d1c7); clock       (SIGNOFF FAIL)
        nets left open, chain taken back
+R11    as R10, with every clock net drawn again  routed repair    -0.937      -13.5        +0.080      -         4      -
+       in the reroute (commit 1b088ba)           (stopped in the
+                                                 antenna round)
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
 the tree. R2's, R3's, R4's and R7's figures are from their placement (build/flow/reports/place_timing.rpt). R5's are
 the sign-off run's on the routed GDS (all corners, every mode), R8's those of its timing sign-off run with the design
 area after the repair on the global route, R8e's those of the repair's own estimate on the first route's wires before
-its reroute, with the violations left when the reroute was stopped, R9's and R10's those of their whole sign-off runs (hold the worst of all
+its reroute, with the violations left when the reroute was stopped (R11 likewise: one short to VSS, counted at each of its four markers), R9's and R10's those of their whole sign-off runs (hold the worst of all
 modes, for R9 shift at the fast corner, for R10 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10: after the repair on the routed wires), and R6's are the worst setup and hold of all groups on
 the global route's parasitics after the route repair. R5 to R7 give the design area after the shift-hold stage, R5
 that of its final database. Area is the placed design area (cells and SRAMs) from the detailed placement log.
@@ -109,6 +112,8 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
 - r9_release.rst: R9, release 1.0, one ``make signoff`` from a clean clone, its sign-off run, own checks and views.
 - r10_routed_repair.rst: R10, the repair on the routed wires in the chain on R9's route, its sign-off run, the cause
   of its open clock nets, and the reroute diagnostics.
+- r11_clock_redraw.rst: R11, the repair with every clock net drawn again in its reroute, stopped on a short to VSS
+  that rerouting its net did not clear, and the fix that mirrors the cell under such a short.
 
 The placed layout picture, img/placed.png, was written by flow/scripts/save_image.tcl from run P7, and the routed
 picture, img/routed.png, by the same script from run R1 (``make route_image``), img/routed_r5.png from run R5 and

@@ -31,9 +31,16 @@ session rewrote the wires that the router then read. With the extraction in a se
 route to 5 violations (R8e, runs/r8_routed_repair.rst section 6). After release 1.0, run R10 put it in the chain on
 R9's route (runs/r10_routed_repair.rst): its reroute ended with no router violation and its sign-off run gave setup
 -1.365 ns, recovery -0.263 ns, func hold -0.073 ns, 37 slew and 7 capacitance pins and no antenna net, but 690 clock
-nets came out open (SIGNOFF FAIL on routing, LVS, DRC and parasitics). A routed database read back puts every clock net
-with a non-default rule in breach of its spacing, so the reroute redraws them. The stage is therefore out of the
-chain again, and the final database is written from the detailed route, as in R9.
+nets came out open (SIGNOFF FAIL on routing, LVS, DRC and parasitics). A routed database read back in a new session
+puts every clock net with a non-default rule in breach of its spacing, so the reroute rewrote pieces of them.
+
+Run R11 (runs/r11_clock_redraw.rst) took the wires of all 1,793 clock nets out with the changed nets, so that the
+router drew them whole. Its reroute went from 24,402 violations to 1 in 24 passes, and the reroutes after it in the same
+session read those clock nets back with no mass of markers. One net's Metal1 short to VSS, under a neighbouring cell's
+supply metal, came back in all four routes. The run was stopped in the antenna rounds, with no repaired database, so
+it has no sign-off result. The repair now also mirrors a cell under such a short in its own place. It is back in the
+chain to the final database (`make final` reads 5_3_eco), but no run of the current chain has yet reached the final
+database. Release 1.0 (R9), whose final database was written from the detailed route, is still the last whole run.
 
 The following table gives the targets of the requirements against the measured results. Figures name the run that
 made them: R9 is the release run's `signoff run signoff/fbc_chip.toml -j 12 --record` (build/signoff/full) and its own
@@ -125,9 +132,11 @@ These were found by reading the RTL against the specification, in the runs or by
   long routed wires. The repair on the routed wires (`make eco`) took setup to -0.862 ns and hold to +0.080 ns on
   R8's wires. Its reroute failed in R5 and R8 because the extraction in the same session had rewritten the wires; with
   the extraction in a session of its own it converged to 5 violations (R8e). On R9's route it reached 0 (R10), but
-  the reroute redrew the clock nets with a non-default rule and left 690 of them open, so it is not part of the chain
-  to the final database. It repairs the functional mode only: shift-mode hold on the
-  routed wires is not repaired.
+  the reroute redrew the clock nets with a non-default rule and left 690 of them open. With every clock net drawn
+  again whole (R11) it came to one short to VSS that rerouting did not clear; the mirroring of the cell under such a
+  short has not yet run to the end, so the chain to the final database with this stage is not yet proven. It
+  repairs the functional mode only: shift-mode hold on the routed wires is not repaired, and in R10 its setup sizing
+  took the shift mode's hold delay out of the scan-in paths (shift hold -1.242 ns at the slow corner).
 - Make targets of one build folder must not run side by side: both rewrite the content stamps and can leave one
   truncated, which reruns the stages behind it (seen in R5).
 - The buffers beside the SRAMs are kept from setup repair, so they stay at sg13g2_buf_4 however long their nets are.
@@ -169,7 +178,7 @@ The project needs the tools installed on the `chip` machine image, used where th
 | `make scan_stitch scan_shift` | eight scan chains stitched after placement, and shift simulation through every chain |
 | `make scan_enable` | every scan flop's SCE traced to the scan_en pad, the proof behind the scan data bound of the at-speed modes |
 | `make channel_buffers cts shift_hold global_route grt_repair detail_route final gds` | the back-end stages: buffers beside the SRAMs on nets across them, clock trees with setup and hold repair, hold repair in shift mode, global route with antenna diodes, repair on the global route, detailed route, final database with the strap-to-ring bridges, GDS with seal ring, TopMetal fill by the kit's filler, Metal1 to Metal5 fill and Activ and GatPoly fill in tiles |
-| `make eco` | slew, setup and hold repair on the routed wires, with their parasitics extracted in a session of their own, and the reroute of the changed nets (5_3_eco.odb); not used by `make final`, since its reroute left 690 clock nets open in R10. `make eco_shift`: the shift mode's hold repair on the routed wires after it (5_4_eco_shift.odb), not used either |
+| `make eco` | slew, setup and hold repair on the routed wires, with their parasitics extracted in a session of their own, and the reroute of the changed nets and of every clock net with a non-default rule (5_3_eco.odb), which `make final` reads. `make eco_shift`: the shift mode's hold repair on the routed wires after it (5_4_eco_shift.odb), not used by `make final` |
 | `make clock_groups` | clock arrival per sink group (SRAMs, clock gates, free and gated registers, lock-up latches) after the tree and on the routed wires |
 | `make pinout pinout_check` | the pad table doc/pinout.rst from the final database, and the pads held against the pin plan of specification section 5 |
 | `make views` | hand-off views from the final database into build/views: GDS, LEF abstract, netlists, Liberty and SPEF at three corners, SDC per mode (doc/views.rst) |
