@@ -123,9 +123,12 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
                                               spacing, so a reroute there rewrites      again, 24,402 violations to 1
                                               pieces of them. The repair now takes the  short to VSS that four routes
                                               wires of all those nets out with the      kept; stopped, no sign-off (R11
-                                              changed nets and draws them whole, and    record). Open: the mirroring
-                                              mirrors a cell under a short to a supply  has not yet run to the end
-                                              net
+                                              changed nets and draws them whole, and    record). R12: the cell mirrored
+                                              moves a cell under a short to a supply    in place, which the router of
+                                              net with the detailed placer              the session did not see;
+                                                                                        stopped (R12 record). Open: the
+                                                                                        move has not yet run in a
+                                                                                        repair
 24  Scan-in paths miss the one-period         False paths from the scan-in pads to the  R8: bound passes, but four
     bound in func and mbist (-0.957 ns)       first scan data pins tried in R8 and      chains begin on core_clk
                                               taken back. Chains must begin on a        registers, so the false

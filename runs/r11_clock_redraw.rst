@@ -27,14 +27,14 @@ its wires, so every clock net that R10 left open had been changed by the router 
 Route      Violations after each pass                                            Left
 =========  ====================================================================  ==================================
 1          24,402, 5,734, 5,161, 679, 385, 209, 130, 116, 87, 81, 65, 31, 26,    1 Metal1 short
-           26, 4 (five passes), 1 (five passes); 24 passes, about 1 h 20 min
+           26, 4 (five passes), 1 (five passes); 24 passes, 1 h 22 min
 2          9, 9, 7 (nine passes), 2 (five passes)                                2 (one net)
 3          15, 21, 5 (nine passes), 3 (five passes)                              3 (one net)
 4          16, 22, 6 (nine passes), 4 (five passes)                              4 (one net)
 =========  ====================================================================  ==================================
 
 Routes 2 to 4 are the DRC retries of eco_procs.tcl: the nets named at the violations left lose their wires and are
-routed again in the same session. Each took about 12 minutes, most of it the router's set-up on the whole chip.
+routed again in the same session. Each took 26 to 30 minutes (the router's own elapsed times).
 
 Their first passes found 9 to 16 violations. So the clock nets that the first route of the same session had just
 drawn were not read back in breach of their rule. R9's route, read back in a session of its own, gave 6,756 such
@@ -73,4 +73,7 @@ The procedures were tried on R9's routed database with R11's last report:
 - the cell was mirrored three times with its box unchanged;
 - check_placement passed.
 
-The mirrored route itself has not yet run to the end.
+The mirrored route had not run when this fix was written.
+
+Run R12 then tried this fix. The router of the same session did not see the mirrored cell, so the fix was replaced
+(R12 record).

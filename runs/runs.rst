@@ -71,13 +71,16 @@ R10    R9's route, repair on the routed wires    GDS, sign-off    -1.365      -2
 R11    as R10, with every clock net drawn again  routed repair    -0.937      -13.5        +0.080      -         4      -
        in the reroute (commit 1b088ba)           (stopped in the
                                                  antenna round)
+R12    as R11, the cell under the short          routed repair    -0.937      -13.5        +0.080      -         2      -
+       mirrored before the retry (commit         (stopped in the
+       6d7114e)                                  third route)
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
 the tree. R2's, R3's, R4's and R7's figures are from their placement (build/flow/reports/place_timing.rpt). R5's are
 the sign-off run's on the routed GDS (all corners, every mode), R8's those of its timing sign-off run with the design
 area after the repair on the global route, R8e's those of the repair's own estimate on the first route's wires before
-its reroute, with the violations left when the reroute was stopped (R11 likewise: one short to VSS, counted at each of its four markers), R9's and R10's those of their whole sign-off runs (hold the worst of all
+its reroute, with the violations left when the reroute was stopped (R11 and R12 likewise: R11 one short to VSS, counted at each of its four markers, R12 that short and one beside it), R9's and R10's those of their whole sign-off runs (hold the worst of all
 modes, for R9 shift at the fast corner, for R10 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10: after the repair on the routed wires), and R6's are the worst setup and hold of all groups on
 the global route's parasitics after the route repair. R5 to R7 give the design area after the shift-hold stage, R5
 that of its final database. Area is the placed design area (cells and SRAMs) from the detailed placement log.
@@ -113,7 +116,9 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
 - r10_routed_repair.rst: R10, the repair on the routed wires in the chain on R9's route, its sign-off run, the cause
   of its open clock nets, and the reroute diagnostics.
 - r11_clock_redraw.rst: R11, the repair with every clock net drawn again in its reroute, stopped on a short to VSS
-  that rerouting its net did not clear, and the fix that mirrors the cell under such a short.
+  that rerouting its net did not clear.
+- r12_mirrored_cell.rst: R12, the cell under that short mirrored in its own place, which the router of the same
+  session did not see, and the fix that moves such a cell with the detailed placer instead.
 
 The placed layout picture, img/placed.png, was written by flow/scripts/save_image.tcl from run P7, and the routed
 picture, img/routed.png, by the same script from run R1 (``make route_image``), img/routed_r5.png from run R5 and

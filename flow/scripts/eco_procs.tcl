@@ -129,10 +129,15 @@ proc reroute_changed {before name} {
 # eco_route_retries times. A short against a supply net is a pin access
 # beside a neighbour's supply metal, which rerouting the net alone does not
 # change (R11: one net shorted to VSS on Metal1 through all four routes), so
-# the cells under such a marker are also mirrored in place (flip_cells) and
-# their nets routed again. Each route's report is kept with its number. The
-# stage ends with the count of the violations left; the sign-off DRC judges
-# the result.
+# the cells under such a marker are moved a few sites by the detailed placer
+# (move_cells) and their nets routed again. Mirroring them in place was
+# tried in R12 and did not serve: the router of the same session kept the
+# cell's old orientation (the marker stayed on the supply metal of the
+# unmirrored cell), while the diodes and the cells that their placement
+# moves in the antenna rounds are seen by it (R9 passed routing and LVS with
+# three such rounds). Each route's report is kept with its number. The stage
+# ends with the count of the violations left; the sign-off DRC judges the
+# result.
 set ::eco_route_iterations 24
 set ::eco_route_retries    3
 
@@ -143,7 +148,7 @@ proc route_clean {name} {
         -output_drc $report \
         -save_guide_updates \
         -verbose 1]
-    set flipped [dict create]
+    set moved [dict create]
     for {set retry 0} {1} {incr retry} {
         file delete $report
         detailed_route {*}$route_args
@@ -153,12 +158,15 @@ proc route_clean {name} {
         if {$count == 0 || $retry >= $::eco_route_retries} {
             break
         }
+        set to_move {}
         foreach inst [supply_short_cells $report] {
-            if {[dict exists $flipped [$inst getName]]} {
-                continue
+            if {![dict exists $moved [$inst getName]]} {
+                dict set moved [$inst getName] 1
+                lappend to_move $inst
             }
-            dict set flipped [$inst getName] 1
-            flip_cell $inst
+        }
+        move_cells $to_move
+        foreach inst $to_move {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -308,26 +316,52 @@ proc supply_short_cells {report} {
     return [dict values $cells]
 }
 
-# Mirrors a cell about its vertical axis in its own place: its rails stay
-# where they are, and its pins and supply metal change sides
-proc flip_cell {inst} {
-    set mirror [dict create R0 MY MY R0 MX R180 R180 MX]
-    set orient [$inst getOrient]
-    if {![dict exists $mirror $orient]} {
-        puts "flip: [$inst getName] left as $orient"
+# Moves each cell to the nearest free place that the detailed placer finds,
+# with every other cell locked and a placement blockage over the cell's own
+# place while it legalizes (shifted alone, a cell went back to it). The
+# fillers are taken out first and put back after.
+proc move_cells {insts} {
+    if {[llength $insts] == 0} {
         return
     }
-    set bbox [$inst getBBox]
-    set before [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
-    lassign [$inst getLocation] x y
-    $inst setOrient [dict get $mirror $orient]
-    $inst setLocation $x $y
-    set bbox [$inst getBBox]
-    set after [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
-    if {$after ne $before} {
-        error "flip: [$inst getName] moved from $before to $after"
+    set block [ord::get_db_block]
+    remove_fillers
+    set before [dict create]
+    foreach inst $insts {
+        dict set before [$inst getName] [$inst getLocation]
     }
-    puts "flip: [$inst getName] [[$inst getMaster] getName] $orient to [$inst getOrient]"
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set blockages {}
+    foreach inst $insts {
+        set bbox [$inst getBBox]
+        lappend blockages [odb::dbBlockage_create $block [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    }
+    detailed_placement
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    filler_placement $::fill_masters
+    global_connect
+    check_placement -verbose
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst $insts {
+        lassign [dict get $before [$inst getName]] x y
+        lassign [$inst getLocation] nx ny
+        if {$nx == $x && $ny == $y} {
+            error "move: [$inst getName] stayed at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+        }
+        puts [format "move: %s %s from %.2f %.2f to %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$nx / double($dbu)}] [expr {$ny / double($dbu)}]]
+    }
 }
 
 # Each cell's master and place, to find what a repair touches

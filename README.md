@@ -38,7 +38,9 @@ Run R11 (runs/r11_clock_redraw.rst) took the wires of all 1,793 clock nets out w
 router drew them whole. Its reroute went from 24,402 violations to 1 in 24 passes, and the reroutes after it in the same
 session read those clock nets back with no mass of markers. One net's Metal1 short to VSS, under a neighbouring cell's
 supply metal, came back in all four routes. The run was stopped in the antenna rounds, with no repaired database, so
-it has no sign-off result. The repair now also mirrors a cell under such a short in its own place. It is back in the
+it has no sign-off result. R12 (runs/r12_mirrored_cell.rst) mirrored the cell under that short in its own place, but the
+router of the same session kept the cell's old orientation, and the run was stopped. The repair now moves such a cell
+a few sites with the detailed placer instead. It is back in the
 chain to the final database (`make final` reads 5_3_eco), but no run of the current chain has yet reached the final
 database. Release 1.0 (R9), whose final database was written from the detailed route, is still the last whole run.
 
@@ -133,8 +135,9 @@ These were found by reading the RTL against the specification, in the runs or by
   R8's wires. Its reroute failed in R5 and R8 because the extraction in the same session had rewritten the wires; with
   the extraction in a session of its own it converged to 5 violations (R8e). On R9's route it reached 0 (R10), but
   the reroute redrew the clock nets with a non-default rule and left 690 of them open. With every clock net drawn
-  again whole (R11) it came to one short to VSS that rerouting did not clear; the mirroring of the cell under such a
-  short has not yet run to the end, so the chain to the final database with this stage is not yet proven. It
+  again whole (R11) it came to one short to VSS that rerouting did not clear; mirroring the cell under it (R12) was
+  not seen by the router of the same session, and moving that cell has not yet run in a repair, so the chain to the
+  final database with this stage is not yet proven. It
   repairs the functional mode only: shift-mode hold on the routed wires is not repaired, and in R10 its setup sizing
   took the shift mode's hold delay out of the scan-in paths (shift hold -1.242 ns at the slow corner).
 - Make targets of one build folder must not run side by side: both rewrite the content stamps and can leave one
