@@ -40,7 +40,8 @@ session read those clock nets back with no mass of markers. One net's Metal1 sho
 supply metal, came back in all four routes. The run was stopped in the antenna rounds, with no repaired database, so
 it has no sign-off result. R12 (runs/r12_mirrored_cell.rst) mirrored the cell under that short in its own place, but the
 router of the same session kept the cell's old orientation, and the run was stopped. The repair now moves such a cell
-a few sites with the detailed placer instead. It is back in the
+to the nearest free place with the detailed placer instead (a trial showed the router of the session following the
+move). It is back in the
 chain to the final database (`make final` reads 5_3_eco), but no run of the current chain has yet reached the final
 database. Release 1.0 (R9), whose final database was written from the detailed route, is still the last whole run.
 
