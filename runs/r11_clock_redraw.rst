@@ -55,8 +55,8 @@ Every violation left after routes 1 to 4 was the same marker: a Metal1 short bet
   on its VSS metal.
 - The net was rerouted alone after each route. That does not change the pin access beside the neighbour's supply
   metal, so the short came back each time.
-- The repair would have repeated four routes in each antenna round (up to three rounds). That would have put the
-  repaired database past the session, so the run was stopped.
+- The repair would have repeated the four routes in each antenna round, up to three rounds: up to twelve more
+  routes of 26 to 30 minutes each. So the run was stopped.
 
 4 Fix for the next run
 ----------------------
