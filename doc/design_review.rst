@@ -131,10 +131,17 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
                                                                                         repair
 24  Scan-in paths miss the one-period         False paths from the scan-in pads to the  R8: bound passes, but four
     bound in func and mbist (-0.957 ns)       first scan data pins tried in R8 and      chains begin on core_clk
-                                              taken back. Chains must begin on a        registers, so the false
-                                              register that needs no shift-mode hold    paths leave a crossing
-                                              delay                                     unbounded (constrained
-                                                                                        fails). Open
+                                              taken back. The chain stage now puts a    registers, so the false
+                                              falling-edge head register of the first   paths leave a crossing
+                                              register's cell ahead of each chain,      unbounded (constrained
+                                              which takes the tester's bit half a       fails). R14 (global route):
+                                              period after the strobe, so the path      bound +0.110 ns, against
+                                              needs no shift-mode hold delay            -3.504 ns on R9's database;
+                                                                                        scan shift, equiv,
+                                                                                        structure and crossings pass
+                                                                                        on the stitched netlist
+                                                                                        (R14 record). Open: not yet
+                                                                                        routed
 25  Shift mode: res_clk output setup          res_clk is launched on the falling edge   R8: res_clk passes; rst_n
     -0.348 ns, rst_n removal -0.132 ns        and strobed against it (S 8). Removal     removal -0.154 ns fast,
                                               is left to the repairs                    open
@@ -152,7 +159,13 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
                                                                                         database (103 and 14 pins).
                                                                                         R10, with the repair: 37
                                                                                         and 7 pins. Open
-28  Clock slew 501 ps on 8 pins               Not changed                               Open
+28  Clock slew 501 ps on 8 pins               The worst pins are registers that the     R14 (global route): 104
+                                              tree builder hangs on trunk nets. The     registers on 55 nets moved;
+                                              tree stage moves each to a leaf buffer    worst register clock slew
+                                              with room on the same net within 60 um,   0.150 ns slow on placement
+                                              else to a new leaf buffer beside it       parasitics, against 0.266 ns
+                                                                                        (R14 record). Open: not yet
+                                                                                        routed
 29  10 nets over the antenna ratio            Up to three rounds of diodes and          R9: 92 nets, then 7, then
                                               rerouting after the detailed route, and   1 left after the third
                                               after the routed repair                   round (308 of 200). R10:

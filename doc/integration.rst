@@ -268,7 +268,12 @@ Chain  Registers  Lock-up latches
 =====  =========  ================
 
 Chain 3 holds the one register clocked on the falling edge of ``clk``, the ``res_clk`` divider. A full load or
-unload takes 2,338 shift cycles, 93.5 us at 25 MHz. The SRAMs are not on the chains and are tested by the BIST of
+unload takes 2,338 shift cycles, 93.5 us at 25 MHz.
+
+The flow after R9 puts a head register ahead of each chain, clocked on the falling edge of ``clk``, which takes the
+bit on ``cap_data[k]`` half a period after the tester's strobe (R14, to global route only). Each chain then holds one
+register more, but a load still takes 2,338 shift cycles, and the tester's strobes and budgets in shift are
+unchanged. The SRAMs are not on the chains and are tested by the BIST of
 section 6.2. In R9 a shift simulation of the final netlist passed 0 and 1 through every register of every chain
 (``make scan_shift``).
 

@@ -74,6 +74,9 @@ R11    as R10, with every clock net drawn again  routed repair    -0.937      -1
 R12    as R11, the cell under the short          routed repair    -0.937      -13.5        +0.080      -         2      -
        mirrored before the retry (commit         (stopped in the
        6d7114e)                                  third route)
+R14    R9's placement, a falling-edge head       global route     -2.149      -566.6       -0.430      0         -      3,296,986
+       register on each chain, no register on    (stopped)
+       a trunk net
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
@@ -81,9 +84,9 @@ the tree. R2's, R3's, R4's and R7's figures are from their placement (build/flow
 the sign-off run's on the routed GDS (all corners, every mode), R8's those of its timing sign-off run with the design
 area after the repair on the global route, R8e's those of the repair's own estimate on the first route's wires before
 its reroute, with the violations left when the reroute was stopped (R11 and R12 likewise: R11 one short to VSS, counted at each of its four markers, R12 that short and one beside it), R9's and R10's those of their whole sign-off runs (hold the worst of all
-modes, for R9 shift at the fast corner, for R10 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10: after the repair on the routed wires), and R6's are the worst setup and hold of all groups on
-the global route's parasitics after the route repair. R5 to R7 give the design area after the shift-hold stage, R5
-that of its final database. Area is the placed design area (cells and SRAMs) from the detailed placement log.
+modes, for R9 shift at the fast corner, for R10 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10: after the repair on the routed wires), and R6's and R14's are the worst setup and hold of all groups on
+the global route's parasitics after the route repair (R14: both corners in one session). R5 to R7 give the design area after the shift-hold stage, R5
+that of its final database, R14 that after the route repair. Area is the placed design area (cells and SRAMs) from the detailed placement log.
 
 2 Records
 =========
@@ -119,6 +122,8 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
   that rerouting its net did not clear.
 - r12_mirrored_cell.rst: R12, the cell under that short mirrored in its own place, which the router of the same
   session did not see, and the fix that moves such a cell with the detailed placer instead.
+- r14_scan_heads.rst: R14, a falling-edge head register ahead of each scan chain and the registers on trunk nets
+  moved to leaf buffers, from R9's placement to the repair on the global route.
 
 The placed layout picture, img/placed.png, was written by flow/scripts/save_image.tcl from run P7, and the routed
 picture, img/routed.png, by the same script from run R1 (``make route_image``), img/routed_r5.png from run R5 and

@@ -29,6 +29,151 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -apply_ndr none
 
+# ----------------------------------------------------------------------------
+# Registers on trunk nets
+# ----------------------------------------------------------------------------
+
+# The tree builder hangs some registers straight on a net that also drives
+# tree buffers (R9: 86 pins on 54 such nets). Such a register takes its clock
+# one buffer ahead of its cluster, on the slow edge of a long trunk net: in
+# R9 engine 0's sram_read[2] sat 290 um from its driver with 515 ps of slew
+# at the typical corner, against 150 ps. Each one moves to the nearest leaf
+# buffer on the same net with room under the cluster size and within one
+# cluster diameter, else to a leaf buffer of its own, of its neighbours'
+# size, placed beside it.
+proc is_tree_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc is_clock_tree_load {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+                  || [string match *clock_mux* [$inst getName]]}]
+}
+
+proc register_clock_load {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin    [[$iterm getMTerm] getName]
+    return [expr {[$iterm isInputSignal] && [lsearch -exact {CLK GATE GATE_N} $pin] >= 0
+                  && ([string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]
+                      || [string match sg13g2_dl* $master])}]
+}
+
+proc iterm_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc leaf_room {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            if {[is_clock_tree_load [$iterm getInst]]} {
+                return -1
+            }
+            incr loads
+        }
+    }
+    return [expr {$::cts_cluster_size - $loads}]
+}
+
+proc move_trunk_registers {} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set moved 0
+    set added 0
+    set nets  0
+    set reach [expr {round($::cts_cluster_diameter * [$block getDbUnitsPerMicron])}]
+    foreach net [$block getNets] {
+        set driver NULL
+        set leaves {}
+        set registers {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[is_tree_buffer $inst]} {
+                set out [output_net $inst]
+                if {$out ne "NULL" && [leaf_room $out] >= 0} {
+                    lappend leaves $inst
+                }
+            } elseif {[register_clock_load $iterm]} {
+                lappend registers $iterm
+            }
+        }
+        if {$driver eq "NULL" || ![is_clock_tree_load $driver] || ![llength $registers]} {
+            continue
+        }
+        set tree_loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_clock_tree_load [$iterm getInst]]} {
+                incr tree_loads
+            }
+        }
+        if {!$tree_loads} {
+            continue
+        }
+        incr nets
+        foreach iterm $registers {
+            lassign [iterm_point $iterm] x y
+            set best NULL
+            set best_distance 0
+            foreach leaf $leaves {
+                if {[leaf_room [output_net $leaf]] <= 0} {
+                    continue
+                }
+                lassign [$leaf getLocation] lx ly
+                set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+                if {$distance > $reach} {
+                    continue
+                }
+                if {$best eq "NULL" || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            $iterm disconnect
+            if {$best ne "NULL"} {
+                $iterm connect [output_net $best]
+                incr moved
+                continue
+            }
+            set master [expr {[llength $leaves] ? [[lindex $leaves 0] getMaster] : [$db findMaster sg13g2_buf_8]}]
+            incr ::trunk_register_buffers
+            set name clkbuf_register_$::trunk_register_buffers
+            set buffer [odb::dbInst_create $block $master $name]
+            set out    [odb::dbNet_create $block clknet_register_$::trunk_register_buffers]
+            $out setSigType CLOCK
+            foreach pin [$buffer getITerms] {
+                if {[$pin isInputSignal]} {
+                    $pin connect $net
+                } elseif {[$pin isOutputSignal]} {
+                    $pin connect $out
+                }
+            }
+            $iterm connect $out
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend leaves $buffer
+            incr added
+        }
+    }
+    puts "registers on trunk nets: $nets nets, [expr {$moved + $added}] registers, $moved to a leaf buffer, $added new leaf buffers"
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+set trunk_register_buffers 0
+move_trunk_registers
+global_connect
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
@@ -92,15 +237,6 @@ proc is_tree_cell {inst} {
     set master [[$inst getMaster] getName]
     return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
                   || [string match *clock_mux* [$inst getName]]}]
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
 }
 
 set trunk_nets {}

@@ -13,6 +13,7 @@ set db    [ord::get_db]
 set lockup_master sg13g2_dllrq_1
 set tie_master    sg13g2_tiehi
 set mux_master    sg13g2_mux2_2
+set head_inverter_master sg13g2_inv_2
 set column_width  40.0
 
 # Tree order along a chain, from the chain's input; within a tree falling-edge
@@ -193,6 +194,36 @@ proc add_lockup {launch data_net chain} {
     return $out
 }
 
+# A falling-edge scan register ahead of each chain's first flop takes the
+# scan input half a period after the tester's strobe, against a clock that
+# falls after the tree. The scan-in path then needs no hold delay in shift,
+# where the first flop's rising clock would meet the tester's next bit, and
+# stays short for the one-period bound on scan data in the at-speed modes.
+# Its data input holds its own output, so outside shift it is never loaded.
+proc add_head_register {head data_net chain} {
+    global block db tie_master head_inverter_master scan_enable
+    set name  scan_head_${chain}
+    set flop  [odb::dbInst_create $block [$head getMaster] $name]
+    set inv   [odb::dbInst_create $block [$db findMaster $head_inverter_master] ${name}_clock_inv]
+    set tie   [odb::dbInst_create $block [$db findMaster $tie_master] ${name}_tie]
+    set high  [odb::dbNet_create $block ${name}_reset_b]
+    set clock [odb::dbNet_create $block ${name}_clock_n]
+    set out   [odb::dbNet_create $block ${name}_q]
+    [$tie findITerm L_HI] connect $high
+    [$flop findITerm RESET_B] connect $high
+    [$inv findITerm A] connect [[$head findITerm CLK] getNet]
+    [$inv findITerm Y] connect $clock
+    [$flop findITerm CLK] connect $clock
+    [$flop findITerm D] connect $out
+    [$flop findITerm Q] connect $out
+    [$flop findITerm SCD] connect $data_net
+    [$flop findITerm SCE] connect $scan_enable
+    place_beside $flop $head
+    place_beside $inv $head
+    place_beside $tie $head
+    return $out
+}
+
 # The RTL's result mux has its scan input tied low, and synthesis leaves it
 # as nor2(test_mode, ~data_out). It is replaced by a mux whose test input is
 # the chain's end.
@@ -250,6 +281,11 @@ set lockup_count 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set previous_net  [pad_net u_pad_cap_data_$chain p2c]
     set previous_flop NULL
+    set head [lindex $chain_order($chain) 0]
+    if {$flop_edge($head) ne "rise"} {
+        error "chain $chain begins on a falling-edge flop, [$head getName]"
+    }
+    set previous_net [add_head_register $head $previous_net $chain]
     foreach inst $chain_order($chain) {
         if {$previous_flop ne "NULL" && $tree($inst) ne $tree($previous_flop)
                 && $flop_edge($inst) eq $flop_edge($previous_flop)} {
