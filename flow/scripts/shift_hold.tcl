@@ -25,12 +25,14 @@ report_tns -min -digits 3
 # ----------------------------------------------------------------------------
 
 # Each scan-in pad (cap_data[7:0]) feeds a capture FIFO input register's D
-# pin and a chain's first scan data pin. In this mode both need delay, since
+# pin and a chain's head register. The D pin needs delay in this mode, since
 # the tester's inputs have 0 ns of hold against clk at the pin and the trees
-# reach the registers 1.9 ns later at the fast corner. Repaired on the
-# shared net, the scan data pin's larger need lands on the D pin too, where
-# the functional mode's cap_clk setup has no room for it (R4: -0.89 ns at
-# global route). The nets from the pad to the first split are therefore held
+# reach the registers 1.9 ns later at the fast corner; the head register
+# takes its bit on the falling edge and needs none (R14). Before the head
+# registers the chain's first scan data pin needed more than the D pin, and
+# repaired on the shared net that need landed on the D pin too, where the
+# functional mode's cap_clk setup has no room for it (R4: -0.89 ns at global
+# route). The nets from the pad to the first split are therefore held
 # from hold repair, each register pin on them gets a buffer of its own, and
 # each branch is repaired for its own need.
 proc pad_core_net {pad_name} {
