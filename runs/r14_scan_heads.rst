@@ -87,13 +87,13 @@ accumulators' clear (finding 22). Two figures are worse, and both are open:
 
 - The capture inputs into the FIFO input registers lost 0.57 ns. Their D pins need hold delay in shift mode for the
   same reason as the scan-in paths had, and R14's capture tree reaches them about 0.12 ns later at the fast corner,
-  so the shift-hold stage put more delay on them. The window between the two modes is narrow because the capture
-  tree starts at its clock multiplexer, placed at (750, 1452) um: about 1.6 mm from the cap_clk pad on the west side,
-  but about 2.6 mm from the clk pad on the south side, which clocks it in shift mode. The FIFO input registers are
-  reached about 1.9 ns after clk at the fast corner in shift mode (the hold requirement of the shift-mode report),
-  against about 0.73 ns after cap_clk in the functional mode (R9 sign-off, port skew item). A multiplexer placed
-  nearer the clk pad, or fed from an earlier point of the clk net, would narrow that difference; it has not been
-  tried.
+  so the shift-hold stage put more delay on them. The window between the two modes is narrow because in shift mode
+  the capture tree's clock multiplexer takes clk from a leaf of the core tree (clknet_leaf_11_clk_core in R9), so
+  the FIFO input registers are reached about 1.9 ns after clk at the fast corner (the hold requirement of the
+  shift-mode report), against about 0.73 ns after cap_clk in the functional mode (R9 sign-off, port skew item). Fed
+  from an earlier point of the clk net, the capture tree would need less hold delay on these pins, but it would then
+  run ahead of the core tree in shift mode, and the paths from the FIFO entries into the core would need hold delay
+  instead, inside their one-period bound of the at-speed modes. This has not been tried.
 - The tree took 761 more hold buffers and the shift-hold stage 400 more, and the global route took 10 more
   iterations. The tree was built again from a changed netlist, so these differences are not traced to one of the
   two changes.
