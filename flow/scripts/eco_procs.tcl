@@ -135,11 +135,16 @@ proc reroute_changed {before name} {
 # cell's old orientation (the marker stayed on the supply metal of the
 # unmirrored cell), while the diodes and the cells that their placement
 # moves in the antenna rounds are seen by it (R9 passed routing and LVS with
-# three such rounds). Each route's report is kept with its number. The stage
-# ends with the count of the violations left; the sign-off DRC judges the
-# result.
+# three such rounds). Each route's report is kept with its number. A route
+# that leaves the same markers as the route before it, in the same call or
+# the call before, with no cell left to move, is not retried: in R13 the
+# short stayed at the moved cell's old place through the next route, so
+# each antenna round would have routed four times to the same marker. The
+# stage ends with the count of the violations left; the sign-off DRC judges
+# the result.
 set ::eco_route_iterations 24
 set ::eco_route_retries    3
+set ::eco_last_markers     {}
 
 proc route_clean {name} {
     set report $::env(FLOW_REPORTS)/${name}_route_drc.rpt
@@ -154,6 +159,9 @@ proc route_clean {name} {
         detailed_route {*}$route_args
         file copy -force $report $report.[expr {$retry + 1}]
         lassign [drc_report_nets $report] count nets
+        set markers [drc_report_markers $report]
+        set last $::eco_last_markers
+        set ::eco_last_markers $markers
         puts "$name: route [expr {$retry + 1}] ends with $count violations, naming [dict size $nets] nets"
         if {$count == 0 || $retry >= $::eco_route_retries} {
             break
@@ -164,6 +172,10 @@ proc route_clean {name} {
                 dict set moved [$inst getName] 1
                 lappend to_move $inst
             }
+        }
+        if {[llength $to_move] == 0 && $markers eq $last} {
+            puts "$name: the same markers as the route before, and no cell to move: no retry"
+            break
         }
         move_cells $to_move
         foreach inst $to_move {
@@ -191,6 +203,24 @@ proc route_clean {name} {
         puts "WARNING: $name: $count routing violations left ($report)"
     }
     return $count
+}
+
+# Each marker of a router DRC report as its type, layer and box, sorted, so
+# that two routes' markers can be compared
+proc drc_report_markers {report} {
+    set markers {}
+    set type ""
+    set source [open $report]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\s*violation type:\s*(.*?)\s*$} $line -> type]} {
+            continue
+        }
+        if {[regexp {^\s*bbox = (.*)$} $line -> box]} {
+            lappend markers "$type $box"
+        }
+    }
+    close $source
+    return [lsort $markers]
 }
 
 # The count of a router DRC report's violations, and the signal nets that
