@@ -126,9 +126,14 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
                                               changed nets and draws them whole, and    record). R12: the cell mirrored
                                               moves a cell under a short to a supply    in place, which the router of
                                               net with the detailed placer              the session did not see;
-                                                                                        stopped (R12 record). Open: the
-                                                                                        move has not yet run in a
-                                                                                        repair
+                                                                                        stopped (R12 record). R13: the
+                                                                                        short stayed at the moved
+                                                                                        cell's old place in the
+                                                                                        router's view only; a route
+                                                                                        that repeats the markers is
+                                                                                        not retried; routing, DRC,
+                                                                                        LVS and parasitics pass at
+                                                                                        sign-off (R13 record). Met
 24  Scan-in paths miss the one-period         False paths from the scan-in pads to the  R8: bound passes, but four
     bound in func and mbist (-0.957 ns)       first scan data pins tried in R8 and      chains begin on core_clk
                                               taken back. The chain stage now puts a    registers, so the false
@@ -153,12 +158,16 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
                                               corner), not the scan_en tree             stage stalled the repair
                                                                                         (one pass) or added 3
                                                                                         buffers (second pass), and
-                                                                                        was not kept. Open
+                                                                                        was not kept. R13: func hold
+                                                                                        met; shift -2.195 ns slow on
+                                                                                        the scan-in paths (finding
+                                                                                        24). Open
 27  110 slew and 12 capacitance pins          repair_design on the routed wires, the    R8: part of the routed
                                               channel buffers freed for sizing          repair, so not in its final
                                                                                         database (103 and 14 pins).
                                                                                         R10, with the repair: 37
-                                                                                        and 7 pins. Open
+                                                                                        and 7 pins. R13: 22 and 7
+                                                                                        pins. Open
 28  Clock slew 501 ps on 8 pins               The worst pins are registers that the     R14 (global route): 104
                                               tree builder hangs on trunk nets. The     registers on 55 nets moved;
                                               tree stage moves each to a leaf buffer    worst register clock slew
@@ -170,9 +179,13 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
                                               rerouting after the detailed route, and   1 left after the third
                                               after the routed repair                   round (308 of 200). R10:
                                                                                         none left after the
-                                                                                        repair's rounds. Open
+                                                                                        repair's rounds. R13: 19
+                                                                                        nets, then 2, then none;
+                                                                                        antenna passes at sign-off.
+                                                                                        Met
 30  Narrow Metal2 pieces on 165 trunk nets    The router draws every width-rule net at  ``make trunk_width``. Open:
-                                              the default width within about 2.8 um of  176 nets fail on R5
+                                              the default width within about 2.8 um of  176 nets fail on R5, 183
+                                                                                        on R9, 165 on R13
                                               each pin. The check now joins touching
                                               narrow pieces into one chain of at most
                                               5 um

@@ -74,6 +74,10 @@ R11    as R10, with every clock net drawn again  routed repair    -0.937      -1
 R12    as R11, the cell under the short          routed repair    -0.937      -13.5        +0.080      -         2      -
        mirrored before the retry (commit         (stopped in the
        6d7114e)                                  third route)
+R13    R9's route, repair on the routed wires    GDS, sign-off    -2.061      -305.8       -2.195      0         0      3,287,838
+       with every clock net drawn again and the  (SIGNOFF FAIL:
+       cell under a supply short moved (commit   antenna's
+       2eb7cee)                                  pending row)
 R14    R9's placement, a falling-edge head       global route     -2.149      -566.6       -0.430      0         -      3,296,986
        register on each chain, no register on    (stopped)
        a trunk net
@@ -83,8 +87,8 @@ WNS and TNS are of core_clk, the only clock that fails at placement besides the 
 the tree. R2's, R3's, R4's and R7's figures are from their placement (build/flow/reports/place_timing.rpt). R5's are
 the sign-off run's on the routed GDS (all corners, every mode), R8's those of its timing sign-off run with the design
 area after the repair on the global route, R8e's those of the repair's own estimate on the first route's wires before
-its reroute, with the violations left when the reroute was stopped (R11 and R12 likewise: R11 one short to VSS, counted at each of its four markers, R12 that short and one beside it), R9's and R10's those of their whole sign-off runs (hold the worst of all
-modes, for R9 shift at the fast corner, for R10 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10: after the repair on the routed wires), and R6's and R14's are the worst setup and hold of all groups on
+its reroute, with the violations left when the reroute was stopped (R11 and R12 likewise: R11 one short to VSS, counted at each of its four markers, R12 that short and one beside it), R9's, R10's and R13's those of their whole sign-off runs (hold the worst of all
+modes, for R9 shift at the fast corner, for R10 and R13 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10 and R13: after the repair on the routed wires; R13's DRC column counts the sign-off routing item's violations), and R6's and R14's are the worst setup and hold of all groups on
 the global route's parasitics after the route repair (R14: both corners in one session). R5 to R7 give the design area after the shift-hold stage, R5
 that of its final database, R14 that after the route repair. Area is the placed design area (cells and SRAMs) from the detailed placement log.
 
@@ -122,6 +126,8 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
   that rerouting its net did not clear.
 - r12_mirrored_cell.rst: R12, the cell under that short mirrored in its own place, which the router of the same
   session did not see, and the fix that moves such a cell with the detailed placer instead.
+- r13_routed_repair.rst: R13, the repair on the routed wires with the cell under a supply short moved, its
+  retry rule, the final database, the GDS, the whole sign-off run and the own checks.
 - r14_scan_heads.rst: R14, a falling-edge head register ahead of each scan chain and the registers on trunk nets
   moved to leaf buffers, from R9's placement to the repair on the global route.
 

@@ -7,46 +7,45 @@ signatures as 6-byte records on an 8-bit result port. Two analysis engines, each
 is built flat in IHP SG13G2 inside a 64-pad ring. The specification is in doc/specification.rst and the port, register
 and record definitions are in doc/interface.rst.
 
-![Routed fbc_chip, run R9 (release 1.0)](runs/img/routed_r9.png)
+![Routed fbc_chip, run R13 (R9's route with the repair on the routed wires)](runs/img/routed_r13.png)
 
 ## Status
 
 The chip is NOT signed off. Release 1.0 is run R9 (runs/r9_release.rst): one `make signoff NUM_CORES=12` on a clean
 clone of commit d678ce3, from an empty build folder to the GDS with seal ring and fill, the whole sign-off run in every
-mode and the own checks. Its sign-off run gave SIGNOFF OPEN (not signed off): 24 items passed, among them DRC (clean),
-LVS (25 of 25), gate-level simulation (22 of 22), bench, coverage, mutants, equivalence, crossings, constrained, IR
-and power (171.1 mW); antenna, slack, clocks and electrical are open. core_clk setup is -3.395 ns at the slow corner,
-on the scan-in paths, which are timed again since R8's false paths on them were taken back; hold is -0.148 ns fast in
-func and -0.227 ns in shift; recovery -0.610 ns; 105 pins over the slew limit, 15 over capacitance, 6 clock pins at
-515 ps and one antenna net (308 of 200). Scan shift through all eight chains, BIST of all twelve SRAMs, the pinout
-check and the hand-off views pass on R9's final database; the trunk-width check fails on 183 of 1,793 trunk nets.
+mode and the own checks. Its sign-off run gave SIGNOFF OPEN (not signed off), with antenna, slack, clocks and
+electrical open.
+
+The latest whole run is R13 (runs/r13_routed_repair.rst): R9's route with the repair on the routed wires (`make eco`)
+in the chain to the final database, run as `make signoff NUM_CORES=14` from commit 2eb7cee on a copy of R9's build
+folder. Its sign-off run passed 24 items, among them routing, parasitics, DRC (clean), LVS (25 of 25), antenna (no net
+over the ratio), gate-level simulation (22 of 22), equivalence, crossings and IR. It ended SIGNOFF FAIL only because
+the antenna item's pending row had nothing left under it; the row is removed since. Slack, clocks and electrical stay
+open: core_clk setup -2.061 ns (R9 -3.395 ns), recovery -0.202 ns, functional hold met, shift hold -2.195 ns at the
+slow corner on the scan-in paths, 22 slew and 7 capacitance pins, 9 clock pins at 528.6 ps. On R13's final database
+scan shift through all eight chains, BIST of all twelve SRAMs, the four-state run, IR and the pinout check pass;
+electromigration fails on 20 Metal1 rail segments (1.228 times the bar) and the trunk-width check on 165 of 1,793 trunk
+nets.
+
+The repair's reroute draws every clock net with a non-default rule again whole, since a routed database read back in
+a new session puts those nets in breach of their spacing (R10, runs/r10_routed_repair.rst, left 690 of them open).
+A short to VSS that the router of the session kept at a cell's old place after the cell was moved (R11, R12, R13) is
+in the router's view only: R13's routing and DRC items pass. The repair's route now leaves out a retry that would end
+on the same markers.
 
 The RTL, the reference model and the self-checking bench are complete, and all bench runs pass under the sign-off
 tool with the coverage and mutant bars met. The RTL was frozen (specification 9.7) and the outline derived from the
 scan netlist at 56%, a 2,210 um core in a 2,920 um die. One RTL change has been made since, for the placed timing
 report (run P13).
 
-The repair on the routed wires (flow/scripts/eco.tcl, `make eco`) failed in R5 and R8 because the extraction in its
-session rewrote the wires that the router then read. With the extraction in a session of its own it converged on R8's
-route to 5 violations (R8e, runs/r8_routed_repair.rst section 6). After release 1.0, run R10 put it in the chain on
-R9's route (runs/r10_routed_repair.rst): its reroute ended with no router violation and its sign-off run gave setup
--1.365 ns, recovery -0.263 ns, func hold -0.073 ns, 37 slew and 7 capacitance pins and no antenna net, but 690 clock
-nets came out open (SIGNOFF FAIL on routing, LVS, DRC and parasitics). A routed database read back in a new session
-puts every clock net with a non-default rule in breach of its spacing, so the reroute rewrote pieces of them.
-
-Run R11 (runs/r11_clock_redraw.rst) took the wires of all 1,793 clock nets out with the changed nets, so that the
-router drew them whole. Its reroute went from 24,402 violations to 1 in 24 passes, and the reroutes after it in the same
-session read those clock nets back with no mass of markers. One net's Metal1 short to VSS, under a neighbouring cell's
-supply metal, came back in all four routes. The run was stopped in the antenna rounds, with no repaired database, so
-it has no sign-off result. R12 (runs/r12_mirrored_cell.rst) mirrored the cell under that short in its own place, but the
-router of the same session kept the cell's old orientation, and the run was stopped. The repair now moves such a cell
-to the nearest free place with the detailed placer instead (a trial showed the router of the session following the
-move). It is back in the
-chain to the final database (`make final` reads 5_3_eco), but no run of the current chain has yet reached the final
-database. Release 1.0 (R9), whose final database was written from the detailed route, is still the last whole run.
+The flow after R13 has two changes that no routed run has yet used (R14, runs/r14_scan_heads.rst, judged at the
+global route from R9's placement): a falling-edge head register ahead of each scan chain, which takes the scan-in bound
+from -3.504 ns to +0.110 ns and needs no shift-mode hold delay, and registers moved off trunk nets to leaf buffers at
+the tree, which takes the worst register clock slew from 0.266 ns to 0.150 ns on placement parasitics. A `make
+signoff` from a clean checkout therefore builds a chip that differs from R13's from the chain stage on.
 
 The following table gives the targets of the requirements against the measured results. Figures name the run that
-made them: R9 is the release run's `signoff run signoff/fbc_chip.toml -j 12 --record` (build/signoff/full) and its own
+made them: R13 is its sign-off run (`signoff run signoff/fbc_chip.toml -j 14 --record`, build/signoff/full) and its own checks, R9 is the release run's `signoff run signoff/fbc_chip.toml -j 12 --record` (build/signoff/full) and its own
 checks, R5 the whole sign-off run of the R5 GDS, R8 the timing sign-off run on the R8 GDS, and P and R runs are
 recorded in runs/.
 
@@ -57,26 +56,26 @@ recorded in runs/.
 | Bench runs on the RTL | all pass | 16 of 16 bench items | R9 | met |
 | Coverage of lines and branches | 90% | 99.8% lines, 99.4% branches | R5 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R5 | met |
-| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R9 | met |
+| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R13 (R9 likewise) | met |
 | Standard cells | about 33,000 (sign-off bar 99,000) | 97,628, buffers and ties aside (18,701 registers); 107,450 with them | P13, R5 `size` | planned size corrected, see specification 9.4 |
 | Utilization of the scan netlist | 56% within 2 points (specification 9.7) | 57.0% (1.876 mm2 cells, 0.903 mm2 SRAMs, 2,210 um core, 2,920 um die); 56.0% at freeze (R2) | P13, R5 | met |
 | core_clk setup, placed | WNS no worse than -0.375 ns | -0.373 ns (TNS -7.0 ns, 32 endpoints) | R5 (as R4) | met, 2 ps of margin |
-| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,337 to 2,338 flops (18,701, 5 lock-up latches), 0 and 1 through every register | R9, `make scan_shift` | met |
+| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,337 to 2,338 flops (18,701, 5 lock-up latches), 0 and 1 through every register; R14's stitch adds a head register to each chain, same shift length | R13 (as R9), `make scan_shift` | met |
 | Global route | no overflow | 0 after 31 extra iterations | R9 | met |
-| Detailed route | no violation | 0, after three rounds of antenna diodes, each with a reroute | R9 | met |
-| core_clk setup, routed, every mode | 0 | -3.395 ns (2,263 endpoints, TNS -1,571 ns), worst on the scan-in paths; R8 -2.234 ns with those paths cut; R5 -4.125 ns | R9 | open |
-| Hold, routed, every mode | 0 | -0.148 ns fast in func (152 endpoints), -0.227 ns fast in shift (880); R8 -0.094 and -0.279 ns | R9 | open |
-| cap_clk setup, routed | 0 | -1.516 ns (1 endpoint), own report; +0.168 ns after the tree with the scan-in split (R6) | R9 | open |
+| Detailed route | no violation | sign-off routing item passes after the repair's reroute and two antenna rounds; the repair's router ended with one marker in its own view only (R13 record, section 4) | R13 | met |
+| core_clk setup, routed, every mode | 0 | -2.061 ns (1,109 endpoints, TNS -305.8 ns), column lines into the group counts and the accumulator clear; R9 -3.395 ns | R13 | open |
+| Hold, routed, every mode | 0 | func met; shift -2.195 ns slow, -1.102 ns fast (746 endpoints) on the scan-in paths; R9 -0.148 ns func, -0.227 ns shift | R13 | open |
+| cap_clk setup, routed | 0 | -0.025 ns at sign-off (cap_data[29] to input_data[29]; two endpoints fail); +0.142 ns in the own report (`make route_timing`, both corners in one session); R9 -1.516 ns own report | R13 | open |
 | Constraints of every mode | sdc, constrained, exceptions | pass | R9 | met |
-| Clock trees, trunks at twice minimum width | every trunk piece | 183 of 1,793 trunk nets with default-width pieces beyond the 5 um pin access chains, mostly where a trunk passes a buffer pin; R8 188 | R9, `make trunk_width` | open |
-| Antennas | clean | 1 net (ratio 308 of 200 on Metal3) after three rounds; R8 7 nets after one | R9 | open |
-| DRC of the GDS | clean | clean (kit's extra rules left out) | R9 | met |
-| LVS of the GDS | clean | 25 of 25 items | R9 | met |
-| Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.558%, VSS 1.316% (at the workload 1.246% and 1.053%, 171.1 mW); R5 VDD 1.24% | R9, `make grid_reports` | met |
-| Electromigration at 1.25 times peak current | under half the LEF DC limit | Metal1 rails at 1.207 times the bar on 12 segments inside the core; R8 1.174 on 17; R5 1.53 on 1,418 beside the edges | R9, `make em` | open |
-| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R9, `make bist_netlist` | met |
-| No unknown control output after reset (four-state) | none | none | R9, `make xprop` | met |
-| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF OPEN (not signed off): antenna, slack, clocks and electrical open, 24 items passed | R9 | open |
+| Clock trees, trunks at twice minimum width | every trunk piece | 165 of 1,793 trunk nets with default-width pieces beyond the 5 um pin access chains, mostly where a trunk passes a buffer pin; R9 183 | R13, `make trunk_width` | open |
+| Antennas | clean | no net over the ratio after two rounds in the repair (19 nets, then 2); R9 1 net | R13 | met |
+| DRC of the GDS | clean | clean (kit's extra rules left out) | R13 (R9 likewise) | met |
+| LVS of the GDS | clean | 25 of 25 items | R13 (R9 likewise) | met |
+| Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.558%, VSS 1.317% (at the workload 1.247% and 1.053%, 171.2 mW); R9 likewise | R13, `make grid_reports` | met |
+| Electromigration at 1.25 times peak current | under half the LEF DC limit | Metal1 rails at 1.228 times the bar on 20 segments inside the core; R9 1.207 on 12; R5 1.53 on 1,418 beside the edges | R13, `make em` | open |
+| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R13, `make bist_netlist` | met |
+| No unknown control output after reset (four-state) | none | none | R13, `make xprop` | met |
+| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF FAIL (not signed off): 24 items passed, slack, clocks and electrical open, antenna failed only on its pending row, removed since; R9 SIGNOFF OPEN | R13 | open |
 
 R9 ran commit d678ce3 from a clean clone and an empty build folder as one `make signoff NUM_CORES=12`: 4 h 16 min to
 the GDS (2 h 01 min of detailed routing and 1 h 29 min of antenna rounds) and 46 min of sign-off run; the whole
@@ -122,25 +121,22 @@ These were found by reading the RTL against the specification, in the runs or by
 - The clock trees reach the SRAM clock pins up to 2.99 ns before the last registers (R3; 3.45 ns in R2).
 - The channels beside bank 1 and the cluster rows are kept for wires by taking their rows out, so the engine band's
   cells stand at a minimum density of 0.75 in global placement (R4).
-- In the at-speed modes every scan data pin is bounded to one core period from launch. The paths from cap_data to
-  the chains' first scan data pins carry the hold buffers of both the functional and the shift-mode repair, so that
-  bound fails (-0.957 ns at the typical corner in R5) and the capture FIFO's input registers on the same nets miss
-  cap_clk setup (-0.735 ns, R5). The flow now splits those nets in the shift-hold repair (run R6, judged at the
-  global route only), which clears cap_clk; the scan-in paths still need the shift mode's hold delay, which the
-  one-period bound cannot hold.
+- In the at-speed modes every scan data pin is bounded to one core period from launch. In R13 the scan-in paths from
+  cap_data into the chains' first registers still miss that bound by 0.132 ns with what is left of the shift mode's
+  hold delay, and shift hold fails by 2.195 ns (slow corner), since the functional repair's setup sizing took most of
+  that delay out. The flow after
+  R13 puts a falling-edge head register ahead of each chain, which needs no such delay (R14, judged at the global
+  route only). The FIFO input registers' D pins from the same pads keep a narrow window between shift hold and
+  cap_clk setup (R13 -0.025 ns; R14 -0.447 ns at global route), since in shift mode the capture tree takes clk from
+  a leaf of the core tree.
 - The pass control's accumulator clear reaches the 128 columns of an engine through some 25 buffers and gates, and
-  the routed wires make it the worst core_clk path (-4.125 ns in R5). Copies of the clear beside the columns (R7)
-  met placement but took hold delay after the tree and did not route.
-- The repair on the global route does not repair setup or hold, so gates sized for the global route's estimate drive
-  long routed wires. The repair on the routed wires (`make eco`) took setup to -0.862 ns and hold to +0.080 ns on
-  R8's wires. Its reroute failed in R5 and R8 because the extraction in the same session had rewritten the wires; with
-  the extraction in a session of its own it converged to 5 violations (R8e). On R9's route it reached 0 (R10), but
-  the reroute redrew the clock nets with a non-default rule and left 690 of them open. With every clock net drawn
-  again whole (R11) it came to one short to VSS that rerouting did not clear; mirroring the cell under it (R12) was
-  not seen by the router of the same session, and moving that cell has not yet run in a repair, so the chain to the
-  final database with this stage is not yet proven. It
-  repairs the functional mode only: shift-mode hold on the routed wires is not repaired, and in R10 its setup sizing
-  took the shift mode's hold delay out of the scan-in paths (shift hold -1.242 ns at the slow corner).
+  with the column lines into the group counts it gives the worst core_clk paths (R13 -2.061 ns). Copies of the clear
+  beside the columns (R7) met placement but took hold delay after the tree and did not route.
+- The repair on the global route does not repair setup or hold; the repair on the routed wires (`make eco`) does, by
+  sizing and hold buffers only, and it repairs the functional mode only. Its reroute draws every clock net with a
+  non-default rule again whole. The router of its session keeps a moved cell's supply metal at its old place, so a
+  short can stay in the router's count that the sign-off routing and DRC items do not find (R13: one marker, routing
+  and DRC pass); a route that would repeat the same markers is not retried.
 - Make targets of one build folder must not run side by side: both rewrite the content stamps and can leave one
   truncated, which reruns the stages behind it (seen in R5).
 - The buffers beside the SRAMs are kept from setup repair, so they stay at sg13g2_buf_4 however long their nets are.
