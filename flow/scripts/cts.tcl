@@ -18,9 +18,12 @@ set_routing_layers -signal [flow_config MIN_ROUTING_LAYER]-[flow_config MAX_ROUT
 # the result clock divider is a sink of the core tree. The tree's own root
 # rule is left off, since the trunk rule below replaces it. Dummy loads are
 # off because the builder finds no layout master for its inverter here
-# (CTS-0118).
+# (CTS-0118). The builder put sg13g2_buf_16 on every leaf, which drives
+# about 30 fF there, so leaves take sg13g2_buf_8.
+set cts_leaf_buffer sg13g2_buf_8
 clock_tree_synthesis \
     -buf_list $cts_buffers \
+    -sink_clustering_buffer $cts_leaf_buffer \
     -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -172,6 +175,58 @@ proc output_net {inst} {
 
 set trunk_register_buffers 0
 move_trunk_registers
+
+# ----------------------------------------------------------------------------
+# Test clock of the capture and ring trees
+# ----------------------------------------------------------------------------
+
+# The tree builder hangs the clk input of each test clock multiplexer on a
+# leaf of the core tree, so in shift mode the capture tree starts where the
+# core tree ends. Its registers then took clk about 1.9 ns late at the fast
+# corner, and the capture inputs into the FIFO took that much hold delay,
+# which the functional cap_clk setup of the same paths could not afford
+# (R14: -0.447 ns). The input moves to the first branch net of the core tree.
+# The capture registers then run ahead of the core registers in shift mode,
+# and the paths from the FIFO into the core take the hold delay instead,
+# within the one-period bound that the functional modes set on them.
+proc tree_root_net {net} {
+    set top NULL
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+            break
+        }
+        set top $driver
+        set net NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return [expr {$top eq "NULL" ? "NULL" : [output_net $top]}]
+}
+
+foreach inst [$block getInsts] {
+    if {![string match *_clock_mux/u_mux [$inst getName]]} {
+        continue
+    }
+    foreach pin {A0 A1} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        set root [tree_root_net $net]
+        if {$root ne "NULL" && $root ne $net} {
+            $iterm disconnect
+            $iterm connect $root
+            puts "test clock: [$inst getName]/$pin from [$net getName] to [$root getName]"
+        }
+    }
+}
 global_connect
 
 set_placement_padding -global -left 0 -right 0
@@ -185,6 +240,29 @@ detailed_placement
 # the clock at its pin, take in the tree's insertion delay
 set ::clock_tree_built 1
 read_sdc [file join $flow_root flow constraints fbc_func.sdc]
+estimate_parasitics -placement
+
+# Leaf buffers
+# A leaf of sg13g2_buf_8 whose sinks see over 0.12 ns of slew at the slow
+# corner goes back to sg13g2_buf_16 (own trial on R14's placement: 7 of
+# 2,338 leaves, the worst clock pin from 0.224 to 0.170 ns)
+set slow_leaves [dict create]
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+    if {[get_property $pin slew_max] <= 0.12} {
+        continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {[[$inst getMaster] getName] eq $cts_leaf_buffer && [string match clkbuf_* [$inst getName]]} {
+            dict set slow_leaves [$inst getName] $inst
+        }
+    }
+}
+dict for {name inst} $slow_leaves {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+}
+puts "leaf buffers back to sg13g2_buf_16: [dict size $slow_leaves]"
+detailed_placement
 estimate_parasitics -placement
 
 report_clock_latency -include_internal_latency > $::env(FLOW_REPORTS)/cts_latency.rpt
