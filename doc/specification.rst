@@ -189,7 +189,9 @@ res_clk       port ``res_clk``, core_clk / 2  15 ns      0.25 / 0.05 ns         
 ============  ==============================  =========  =====================  ===============
 
 ``core_clk``, ``cap_clk`` and ``ring_clk`` are asynchronous to each other. The capture and ring domains each take
-their clock through an ``fbc_clock_mux``, which selects ``clk`` when ``test_mode`` is 1. ``res_clk`` comes from a
+their clock through an ``fbc_clock_mux``, which selects ``clk`` when ``test_mode`` is 1. The multiplexer takes
+``clk`` from the first branch net of the core tree, so in shift mode the capture and ring registers are clocked
+ahead of the core registers and their inputs need little hold delay. ``res_clk`` comes from a
 register on the falling edge of ``core_clk``, and the result registers are enabled on every second rising edge, so
 ``res_clk`` rises 11.25 ns after each data launch. Clock gates are ``sg13g2_slgcp_1`` cells with the test enable tied
 to ``test_mode``. Clock trunks, from each clock pad to the last branching buffer, are routed at twice the minimum
@@ -235,8 +237,10 @@ tree of pipelined partial sums along the band. The cluster and row-summary SRAMs
 band.
 
 The following table gives the rows of the core from north to south. The three bands share the 1,457 um of height
-that the macro rows and their keep-outs leave in the 2,210 um core (section 9.4). Each engine band takes 14% of it
-(204 um) and the central band the rest (1,048 um), since the central band holds about 60% of the placed cells.
+that the macro rows and their keep-outs leave in the 2,210 um core (section 9.4). Each engine band takes 17% of it
+(247 um) and the central band the rest (960 um). The central band holds about 60% of the placed cells, but the
+engine bands take more of the clock buffers and repair cells, and at 14% their rows were 80% full after routing
+against 61% in the central band.
 
 =====================================  ===========  ============  ============================================
 Row                                    Orientation  Height (um)   Contents

@@ -61,7 +61,7 @@ set channel_strip      30.0
 # whose area the placer must see exceed its cells plus all SRAM keep-outs.
 # The fence also takes the free rows of each cluster row, so the engine
 # bands are given more height to hold their cells.
-set engine_band_share   0.14
+set engine_band_share   0.17
 
 # ----------------------------------------------------------------------------
 # Power grid

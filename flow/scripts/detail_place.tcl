@@ -66,6 +66,57 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50 \
 if {[count_clock_gates] != $gates_before} {
     error "timing repair changed the clock gates from $gates_before to [count_clock_gates]"
 }
+
+# ----------------------------------------------------------------------------
+# Reset fans
+# ----------------------------------------------------------------------------
+
+# Setup repair leaves the recovery paths alone, and repair_design builds the
+# reset fans from sg13g2_buf_2 across the die at 0.5 to 0.8 ns a level (R13:
+# 11 levels from the core reset synchronizer to a column register, recovery
+# -0.202 ns). Every buffer of a reset fan that drives further buffers is
+# sized to sg13g2_buf_8; the last level, beside its registers, is kept.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+set reset_fan [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+        continue
+    }
+    set driver [net_driver [$reset getNet]]
+    while {$driver ne "NULL" && [is_buffer $driver] && ![dict exists $reset_fan [$driver getName]]} {
+        dict set reset_fan [$driver getName] $driver
+        set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+}
+set fan_master [[ord::get_db] findMaster sg13g2_buf_8]
+set sized 0
+dict for {name buffer} $reset_fan {
+    set drives_buffer 0
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+            set drives_buffer 1
+        }
+    }
+    if {$drives_buffer && [[$buffer getMaster] getName] in {sg13g2_buf_2 sg13g2_buf_4}} {
+        $buffer swapMaster $fan_master
+        incr sized
+    }
+}
+puts "reset fans: [dict size $reset_fan] buffers, $sized sized to sg13g2_buf_8"
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
