@@ -193,3 +193,35 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
     at the east core edge                     rail piece carries the ring's current     on R8's currents is not yet
                                               into the outermost strap                  run
 === ========================================  ========================================  ===============================
+
+3 Findings from the routed repair run
+=====================================
+
+Reading R13's records, cell places and band fill gave findings 32 to 36. The following table gives each with its
+fix and the run that covers it.
+
+=== ========================================  ========================================  ===============================
+#   Finding (R13)                             Fix                                       Covered by
+=== ========================================  ========================================  ===============================
+32  The repair on the routed wires moved      The band fill (finding 33). Freeing the   Own trials on R13's route
+    137 resized cells over 20 um, up to       neighbours of changed cells moved 498     (R16 and R17 record, section
+    392 um, among them the column line        of them instead, and taking back the      2). Open until a routed run
+    register of the worst setup path and      far sizing lost the repair (-2.798 ns),   with R17's bands
+    slew pin (212 um)                         so the legalization rule is unchanged
+33  Engine 1's band rows 62% filled after     Engine bands at 17% of the free height    R17 (global route): core_clk
+    placement and 80% after routing, the      instead of 14%                            -0.724 ns, TNS -12.5 ns,
+    strip between the banks 90 to 100%,                                                 against -2.149 ns and
+    against 61% in the central band                                                     -566.6 ns. Open: routed in R18
+34  Every tree leaf is an sg13g2_buf_16       Leaves of sg13g2_buf_8, back to           R16 (global route): area
+    (53,117 um2 in engine 1's band)           sg13g2_buf_16 where their sinks see       -50,153 um2, worst register
+                                              over 0.12 ns                              clock slew 0.166 ns slow in
+                                                                                        R17. Open: routed in R18
+35  In shift mode the capture tree takes      The test clock multiplexers take clk      R16 (global route): FIFO
+    clk from a core leaf, so the FIFO         from the core tree's first branch net     inputs +1.965 ns, against
+    inputs need 1.9 ns of hold delay and                                                -0.447 ns. Open: routed in
+    miss cap_clk setup (R14: -0.447 ns)                                                 R18
+36  Recovery paths cross 11 reset fan         Reset fan buffers that drive further      R17 (placement): recovery
+    buffers of sg13g2_buf_2 (6.8 ns)          buffers sized to sg13g2_buf_8             +2.015 ns, against -0.049 ns;
+                                                                                        +1.657 ns at global route.
+                                                                                        Open: routed in R18
+=== ========================================  ========================================  ===============================

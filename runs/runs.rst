@@ -81,6 +81,14 @@ R13    R9's route, repair on the routed wires    GDS, sign-off    -2.061      -3
 R14    R9's placement, a falling-edge head       global route     -2.149      -566.6       -0.430      0         -      3,296,986
        register on each chain, no register on    (stopped)
        a trunk net
+R15    main's flow (commit 9122a86) from the     detailed route   -2.149      -566.6       -0.430      0         -      3,296,986
+       chain stage on R9's placement             (stopped for R18)
+R16    R14's placement, sg13g2_buf_8 leaves,     global route     -0.757      -9.1         -0.513      0         -      3,246,833
+       test clock from the core tree's first     (stopped)
+       branch net
+R17    as R16, engine bands at 17% of the free   global route     -0.724      -12.5        -0.638      0         -      3,253,335
+       height, reset fans of sg13g2_buf_8        (continued as
+       (commit c3d7604)                          R18)
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
@@ -88,9 +96,9 @@ the tree. R2's, R3's, R4's and R7's figures are from their placement (build/flow
 the sign-off run's on the routed GDS (all corners, every mode), R8's those of its timing sign-off run with the design
 area after the repair on the global route, R8e's those of the repair's own estimate on the first route's wires before
 its reroute, with the violations left when the reroute was stopped (R11 and R12 likewise: R11 one short to VSS, counted at each of its four markers, R12 that short and one beside it), R9's, R10's and R13's those of their whole sign-off runs (hold the worst of all
-modes, for R9 shift at the fast corner, for R10 and R13 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10 and R13: after the repair on the routed wires; R13's DRC column counts the sign-off routing item's violations), and R6's and R14's are the worst setup and hold of all groups on
+modes, for R9 shift at the fast corner, for R10 and R13 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10 and R13: after the repair on the routed wires; R13's DRC column counts the sign-off routing item's violations), and R6's and R14's to R17's are the worst setup and hold of all groups on
 the global route's parasitics after the route repair (R14: both corners in one session). R5 to R7 give the design area after the shift-hold stage, R5
-that of its final database, R14 that after the route repair. Area is the placed design area (cells and SRAMs) from the detailed placement log.
+that of its final database, R14 to R17 that after the route repair. Area is the placed design area (cells and SRAMs) from the detailed placement log.
 
 2 Records
 =========
@@ -130,6 +138,8 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
   retry rule, the final database, the GDS, the whole sign-off run and the own checks.
 - r14_scan_heads.rst: R14, a falling-edge head register ahead of each scan chain and the registers on trunk nets
   moved to leaf buffers, from R9's placement to the repair on the global route.
+- r16_r17_bands_tree.rst: R13's band fill and its repair's far moves, two legalization trials, R15 stopped, R16's
+  leaf buffers and test clock, and R17's wider engine bands and reset fans, to the repair on the global route.
 
 The placed layout picture, img/placed.png, was written by flow/scripts/save_image.tcl from run P7, and the routed
 picture, img/routed.png, by the same script from run R1 (``make route_image``), img/routed_r5.png from run R5 and
