@@ -11,7 +11,7 @@ proc extract_stage {stage spef} {
         openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
         [file join $::flow_root flow scripts extract.tcl] >@ stdout 2>@ stderr
     foreach corner [dict keys $::corner_views] {
-        read_spef -corner $corner $spef
+        read_spef -corner $corner [file rootname $spef]_$corner.spef
     }
 }
 

@@ -97,9 +97,13 @@ if {$corner eq "slow"} {
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The extraction reaches the timer only through a SPEF
+# The extraction reaches the timer only through a SPEF. The kit's rules are
+# nominal, and each corner's capacitance is scaled as sign-off scales it
+# (extract.tcl)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set rc_factor [dict get {slow 1.12 fast 0.88} $corner]
+adjust_rc -cc_factor $rc_factor -gndc_factor $rc_factor
 write_spef [file join $results_dir final_$corner.spef]
 read_spef [file join $results_dir final_$corner.spef]
 
