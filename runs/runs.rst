@@ -89,14 +89,18 @@ R16    R14's placement, sg13g2_buf_8 leaves,     global route     -0.757      -9
 R17    as R16, engine bands at 17% of the free   global route     -0.724      -12.5        -0.638      0         -      3,253,335
        height, reset fans of sg13g2_buf_8        (continued as
        (commit c3d7604)                          R18)
+R18    R17's build routed, repaired on the       GDS, sign-off    -0.929      -167.3       -0.407      0         0      3,258,657
+       routed wires and signed off (commit       (SIGNOFF FAIL:
+       c3d7604)                                  clocks' pending
+                                                 row)
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
 the tree. R2's, R3's, R4's and R7's figures are from their placement (build/flow/reports/place_timing.rpt). R5's are
 the sign-off run's on the routed GDS (all corners, every mode), R8's those of its timing sign-off run with the design
 area after the repair on the global route, R8e's those of the repair's own estimate on the first route's wires before
-its reroute, with the violations left when the reroute was stopped (R11 and R12 likewise: R11 one short to VSS, counted at each of its four markers, R12 that short and one beside it), R9's, R10's and R13's those of their whole sign-off runs (hold the worst of all
-modes, for R9 shift at the fast corner, for R10 and R13 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10 and R13: after the repair on the routed wires; R13's DRC column counts the sign-off routing item's violations), and R6's and R14's to R17's are the worst setup and hold of all groups on
+its reroute, with the violations left when the reroute was stopped (R11 and R12 likewise: R11 one short to VSS, counted at each of its four markers, R12 that short and one beside it), R9's, R10's, R13's and R18's those of their whole sign-off runs (hold the worst of all
+modes, for R9 and R18 shift at the fast corner, for R10 and R13 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10, R13 and R18: after the repair on the routed wires; R13's DRC column counts the sign-off routing item's violations), and R6's and R14's to R17's are the worst setup and hold of all groups on
 the global route's parasitics after the route repair (R14: both corners in one session). R5 to R7 give the design area after the shift-hold stage, R5
 that of its final database, R14 to R17 that after the route repair. Area is the placed design area (cells and SRAMs) from the detailed placement log.
 
@@ -140,11 +144,14 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
   moved to leaf buffers, from R9's placement to the repair on the global route.
 - r16_r17_bands_tree.rst: R13's band fill and its repair's far moves, two legalization trials, R15 stopped, R16's
   leaf buffers and test clock, and R17's wider engine bands and reset fans, to the repair on the global route.
+- r18_bands_tree_routed.rst: R18, R17's build routed, repaired on the routed wires and signed off, the
+  correlation of the repair's nominal parasitics with sign-off's scaled ones, and the own checks.
 
 The placed layout picture, img/placed.png, was written by flow/scripts/save_image.tcl from run P7, and the routed
 picture, img/routed.png, by the same script from run R1 (``make route_image``), img/routed_r5.png from run R5 and
-img/routed_r8.png from run R8 and img/routed_r9.png from run R9;
-all were reduced to 600 pixels. Excerpts of the reports are in excerpts/, each naming its generator.
+img/routed_r8.png from run R8 and img/routed_r9.png from run R9, all reduced to 600 pixels, and
+img/routed_r13.png and img/routed_r18.png from runs R13 and R18 at 1,200 pixels. Excerpts of the reports are in
+excerpts/, each naming its generator.
 
-runs/signoff.csv holds the main figures of run R9's sign-off run, written by ``signoff run --record``, which the
+runs/signoff.csv holds the main figures of run R18's sign-off run, written by ``signoff run --record``, which the
 check 'record' compares later runs with.

@@ -7,7 +7,7 @@ signatures as 6-byte records on an 8-bit result port. Two analysis engines, each
 is built flat in IHP SG13G2 inside a 64-pad ring. The specification is in doc/specification.rst and the port, register
 and record definitions are in doc/interface.rst.
 
-![Routed fbc_chip, run R13 (R9's route with the repair on the routed wires)](runs/img/routed_r13.png)
+![Routed fbc_chip, run R18 (wider engine bands, new clock leaves, repaired on the routed wires)](runs/img/routed_r18.png)
 
 ## Status
 
@@ -16,36 +16,35 @@ clone of commit d678ce3, from an empty build folder to the GDS with seal ring an
 mode and the own checks. Its sign-off run gave SIGNOFF OPEN (not signed off), with antenna, slack, clocks and
 electrical open.
 
-The latest whole run is R13 (runs/r13_routed_repair.rst): R9's route with the repair on the routed wires (`make eco`)
-in the chain to the final database, run as `make signoff NUM_CORES=14` from commit 2eb7cee on a copy of R9's build
-folder. Its sign-off run passed 24 items, among them routing, parasitics, DRC (clean), LVS (25 of 25), antenna (no net
-over the ratio), gate-level simulation (22 of 22), equivalence, crossings and IR. It ended SIGNOFF FAIL only because
-the antenna item's pending row had nothing left under it; the row is removed since. Slack, clocks and electrical stay
-open: core_clk setup -2.061 ns (R9 -3.395 ns), recovery -0.202 ns, functional hold met, shift hold -2.195 ns at the
-slow corner on the scan-in paths, 22 slew and 7 capacitance pins, 9 clock pins at 528.6 ps. On R13's final database
-scan shift through all eight chains, BIST of all twelve SRAMs, the four-state run, IR and the pinout check pass;
-electromigration fails on 20 Metal1 rail segments (1.228 times the bar) and the trunk-width check on 165 of 1,793 trunk
-nets.
+The latest whole run is R18 (runs/r18_bands_tree_routed.rst), run as `make signoff NUM_CORES=14` from commit c3d7604
+on the build folder of R17, whose stages up to the repair on the global route had the same content stamps. It takes
+the engine bands to 17% of the free height, the clock tree leaves to sg13g2_buf_8, the test clock multiplexers' clk
+input to the core tree's first branch net, and the reset fans to sg13g2_buf_8 (runs/r16_r17_bands_tree.rst). Its
+sign-off run passed 25 items, among them routing, parasitics, DRC, LVS (25 of 25), antenna, gate-level simulation (22
+of 22), equivalence, crossings, IR and clock pin slew. It ended SIGNOFF FAIL: clocks failed only because nothing
+failed under its pending row, which is removed since, and slack and electrical stay open. core_clk setup is -0.929 ns
+(655 endpoints, TNS -167.3 ns; R13 -2.061 ns), worst on the accumulator clear fan; recovery, the scan-in bound,
+cap_clk and functional hold pass; shift hold fails by 0.407 ns at the fast corner on the scan enable fan and shift
+removal by 0.108 ns; 15 slew and 5 capacitance pins remain. On R18's final database scan shift through all eight
+chains, BIST of all twelve SRAMs, the four-state run, IR, the pinout check and the floorplan check pass;
+electromigration fails on 5 Metal1 rail segments (1.040 times the bar) and the trunk-width check on 164 of 1,696
+trunk nets.
 
-The repair's reroute draws every clock net with a non-default rule again whole, since a routed database read back in
-a new session puts those nets in breach of their spacing (R10, runs/r10_routed_repair.rst, left 690 of them open).
-A short to VSS that the router of the session kept at a cell's old place after the cell was moved (R11, R12, R13) is
-in the router's view only: R13's routing and DRC items pass. The repair's route now leaves out a retry that would end
-on the same markers.
+The repair on the routed wires in R18 read nominal parasitics, and its own routed report gave -0.475 ns where
+sign-off gave -0.929 ns. Sign-off takes 1.12 times the kit's nominal capacitance at the slow corner and 0.88 times at
+the fast corner; scaled so, an own session read -0.929 ns on R18's database. The flow from commit 35d504a scales each
+corner's SPEF in the repair and in the routed reports (run R19 repeats R18's repair with it).
+
+The previous whole run, R13 (runs/r13_routed_repair.rst), was R9's route with the repair on the routed wires; it
+passed routing, DRC and LVS after its reroute with every clock net drawn again.
 
 The RTL, the reference model and the self-checking bench are complete, and all bench runs pass under the sign-off
 tool with the coverage and mutant bars met. The RTL was frozen (specification 9.7) and the outline derived from the
 scan netlist at 56%, a 2,210 um core in a 2,920 um die. One RTL change has been made since, for the placed timing
 report (run P13).
 
-The flow after R13 has two changes that no routed run has yet used (R14, runs/r14_scan_heads.rst, judged at the
-global route from R9's placement): a falling-edge head register ahead of each scan chain, which takes the scan-in bound
-from -3.504 ns to +0.110 ns and needs no shift-mode hold delay, and registers moved off trunk nets to leaf buffers at
-the tree, which takes the worst register clock slew from 0.266 ns to 0.150 ns on placement parasitics. A `make
-signoff` from a clean checkout therefore builds a chip that differs from R13's from the chain stage on.
-
 The following table gives the targets of the requirements against the measured results. Figures name the run that
-made them: R13 is its sign-off run (`signoff run signoff/fbc_chip.toml -j 14 --record`, build/signoff/full) and its own checks, R9 is the release run's `signoff run signoff/fbc_chip.toml -j 12 --record` (build/signoff/full) and its own
+made them: R18 and R13 are their sign-off runs (`signoff run signoff/fbc_chip.toml -j 14 --record`, build/signoff/full) and their own checks, R9 is the release run's `signoff run signoff/fbc_chip.toml -j 12 --record` (build/signoff/full) and its own
 checks, R5 the whole sign-off run of the R5 GDS, R8 the timing sign-off run on the R8 GDS, and P and R runs are
 recorded in runs/.
 
@@ -56,28 +55,30 @@ recorded in runs/.
 | Bench runs on the RTL | all pass | 16 of 16 bench items | R9 | met |
 | Coverage of lines and branches | 90% | 99.8% lines, 99.4% branches | R5 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R5 | met |
-| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R13 (R9 likewise) | met |
+| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R18 (R13, R9 likewise) | met |
 | Standard cells | about 33,000 (sign-off bar 99,000) | 97,628, buffers and ties aside (18,701 registers); 107,450 with them | P13, R5 `size` | planned size corrected, see specification 9.4 |
 | Utilization of the scan netlist | 56% within 2 points (specification 9.7) | 57.0% (1.876 mm2 cells, 0.903 mm2 SRAMs, 2,210 um core, 2,920 um die); 56.0% at freeze (R2) | P13, R5 | met |
 | core_clk setup, placed | WNS no worse than -0.375 ns | -0.373 ns (TNS -7.0 ns, 32 endpoints) | R5 (as R4) | met, 2 ps of margin |
-| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,337 to 2,338 flops (18,701, 5 lock-up latches), 0 and 1 through every register; R14's stitch adds a head register to each chain, same shift length | R13 (as R9), `make scan_shift` | met |
-| Global route | no overflow | 0 after 31 extra iterations | R9 | met |
-| Detailed route | no violation | sign-off routing item passes after the repair's reroute and two antenna rounds; the repair's router ended with one marker in its own view only (R13 record, section 4) | R13 | met |
-| core_clk setup, routed, every mode | 0 | -2.061 ns (1,109 endpoints, TNS -305.8 ns), column lines into the group counts and the accumulator clear; R9 -3.395 ns | R13 | open |
-| Hold, routed, every mode | 0 | func met; shift -2.195 ns slow, -1.102 ns fast (746 endpoints) on the scan-in paths; R9 -0.148 ns func, -0.227 ns shift | R13 | open |
-| cap_clk setup, routed | 0 | -0.025 ns at sign-off (cap_data[29] to input_data[29]; two endpoints fail); +0.142 ns in the own report (`make route_timing`, both corners in one session); R9 -1.516 ns own report | R13 | open |
+| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,338 to 2,339 flops (18,709 with a falling-edge head register on each, 5 lock-up latches), 0 and 1 through every register in 2,337 or 2,338 cycles | R18, `make scan_shift` | met |
+| Global route | no overflow | 0 | R17 (R18's route) | met |
+| Detailed route | no violation | 0 after the first route, three antenna rounds and the repair's reroute; sign-off routing item passes | R18 | met |
+| core_clk setup, routed, every mode | 0 | -0.929 ns (655 endpoints, TNS -167.3 ns), the accumulator clear fan; R13 -2.061 ns, R9 -3.395 ns | R18 | open |
+| Hold, routed, every mode | 0 | func met; shift -0.407 ns fast (258 endpoints) on the scan enable fan, -0.205 ns slow on 5 capture inputs; R13 -2.195 ns shift slow | R18 | open |
+| cap_clk setup, routed | 0 | +1.794 ns at sign-off (cap_data[27] to input_data[27]); R13 -0.025 ns | R18 | met |
 | Constraints of every mode | sdc, constrained, exceptions | pass | R9 | met |
-| Clock trees, trunks at twice minimum width | every trunk piece | 165 of 1,793 trunk nets with default-width pieces beyond the 5 um pin access chains, mostly where a trunk passes a buffer pin; R9 183 | R13, `make trunk_width` | open |
-| Antennas | clean | no net over the ratio after two rounds in the repair (19 nets, then 2); R9 1 net | R13 | met |
-| DRC of the GDS | clean | clean (kit's extra rules left out) | R13 (R9 likewise) | met |
-| LVS of the GDS | clean | 25 of 25 items | R13 (R9 likewise) | met |
-| Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.558%, VSS 1.317% (at the workload 1.247% and 1.053%, 171.2 mW); R9 likewise | R13, `make grid_reports` | met |
-| Electromigration at 1.25 times peak current | under half the LEF DC limit | Metal1 rails at 1.228 times the bar on 20 segments inside the core; R9 1.207 on 12; R5 1.53 on 1,418 beside the edges | R13, `make em` | open |
-| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R13, `make bist_netlist` | met |
-| No unknown control output after reset (four-state) | none | none | R13, `make xprop` | met |
-| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF FAIL (not signed off): 24 items passed, slack, clocks and electrical open, antenna failed only on its pending row, removed since; R9 SIGNOFF OPEN | R13 | open |
+| Clock trees, trunks at twice minimum width | every trunk piece | 164 of 1,696 trunk nets with default-width pieces beyond the 5 um pin access chains, mostly where a trunk passes a buffer pin; R13 165, R9 183 | R18, `make trunk_width` | open |
+| Antennas | clean | no net over the ratio after three rounds in the route (73 nets, 10, 2) and two in the repair (14, 2) | R18 | met |
+| DRC of the GDS | clean | clean (kit's extra rules left out) | R18 (R13, R9 likewise) | met |
+| LVS of the GDS | clean | 25 of 25 items | R18 (R13, R9 likewise) | met |
+| Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.356%, VSS 1.131% (at the workload 1.085% and 0.905%); R13 1.558% and 1.317% | R18, `make grid_reports` | met |
+| Electromigration at 1.25 times peak current | under half the LEF DC limit | VDD Metal1 rails at 1.040 times the bar on 5 segments inside the core; R13 1.228 on 20; R5 1.53 on 1,418 beside the edges | R18, `make em` | open |
+| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R18, `make bist_netlist` | met |
+| No unknown control output after reset (four-state) | none | none | R18, `make xprop` | met |
+| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF FAIL (not signed off): 25 items passed, slack and electrical open, clocks failed only on its pending row, removed since; R13 SIGNOFF FAIL, R9 SIGNOFF OPEN | R18 | open |
 
-R9 ran commit d678ce3 from a clean clone and an empty build folder as one `make signoff NUM_CORES=12`: 4 h 16 min to
+R18's `make signoff NUM_CORES=14` took 3 h 6 min from the detailed route on: 80 min of detailed routing with three
+antenna rounds, 39 min of repair on the routed wires, the GDS, about 45 min of sign-off run and the own checks. R17's stages
+before it ran at 3 and 2 threads in about 55 min. R9 ran commit d678ce3 from a clean clone and an empty build folder as one `make signoff NUM_CORES=12`: 4 h 16 min to
 the GDS (2 h 01 min of detailed routing and 1 h 29 min of antenna rounds) and 46 min of sign-off run; the whole
 command's wall time is in runs/r9_release.rst. R5 ran commit 797b174 with the bench blocks of commit 2082a9d, from an
 empty build folder: the stages of `make signoff` took 3 h 19 min to the GDS (2 h 36 min of it in detailed routing) and the sign-off run 67 min at 5 jobs
@@ -117,23 +118,21 @@ These were found by reading the RTL against the specification, in the runs or by
   made R1's routed setup 6 ns worse than after the tree. The central fence keeps each unit on one side, but cells
   beside the summary SRAM and above the cluster SRAM still reach their band only across bank 1 (R2).
 - The placer counts all SRAMs and their keep-out blockages into the central fence's area, so the fence must be far
-  larger than its cells and the engine bands are only 204 um high.
+  larger than its cells. At 204 um the engine bands' rows were 80% full after routing (R13); at 247 um (R18) the
+  central band holds the worst labeler paths of the global route instead.
 - The clock trees reach the SRAM clock pins up to 2.99 ns before the last registers (R3; 3.45 ns in R2).
 - The channels beside bank 1 and the cluster rows are kept for wires by taking their rows out, so the engine band's
   cells stand at a minimum density of 0.75 in global placement (R4).
-- In the at-speed modes every scan data pin is bounded to one core period from launch. In R13 the scan-in paths from
-  cap_data into the chains' first registers still miss that bound by 0.132 ns with what is left of the shift mode's
-  hold delay, and shift hold fails by 2.195 ns (slow corner), since the functional repair's setup sizing took most of
-  that delay out. The flow after
-  R13 puts a falling-edge head register ahead of each chain, which needs no such delay (R14, judged at the global
-  route only). The FIFO input registers' D pins from the same pads keep a narrow window between shift hold and
-  cap_clk setup (R13 -0.025 ns; R14 -0.447 ns at global route), since in shift mode the capture tree takes clk from
-  a leaf of the core tree.
+- In shift mode the scan enable fan and five capture inputs into the FIFO miss hold on the routed wires (R18: -0.407 ns
+  at the fast corner, 258 endpoints), since only the shift-hold stage on placement parasitics repairs the shift mode;
+  `make eco_shift` repairs it on the routed wires but is not in the chain to the final database. The head registers
+  and the test clock from the core tree's first branch removed R13's scan-in and FIFO input misses.
 - The pass control's accumulator clear reaches the 128 columns of an engine through some 25 buffers and gates, and
-  with the column lines into the group counts it gives the worst core_clk paths (R13 -2.061 ns). Copies of the clear
-  beside the columns (R7) met placement but took hold delay after the tree and did not route.
+  gives the worst core_clk paths (R18 -0.929 ns, R13 -2.061 ns). Copies of the clear beside the columns (R7) met
+  placement but took hold delay after the tree and did not route; they have not been tried on R18's flow.
 - The repair on the global route does not repair setup or hold; the repair on the routed wires (`make eco`) does, by
-  sizing and hold buffers only, and it repairs the functional mode only. Its reroute draws every clock net with a
+  sizing and hold buffers only, and it repairs the functional mode only. Up to R18 it read nominal parasitics, 0.45
+  ns better than sign-off's slow corner; from commit 35d504a it reads them scaled per corner as sign-off does. Its reroute draws every clock net with a
   non-default rule again whole. The router of its session keeps a moved cell's supply metal at its old place, so a
   short can stay in the router's count that the sign-off routing and DRC items do not find (R13: one marker, routing
   and DRC pass); a route that would repeat the same markers is not retried.
@@ -171,14 +170,14 @@ The project needs the tools installed on the `chip` machine image, used where th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it as `make -j3 --output-sync=target ci NUM_CORES=6`): model tests, case files, unit benches, bench, coverage and mutants under `signoff`, the four-state run, the flow through placement and scan stitching, `signoff run --early`, the floorplan and placement checks, shift simulation, the scan enable trace and BIST on the synthesized netlist, each own check with its failing case. CI's run of commit 8e8ed54 from a fresh clone with an empty HOME passed in 715 s |
+| `make ci` | the test command (CI runs it as `make -j3 --output-sync=target ci NUM_CORES=6`): model tests, case files, unit benches, bench, coverage and mutants under `signoff`, the four-state run, the flow through placement and scan stitching, `signoff run --early`, the floorplan and placement checks, shift simulation, the scan enable trace and BIST on the synthesized netlist, each own check with its failing case. CI's run of commit c3d7604 from a fresh clone with an empty HOME passed in 879 s, beside run R18 at the lowest priority |
 | `make bench` | `signoff run signoff/fbc_chip.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan and pad ring, macro placement, scan replacement, power grid, global and detailed placement |
 | `make check_floorplan` | utilization, macro orientation and keep-outs, pad sides and routing layers of the placed database |
 | `make scan_stitch scan_shift` | eight scan chains stitched after placement, and shift simulation through every chain |
 | `make scan_enable` | every scan flop's SCE traced to the scan_en pad, the proof behind the scan data bound of the at-speed modes |
 | `make channel_buffers cts shift_hold global_route grt_repair detail_route final gds` | the back-end stages: buffers beside the SRAMs on nets across them, clock trees with setup and hold repair, hold repair in shift mode, global route with antenna diodes, repair on the global route, detailed route, final database with the strap-to-ring bridges, GDS with seal ring, TopMetal fill by the kit's filler, Metal1 to Metal5 fill and Activ and GatPoly fill in tiles |
-| `make eco` | slew, setup and hold repair on the routed wires, with their parasitics extracted in a session of their own, and the reroute of the changed nets and of every clock net with a non-default rule (5_3_eco.odb), which `make final` reads. `make eco_shift`: the shift mode's hold repair on the routed wires after it (5_4_eco_shift.odb), not used by `make final` |
+| `make eco` | slew, setup and hold repair on the routed wires, with their parasitics extracted in a session of their own and scaled per corner as sign-off scales them, and the reroute of the changed nets and of every clock net with a non-default rule (5_3_eco.odb), which `make final` reads. `make eco_shift`: the shift mode's hold repair on the routed wires after it (5_4_eco_shift.odb), not used by `make final` |
 | `make clock_groups` | clock arrival per sink group (SRAMs, clock gates, free and gated registers, lock-up latches) after the tree and on the routed wires |
 | `make pinout pinout_check` | the pad table doc/pinout.rst from the final database, and the pads held against the pin plan of specification section 5 |
 | `make views` | hand-off views from the final database into build/views: GDS, LEF abstract, netlists, Liberty and SPEF at three corners, SDC per mode (doc/views.rst) |
