@@ -109,9 +109,10 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
 21  No setup or hold repair between the       Repair on the routed wires instead, as    R8: routed setup -1.681 ns
     tree and the routed wires                 finding 23. Repair on the global route    (own report). Open
                                               is not changed
-22  Accumulator clear reaches 128 columns     RTL copies of the clear (R7) not taken    Open
-    through about 25 cells (10.2 ns)          this round. The routed repair sizes the
-                                              fan
+22  Accumulator clear reaches 128 columns     RTL copies of the clear (R7) not taken    R18: the worst setup path at
+    through about 25 cells (10.2 ns)          this round. The routed repair sizes the   sign-off, -0.929 ns from engine
+                                              fan                                       1's accumulator_clear to column
+                                                                                        111's run gate. Open
 23  Routed repair stops on DRT-1010           OpenRCX rewrites the wires that it        R8e: extraction alone gives
                                               extracts, and the router reads some of    DRT-1010 (43 nets); the
                                               them as diagonal. The extraction runs in  repair's reroute converges (R8
@@ -136,45 +137,49 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
                                                                                         sign-off (R13 record). Met
 24  Scan-in paths miss the one-period         False paths from the scan-in pads to the  R8: bound passes, but four
     bound in func and mbist (-0.957 ns)       first scan data pins tried in R8 and      chains begin on core_clk
-                                              taken back. The chain stage now puts a    registers, so the false
-                                              falling-edge head register of the first   paths leave a crossing
-                                              register's cell ahead of each chain,      unbounded (constrained
-                                              which takes the tester's bit half a       fails). R14 (global route):
-                                              period after the strobe, so the path      bound +0.110 ns, against
-                                              needs no shift-mode hold delay            -3.504 ns on R9's database;
-                                                                                        scan shift, equiv,
-                                                                                        structure and crossings pass
-                                                                                        on the stitched netlist
-                                                                                        (R14 record). Open: not yet
-                                                                                        routed
+                                              taken back. The chain stage now puts a    registers, so the false paths
+                                              falling-edge head register of the first   leave a crossing unbounded
+                                              register's cell ahead of each chain,      (constrained fails). R14
+                                              which takes the tester's bit half a       (global route): bound +0.110
+                                              period after the strobe, so the path      ns, against -3.504 ns on R9's
+                                              needs no shift-mode hold delay            database; scan shift, equiv,
+                                                                                        structure and crossings pass on
+                                                                                        the stitched netlist (R14
+                                                                                        record). R18 sign-off: bound
+                                                                                        +0.101 ns, and no scan-in path
+                                                                                        among the shift hold misses.
+                                                                                        Met
 25  Shift mode: res_clk output setup          res_clk is launched on the falling edge   R8: res_clk passes; rst_n
     -0.348 ns, rst_n removal -0.132 ns        and strobed against it (S 8). Removal     removal -0.154 ns fast,
                                               is left to the repairs                    open
-26  Hold -0.300 ns at the fast corner         Hold repair on the routed wires, func     R8 sign-off: -0.094 ns fast
-                                              mode only. The shift misses are SCE pins  in func (38 endpoints),
-                                              whose clock leaf beside an SRAM arrives   -0.279 ns in shift. A
-                                              late on its routed input wire             0.30 ns scan_en and rst_n
-                                              (clkbuf_leaf_1695, 0.537 ns at the fast   margin in the shift-hold
-                                              corner), not the scan_en tree             stage stalled the repair
-                                                                                        (one pass) or added 3
-                                                                                        buffers (second pass), and
-                                                                                        was not kept. R13: func hold
-                                                                                        met; shift -2.195 ns slow on
-                                                                                        the scan-in paths (finding
-                                                                                        24). Open
-27  110 slew and 12 capacitance pins          repair_design on the routed wires, the    R8: part of the routed
-                                              channel buffers freed for sizing          repair, so not in its final
-                                                                                        database (103 and 14 pins).
-                                                                                        R10, with the repair: 37
-                                                                                        and 7 pins. R13: 22 and 7
+26  Hold -0.300 ns at the fast corner         Hold repair on the routed wires, func     R8 sign-off: -0.094 ns fast in
+                                              mode only. The shift misses are SCE pins  func (38 endpoints), -0.279 ns
+                                              whose clock leaf beside an SRAM arrives   in shift. A 0.30 ns scan_en and
+                                              late on its routed input wire             rst_n margin in the shift-hold
+                                              (clkbuf_leaf_1695, 0.537 ns at the fast   stage stalled the repair (one
+                                              corner), not the scan_en tree             pass) or added 3 buffers
+                                                                                        (second pass), and was not
+                                                                                        kept. R13: func hold met; shift
+                                                                                        -2.195 ns slow on the scan-in
+                                                                                        paths (finding 24). R18: func
+                                                                                        hold met; shift -0.407 ns fast
+                                                                                        on the scan enable fan (258
+                                                                                        endpoints), -0.205 ns slow on 5
+                                                                                        capture inputs. Open
+27  110 slew and 12 capacitance pins          repair_design on the routed wires, the    R8: part of the routed repair,
+                                              channel buffers freed for sizing          so not in its final database
+                                                                                        (103 and 14 pins). R10, with
+                                                                                        the repair: 37 and 7 pins. R13:
+                                                                                        22 and 7 pins. R18: 15 and 5
                                                                                         pins. Open
 28  Clock slew 501 ps on 8 pins               The worst pins are registers that the     R14 (global route): 104
                                               tree builder hangs on trunk nets. The     registers on 55 nets moved;
-                                              tree stage moves each to a leaf buffer    worst register clock slew
-                                              with room on the same net within 60 um,   0.150 ns slow on placement
+                                              tree stage moves each to a leaf buffer    worst register clock slew 0.150
+                                              with room on the same net within 60 um,   ns slow on placement
                                               else to a new leaf buffer beside it       parasitics, against 0.266 ns
-                                                                                        (R14 record). Open: not yet
-                                                                                        routed
+                                                                                        (R14 record). R18 sign-off:
+                                                                                        clock pin slew meets 150 ps at
+                                                                                        the typical corner. Met
 29  10 nets over the antenna ratio            Up to three rounds of diodes and          R9: 92 nets, then 7, then
                                               rerouting after the detailed route, and   1 left after the third
                                               after the routed repair                   round (308 of 200). R10:
@@ -183,45 +188,56 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
                                                                                         nets, then 2, then none;
                                                                                         antenna passes at sign-off.
                                                                                         Met
-30  Narrow Metal2 pieces on 165 trunk nets    The router draws every width-rule net at  ``make trunk_width``. Open:
-                                              the default width within about 2.8 um of  176 nets fail on R5, 183
-                                                                                        on R9, 165 on R13
+30  Narrow Metal2 pieces on 165 trunk nets    The router draws every width-rule net at  ``make trunk_width``. Open: 176
+                                              the default width within about 2.8 um of  nets fail on R5, 183 on R9, 165
+                                                                                        on R13, 164 on R18
                                               each pin. The check now joins touching
                                               narrow pieces into one chain of at most
                                               5 um
-31  Metal1 rails at 1.53 times the EM bar     The rails end at the core edge, so no     R8: IR passes. The EM check
-    at the east core edge                     rail piece carries the ring's current     on R8's currents is not yet
-                                              into the outermost strap                  run
+31  Metal1 rails at 1.53 times the EM bar     The rails end at the core edge, so no     R8: IR passes. The EM check on
+    at the east core edge                     rail piece carries the ring's current     R8's currents is not yet run.
+                                              into the outermost strap                  R13: 1.228 times the bar on 20
+                                                                                        Metal1 segments inside the
+                                                                                        core, R18: 1.040 on 5. Open
 === ========================================  ========================================  ===============================
 
 3 Findings from the routed repair run
 =====================================
 
-Reading R13's records, cell places and band fill gave findings 32 to 36. The following table gives each with its
+Reading R13's records, cell places and band fill gave findings 32 to 36, and R18's sign-off finding 37. The following table gives each with its
 fix and the run that covers it.
 
 === ========================================  ========================================  ===============================
 #   Finding (R13)                             Fix                                       Covered by
 === ========================================  ========================================  ===============================
-32  The repair on the routed wires moved      The band fill (finding 33). Freeing the   Own trials on R13's route
-    137 resized cells over 20 um, up to       neighbours of changed cells moved 498     (R16 and R17 record, section
-    392 um, among them the column line        of them instead, and taking back the      2). Open until a routed run
-    register of the worst setup path and      far sizing lost the repair (-2.798 ns),   with R17's bands
-    slew pin (212 um)                         so the legalization rule is unchanged
+32  The repair on the routed wires moved      The band fill (finding 33). Freeing the   Own trials on R13's route (R16
+    137 resized cells over 20 um, up to       neighbours of changed cells moved 498     and R17 record, section 2).
+    392 um, among them the column line        of them instead, and taking back the      R18, with R17's bands: 8 cells
+    register of the worst setup path and      far sizing lost the repair (-2.798 ns),   moved over 20 um, up to 125 um
+    slew pin (212 um)                         so the legalization rule is unchanged     (R18 record). Met
 33  Engine 1's band rows 62% filled after     Engine bands at 17% of the free height    R17 (global route): core_clk
     placement and 80% after routing, the      instead of 14%                            -0.724 ns, TNS -12.5 ns,
-    strip between the banks 90 to 100%,                                                 against -2.149 ns and
-    against 61% in the central band                                                     -566.6 ns. Open: routed in R18
+    strip between the banks 90 to 100%,                                                 against -2.149 ns and -566.6
+    against 61% in the central band                                                     ns. R18 sign-off: -0.929 ns,
+                                                                                        TNS -167.3 ns, against R13's
+                                                                                        -2.061 ns and -305.8 ns. Met
 34  Every tree leaf is an sg13g2_buf_16       Leaves of sg13g2_buf_8, back to           R16 (global route): area
-    (53,117 um2 in engine 1's band)           sg13g2_buf_16 where their sinks see       -50,153 um2, worst register
-                                              over 0.12 ns                              clock slew 0.166 ns slow in
-                                                                                        R17. Open: routed in R18
-35  In shift mode the capture tree takes      The test clock multiplexers take clk      R16 (global route): FIFO
-    clk from a core leaf, so the FIFO         from the core tree's first branch net     inputs +1.965 ns, against
-    inputs need 1.9 ns of hold delay and                                                -0.447 ns. Open: routed in
-    miss cap_clk setup (R14: -0.447 ns)                                                 R18
+    (53,117 um2 in engine 1's band)           sg13g2_buf_16 where their sinks see       -50,153 um2. R18 sign-off:
+                                              over 0.12 ns                              clock pin slew met at the
+                                                                                        typical corner. Met
+35  In shift mode the capture tree takes      The test clock multiplexers take clk      R16 (global route): FIFO inputs
+    clk from a core leaf, so the FIFO         from the core tree's first branch net     +1.965 ns, against -0.447 ns.
+    inputs need 1.9 ns of hold delay and                                                R18 sign-off: +1.794 ns; 5 of
+    miss cap_clk setup (R14: -0.447 ns)                                                 the inputs miss shift hold by
+                                                                                        up to 0.205 ns at the slow
+                                                                                        corner. Open
 36  Recovery paths cross 11 reset fan         Reset fan buffers that drive further      R17 (placement): recovery
-    buffers of sg13g2_buf_2 (6.8 ns)          buffers sized to sg13g2_buf_8             +2.015 ns, against -0.049 ns;
-                                                                                        +1.657 ns at global route.
-                                                                                        Open: routed in R18
+    buffers of sg13g2_buf_2 (6.8 ns)          buffers sized to sg13g2_buf_8             +2.015 ns, against -0.049 ns.
+                                                                                        R18 sign-off: +1.840 ns,
+                                                                                        against R13's -0.202 ns. Met
+37  The repair on the routed wires reads     Each corner's SPEF scaled as sign-off     Own session on R18's final
+    nominal parasitics: R18's own routed      scales it, 1.12 times the nominal         database: -0.929 ns and TNS
+    report read -0.475 ns of setup where      capacitance at the slow corner and 0.88   -167.3 ns scaled, as sign-off.
+    sign-off read -0.929 ns                   times at the fast one, in the repair and  Open: R19 repeats R18's repair
+                                              the routed reports                        with it
 === ========================================  ========================================  ===============================
