@@ -109,10 +109,13 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
 21  No setup or hold repair between the       Repair on the routed wires instead, as    R8: routed setup -1.681 ns
     tree and the routed wires                 finding 23. Repair on the global route    (own report). Open
                                               is not changed
-22  Accumulator clear reaches 128 columns     RTL copies of the clear (R7) not taken    R18: the worst setup path at
-    through about 25 cells (10.2 ns)          this round. The routed repair sizes the   sign-off, -0.929 ns from engine
-                                              fan                                       1's accumulator_clear to column
-                                                                                        111's run gate. Open
+22  Accumulator clear reaches 128 columns     RTL copies of the clear beside the        R18: the worst setup path at
+    through about 25 cells (10.2 ns)          columns, sent a cycle ahead (R7's         sign-off, -0.929 ns from engine
+                                              change, not taken then, taken after R18)  1's accumulator_clear to column
+                                                                                        111's run gate. R20 (global
+                                                                                        route): core_clk -0.245 ns, the
+                                                                                        clear no longer among the worst
+                                                                                        paths. Open: not yet routed
 23  Routed repair stops on DRT-1010           OpenRCX rewrites the wires that it        R8e: extraction alone gives
                                               extracts, and the router reads some of    DRT-1010 (43 nets); the
                                               them as diagonal. The extraction runs in  repair's reroute converges (R8

@@ -523,3 +523,9 @@ One change has been made since, for the placed timing reports of the frozen RTL 
 -2.04 ns in run R2, in the rule units' search and table fill and the labelers' merge check, lookup and first-bit
 search). It keeps the cycle count of section 9.1. Its scan netlist holds 1,875,607 um2 of cells beside the 902,677 um2 of SRAMs, 57.0% of the
 2,210 um core, inside the band, so the outline stands (run P13).
+
+A second change registers the accumulator clear inside the column accumulators, in one copy per 16 columns, from a
+clear that the pass control sends one cycle ahead. It answers the routed sign-off report of run R18, whose worst
+setup path ran from the pass control's clear register to column 111's run gate (-0.929 ns, design review finding
+22). The clear reaches the columns in the same cycle of the pass as before, so the cycle count of section 9.1 is
+kept. Its scan netlist holds 1,875,959 um2 of cells, 57.0% of the core, so the outline stands (run R20).

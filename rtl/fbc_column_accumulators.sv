@@ -7,8 +7,8 @@ module fbc_column_accumulators (
     input  logic         rst_n,
     input  logic         test_mode,
 
-    // Pass start
-    input  logic         clear,
+    // Pass start, a cycle ahead of the clear
+    input  logic         clear_next,
 
     // Unmasked fails of one row
     input  logic         fail_valid,
@@ -61,6 +61,28 @@ module fbc_column_accumulators (
     localparam distance_table_t DISTANCE_STATE = distance_table();
 
     // ------------------------------------------------------------------------
+    // Clear
+    // ------------------------------------------------------------------------
+
+    // The clear reaches the load multiplexers, gates and flags of all 128
+    // columns. It is registered here in one copy per 16 columns, so that
+    // each copy stands beside its columns and the long wire from the pass
+    // control ends in eight flops. The copies are kept, since synthesis
+    // would merge equal registers into one.
+    logic [7:0] clear_group;
+
+    for (genvar group = 0; group < 8; group++) begin : g_clear
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                clear_group[group] <= 1'b0;
+            end else begin
+                clear_group[group] <= clear_next;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Load states
     // ------------------------------------------------------------------------
 
@@ -91,7 +113,7 @@ module fbc_column_accumulators (
             run_start_over <= '0;
         end else begin
             for (int group = 0; group < 8; group++) begin
-                run_start_over[group] <= clear ? (column_run_threshold == 8'h00) : run_start_over[group];
+                run_start_over[group] <= clear_group[group] ? (column_run_threshold == 8'h00) : run_start_over[group];
             end
         end
     end
@@ -100,17 +122,18 @@ module fbc_column_accumulators (
     // Row terms
     // ------------------------------------------------------------------------
 
-    logic row_step;
-    logic row_live;
-    logic live_clk;
+    // One copy per 16 columns, from that group's clear
+    logic [7:0] row_step;
+    logic [7:0] row_live;
+    logic       live_clk;
 
-    assign row_step = fail_valid & ~clear;
-    assign row_live = row_step & ~fail_row_masked;
+    assign row_step = {8{fail_valid}} & ~clear_group;
+    assign row_live = row_step & {8{~fail_row_masked}};
 
     // Open and line flags change only at a clear or an unmasked row
     fbc_clock_gate u_live_gate (
         .clk         (clk),
-        .enable      (clear | row_live),
+        .enable      (clear_group[0] | row_live[0]),
         .test_enable (test_mode),
         .gclk        (live_clk)
     );
@@ -138,8 +161,15 @@ module fbc_column_accumulators (
         logic       run_over;
         logic       count_clk;
         logic       run_clk;
+        logic       clear;
+        logic       column_step;
+        logic       column_live;
 
-        assign fail       = row_live & fail_bits[c];
+        assign clear       = clear_group[c / 16];
+        assign column_step = row_step[c / 16];
+        assign column_live = row_live[c / 16];
+
+        assign fail       = column_live & fail_bits[c];
         assign run_start  = fail & ~open;
         assign count_end  = count_left == DISTANCE_END;
         assign run_end    = run_left == DISTANCE_END;
@@ -167,7 +197,7 @@ module fbc_column_accumulators (
         // Run distance
         fbc_clock_gate u_run_gate (
             .clk         (clk),
-            .enable      (run_start | (row_step & open & ~run_end)),
+            .enable      (run_start | (column_step & open & ~run_end)),
             .test_enable (test_mode),
             .gclk        (run_clk)
         );

@@ -363,7 +363,7 @@ module fbc_engine #(
     logic [7:0]   result_index;
     logic         result_line;
     logic         result_occupied;
-    logic         accumulator_clear;
+    logic         accumulator_clear_next;
     logic [127:0] column_line;
     logic [7:0]   column_line_count;
     logic [255:0] row_mask;
@@ -396,7 +396,7 @@ module fbc_engine #(
         .result_index         (result_index),
         .result_line          (result_line),
         .result_occupied      (result_occupied),
-        .accumulator_clear    (accumulator_clear),
+        .accumulator_clear_next (accumulator_clear_next),
         .column_line          (column_line),
         .column_line_count    (column_line_count),
         .row_mask             (row_mask),
@@ -430,7 +430,7 @@ module fbc_engine #(
         .clk                    (clk),
         .rst_n                  (rst_n),
         .test_mode              (test_mode),
-        .clear                  (accumulator_clear),
+        .clear_next             (accumulator_clear_next),
         .fail_valid             (fail_valid),
         .fail_row_masked        (fail_row_masked),
         .fail_bits              (fail_row),

@@ -31,8 +31,8 @@ module fbc_pass_control (
     input  logic         result_line,
     input  logic         result_occupied,
 
-    // Column accumulators
-    output logic         accumulator_clear,
+    // Column accumulators, the clear a cycle ahead
+    output logic         accumulator_clear_next,
     input  logic [127:0] column_line,
     input  logic [7:0]   column_line_count,
 
@@ -65,14 +65,10 @@ module fbc_pass_control (
     assign pass_decide  = active & (pass_cycle == DECIDE_CYCLE);
     assign read_address = pass_cycle[7:0];
 
-    // Registered, as it reaches every accumulator flop
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            accumulator_clear <= 1'b0;
-        end else begin
-            accumulator_clear <= active & (pass_cycle == CLEAR_CYCLE - 9'd1);
-        end
-    end
+    // Sent a cycle ahead: the accumulators register it in one copy per 16
+    // columns, placed beside them, since the clear reaches every
+    // accumulator flop
+    assign accumulator_clear_next = active & (pass_cycle == CLEAR_CYCLE - 9'd1);
 
     // ------------------------------------------------------------------------
     // Row stream

@@ -10,7 +10,7 @@ module tb_column_accumulators;
 
     logic         clk = 1'b0;
     logic         rst_n = 1'b0;
-    logic         clear = 1'b0;
+    logic         clear_next = 1'b0;
     logic         fail_valid = 1'b0;
     logic         fail_row_masked = 1'b0;
     logic [127:0] fail_bits = '0;
@@ -25,7 +25,7 @@ module tb_column_accumulators;
         .clk                    (clk),
         .rst_n                  (rst_n),
         .test_mode              (1'b0),
-        .clear                  (clear),
+        .clear_next             (clear_next),
         .fail_valid             (fail_valid),
         .fail_row_masked        (fail_row_masked),
         .fail_bits              (fail_bits),
@@ -97,10 +97,13 @@ module tb_column_accumulators;
             // One pass, with idle gaps that the clock gate must hold through.
             // Inputs change on the falling edge, as a flop-driven enable would
             // be settled there, to keep the gated clock free of races.
+            // The clear comes a cycle after clear_next, and the first row
+            // follows it
             @(negedge clk);
-            clear <= 1'b1;
+            clear_next <= 1'b1;
             @(negedge clk);
-            clear <= 1'b0;
+            clear_next <= 1'b0;
+            @(negedge clk);
             for (int r = 0; r < 256; r++) begin
                 if ($urandom_range(15) == 0) begin
                     @(negedge clk);

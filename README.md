@@ -35,6 +35,12 @@ sign-off gave -0.929 ns. Sign-off takes 1.12 times the kit's nominal capacitance
 the fast corner; scaled so, an own session read -0.929 ns on R18's database. The flow from commit 35d504a scales each
 corner's SPEF in the repair and in the routed reports (run R19 repeats R18's repair with it).
 
+The RTL after R18 registers the accumulator clear in one copy per 16 columns beside them, sent a cycle ahead by the
+pass control (specification 9.7). The bench, coverage, mutant and unit runs pass on it, and R20
+(runs/r20_clear_copies.rst) judged it on R18's flow at the global route: core_clk -0.245 ns (TNS -0.5 ns) against
+-0.724 ns, with 0 overflow. No routed run has this RTL yet, so a `make signoff` from a clean checkout builds a chip
+that differs from R18's from synthesis on.
+
 The previous whole run, R13 (runs/r13_routed_repair.rst), was R9's route with the repair on the routed wires; it
 passed routing, DRC and LVS after its reroute with every clock net drawn again.
 
@@ -127,9 +133,9 @@ These were found by reading the RTL against the specification, in the runs or by
   at the fast corner, 258 endpoints), since only the shift-hold stage on placement parasitics repairs the shift mode;
   `make eco_shift` repairs it on the routed wires but is not in the chain to the final database. The head registers
   and the test clock from the core tree's first branch removed R13's scan-in and FIFO input misses.
-- The pass control's accumulator clear reaches the 128 columns of an engine through some 25 buffers and gates, and
-  gives the worst core_clk paths (R18 -0.929 ns, R13 -2.061 ns). Copies of the clear beside the columns (R7) met
-  placement but took hold delay after the tree and did not route; they have not been tried on R18's flow.
+- The pass control's accumulator clear reached the 128 columns of an engine through some 25 buffers and gates, and
+  gave the worst core_clk paths (R18 -0.929 ns, R13 -2.061 ns). The RTL now registers it in copies beside the columns,
+  judged at the global route only (R20).
 - The repair on the global route does not repair setup or hold; the repair on the routed wires (`make eco`) does, by
   sizing and hold buffers only, and it repairs the functional mode only. Up to R18 it read nominal parasitics, 0.45
   ns better than sign-off's slow corner; from commit 35d504a it reads them scaled per corner as sign-off does. Its reroute draws every clock net with a
