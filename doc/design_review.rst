@@ -112,10 +112,12 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
 22  Accumulator clear reaches 128 columns     RTL copies of the clear beside the        R18: the worst setup path at
     through about 25 cells (10.2 ns)          columns, sent a cycle ahead (R7's         sign-off, -0.929 ns from engine
                                               change, not taken then, taken after R18)  1's accumulator_clear to column
-                                                                                        111's run gate. R20 (global
-                                                                                        route): core_clk -0.245 ns, the
-                                                                                        clear no longer among the worst
-                                                                                        paths. Open: not yet routed
+                                                                                        111's run gate. R19: the repair
+                                                                                        on scaled parasitics sized it
+                                                                                        out of the worst paths. R20
+                                                                                        (global route): core_clk -0.245
+                                                                                        ns with the RTL copies. Open:
+                                                                                        not yet routed
 23  Routed repair stops on DRT-1010           OpenRCX rewrites the wires that it        R8e: extraction alone gives
                                               extracts, and the router reads some of    DRT-1010 (43 nets); the
                                               them as diagonal. The extraction runs in  repair's reroute converges (R8
@@ -168,13 +170,14 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
                                                                                         hold met; shift -0.407 ns fast
                                                                                         on the scan enable fan (258
                                                                                         endpoints), -0.205 ns slow on 5
-                                                                                        capture inputs. Open
+                                                                                        capture inputs. R19: -0.431 ns
+                                                                                        fast (240 endpoints). Open
 27  110 slew and 12 capacitance pins          repair_design on the routed wires, the    R8: part of the routed repair,
                                               channel buffers freed for sizing          so not in its final database
                                                                                         (103 and 14 pins). R10, with
                                                                                         the repair: 37 and 7 pins. R13:
                                                                                         22 and 7 pins. R18: 15 and 5
-                                                                                        pins. Open
+                                                                                        pins. R19: 2 and 4 pins. Open
 28  Clock slew 501 ps on 8 pins               The worst pins are registers that the     R14 (global route): 104
                                               tree builder hangs on trunk nets. The     registers on 55 nets moved;
                                               tree stage moves each to a leaf buffer    worst register clock slew 0.150
@@ -193,7 +196,7 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
                                                                                         Met
 30  Narrow Metal2 pieces on 165 trunk nets    The router draws every width-rule net at  ``make trunk_width``. Open: 176
                                               the default width within about 2.8 um of  nets fail on R5, 183 on R9, 165
-                                                                                        on R13, 164 on R18
+                                                                                        on R13, 164 on R18, 163 on R19
                                               each pin. The check now joins touching
                                               narrow pieces into one chain of at most
                                               5 um
@@ -238,9 +241,11 @@ fix and the run that covers it.
     buffers of sg13g2_buf_2 (6.8 ns)          buffers sized to sg13g2_buf_8             +2.015 ns, against -0.049 ns.
                                                                                         R18 sign-off: +1.840 ns,
                                                                                         against R13's -0.202 ns. Met
-37  The repair on the routed wires reads     Each corner's SPEF scaled as sign-off     Own session on R18's final
+37  The repair on the routed wires reads      ach corner's SPEF scaled as sign-off      Own session on R18's final
     nominal parasitics: R18's own routed      scales it, 1.12 times the nominal         database: -0.929 ns and TNS
     report read -0.475 ns of setup where      capacitance at the slow corner and 0.88   -167.3 ns scaled, as sign-off.
-    sign-off read -0.929 ns                   times at the fast one, in the repair and  Open: R19 repeats R18's repair
-                                              the routed reports                        with it
+    sign-off read -0.929 ns                   times at the fast one, in the repair and  R19: the repair's own figure
+                                              the routed reports                        after its reroute, -0.839 ns
+                                                                                        and TNS -36.6 ns, is sign-
+                                                                                        off's. Met
 === ========================================  ========================================  ===============================

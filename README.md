@@ -7,7 +7,7 @@ signatures as 6-byte records on an 8-bit result port. Two analysis engines, each
 is built flat in IHP SG13G2 inside a 64-pad ring. The specification is in doc/specification.rst and the port, register
 and record definitions are in doc/interface.rst.
 
-![Routed fbc_chip, run R18 (wider engine bands, new clock leaves, repaired on the routed wires)](runs/img/routed_r18.png)
+![Routed fbc_chip, run R19 (wider engine bands, new clock leaves, repaired on scaled parasitics)](runs/img/routed_r19.png)
 
 ## Status
 
@@ -16,41 +16,41 @@ clone of commit d678ce3, from an empty build folder to the GDS with seal ring an
 mode and the own checks. Its sign-off run gave SIGNOFF OPEN (not signed off), with antenna, slack, clocks and
 electrical open.
 
-The latest whole run is R18 (runs/r18_bands_tree_routed.rst), run as `make signoff NUM_CORES=14` from commit c3d7604
-on the build folder of R17, whose stages up to the repair on the global route had the same content stamps. It takes
-the engine bands to 17% of the free height, the clock tree leaves to sg13g2_buf_8, the test clock multiplexers' clk
-input to the core tree's first branch net, and the reset fans to sg13g2_buf_8 (runs/r16_r17_bands_tree.rst). Its
-sign-off run passed 25 items, among them routing, parasitics, DRC, LVS (25 of 25), antenna, gate-level simulation (22
-of 22), equivalence, crossings, IR and clock pin slew. It ended SIGNOFF FAIL: clocks failed only because nothing
-failed under its pending row, which is removed since, and slack and electrical stay open. core_clk setup is -0.929 ns
-(655 endpoints, TNS -167.3 ns; R13 -2.061 ns), worst on the accumulator clear fan; recovery, the scan-in bound,
-cap_clk and functional hold pass; shift hold fails by 0.407 ns at the fast corner on the scan enable fan and shift
-removal by 0.108 ns; 15 slew and 5 capacitance pins remain. On R18's final database scan shift through all eight
-chains, BIST of all twelve SRAMs, the four-state run, IR, the pinout check and the floorplan check pass;
-electromigration fails on 5 Metal1 rail segments (1.040 times the bar) and the trunk-width check on 164 of 1,696
-trunk nets.
+The latest whole run is R19 (runs/r19_scaled_repair.rst): R18's route with the repair on the routed wires done again
+on parasitics scaled as sign-off scales them, run as `make signoff NUM_CORES=14` from commit 35d504a on a copy of
+R18's build folder (1 h 54 min). Its sign-off run passed 25 items, among them routing, parasitics, DRC, LVS (25 of
+25), antenna, gate-level simulation (22 of 22), equivalence, crossings, IR and clock pin slew. It ended SIGNOFF FAIL:
+clocks failed only on a pending row that its clone still held, and slack and electrical stay open. core_clk setup is
+-0.839 ns (162 endpoints, TNS -36.6 ns), worst in engine 1's labeler; recovery, the scan-in bound, cap_clk and
+functional hold pass; shift hold fails by 0.431 ns at the fast corner on the scan enable fan, and shift removal by
+0.106 ns; 2 slew and 4 capacitance pins remain. On R19's final database scan shift through all eight chains, BIST of
+all twelve SRAMs, the four-state run, IR and the pinout check pass; electromigration fails on 5 Metal1 rail segments
+(1.040 times the bar) and the trunk-width check on 163 of 1,696 trunk nets.
 
-The repair on the routed wires in R18 read nominal parasitics, and its own routed report gave -0.475 ns where
-sign-off gave -0.929 ns. Sign-off takes 1.12 times the kit's nominal capacitance at the slow corner and 0.88 times at
-the fast corner; scaled so, an own session read -0.929 ns on R18's database. The flow from commit 35d504a scales each
-corner's SPEF in the repair and in the routed reports (run R19 repeats R18's repair with it).
+R18 (runs/r18_bands_tree_routed.rst) is the routed run of the flow changes behind both: the engine bands at 17% of the
+free height, sg13g2_buf_8 clock tree leaves, the test clock multiplexers' clk input on the core tree's first branch
+net, and sg13g2_buf_8 reset fans (runs/r16_r17_bands_tree.rst). It ran as `make signoff NUM_CORES=14` from commit
+c3d7604 on R17's build folder and gave core_clk -0.929 ns at sign-off (R13 -2.061 ns). Its repair had read nominal
+parasitics and its own report -0.475 ns. Sign-off takes 1.12 times the kit's nominal capacitance at the slow corner
+and 0.88 times at the fast corner, and R19's repair, which reads them so scaled, reads sign-off's figure. The
+floorplan and pin-side check passes on R18's placement, which R19 shares.
 
-The RTL after R18 registers the accumulator clear in one copy per 16 columns beside them, sent a cycle ahead by the
+The RTL after R19 registers the accumulator clear in one copy per 16 columns beside them, sent a cycle ahead by the
 pass control (specification 9.7). The bench, coverage, mutant and unit runs pass on it, and R20
 (runs/r20_clear_copies.rst) judged it on R18's flow at the global route: core_clk -0.245 ns (TNS -0.5 ns) against
 -0.724 ns, with 0 overflow. No routed run has this RTL yet, so a `make signoff` from a clean checkout builds a chip
-that differs from R18's from synthesis on.
+that differs from R19's from synthesis on.
 
 The previous whole run, R13 (runs/r13_routed_repair.rst), was R9's route with the repair on the routed wires; it
 passed routing, DRC and LVS after its reroute with every clock net drawn again.
 
 The RTL, the reference model and the self-checking bench are complete, and all bench runs pass under the sign-off
 tool with the coverage and mutant bars met. The RTL was frozen (specification 9.7) and the outline derived from the
-scan netlist at 56%, a 2,210 um core in a 2,920 um die. One RTL change has been made since, for the placed timing
-report (run P13).
+scan netlist at 56%, a 2,210 um core in a 2,920 um die. Two RTL changes have been made since, one for the placed
+timing report (run P13) and the accumulator clear copies for R18's routed report (run R20).
 
 The following table gives the targets of the requirements against the measured results. Figures name the run that
-made them: R18 and R13 are their sign-off runs (`signoff run signoff/fbc_chip.toml -j 14 --record`, build/signoff/full) and their own checks, R9 is the release run's `signoff run signoff/fbc_chip.toml -j 12 --record` (build/signoff/full) and its own
+made them: R19, R18 and R13 are their sign-off runs (`signoff run signoff/fbc_chip.toml -j 14 --record`, build/signoff/full) and their own checks, R9 is the release run's `signoff run signoff/fbc_chip.toml -j 12 --record` (build/signoff/full) and its own
 checks, R5 the whole sign-off run of the R5 GDS, R8 the timing sign-off run on the R8 GDS, and P and R runs are
 recorded in runs/.
 
@@ -61,28 +61,28 @@ recorded in runs/.
 | Bench runs on the RTL | all pass | 16 of 16 bench items | R9 | met |
 | Coverage of lines and branches | 90% | 99.8% lines, 99.4% branches | R5 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R5 | met |
-| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R18 (R13, R9 likewise) | met |
+| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R19 (R18, R13, R9 likewise) | met |
 | Standard cells | about 33,000 (sign-off bar 99,000) | 97,628, buffers and ties aside (18,701 registers); 107,450 with them | P13, R5 `size` | planned size corrected, see specification 9.4 |
 | Utilization of the scan netlist | 56% within 2 points (specification 9.7) | 57.0% (1.876 mm2 cells, 0.903 mm2 SRAMs, 2,210 um core, 2,920 um die); 56.0% at freeze (R2) | P13, R5 | met |
 | core_clk setup, placed | WNS no worse than -0.375 ns | -0.373 ns (TNS -7.0 ns, 32 endpoints) | R5 (as R4) | met, 2 ps of margin |
-| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,338 to 2,339 flops (18,709 with a falling-edge head register on each, 5 lock-up latches), 0 and 1 through every register in 2,337 or 2,338 cycles | R18, `make scan_shift` | met |
+| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,338 to 2,339 flops (18,709 with a falling-edge head register on each, 5 lock-up latches), 0 and 1 through every register in 2,337 or 2,338 cycles | R19 (R18 likewise), `make scan_shift` | met |
 | Global route | no overflow | 0 | R17 (R18's route) | met |
-| Detailed route | no violation | 0 after the first route, three antenna rounds and the repair's reroute; sign-off routing item passes | R18 | met |
-| core_clk setup, routed, every mode | 0 | -0.929 ns (655 endpoints, TNS -167.3 ns), the accumulator clear fan; R13 -2.061 ns, R9 -3.395 ns | R18 | open |
-| Hold, routed, every mode | 0 | func met; shift -0.407 ns fast (258 endpoints) on the scan enable fan, -0.205 ns slow on 5 capture inputs; R13 -2.195 ns shift slow | R18 | open |
-| cap_clk setup, routed | 0 | +1.794 ns at sign-off (cap_data[27] to input_data[27]); R13 -0.025 ns | R18 | met |
+| Detailed route | no violation | 0 after the first route, three antenna rounds and the repair's reroute; sign-off routing item passes | R19 (R18 likewise) | met |
+| core_clk setup, routed, every mode | 0 | -0.839 ns (162 endpoints, TNS -36.6 ns), engine 1's labeler; R18 -0.929 ns, R13 -2.061 ns, R9 -3.395 ns | R19 | open |
+| Hold, routed, every mode | 0 | func met; shift -0.431 ns fast (240 endpoints) on the scan enable fan, -0.205 ns slow on 5 capture inputs; R18 -0.407 ns, R13 -2.195 ns shift slow | R19 | open |
+| cap_clk setup, routed | 0 | met at sign-off; R18 +1.794 ns, R13 -0.025 ns | R19 | met |
 | Constraints of every mode | sdc, constrained, exceptions | pass | R9 | met |
-| Clock trees, trunks at twice minimum width | every trunk piece | 164 of 1,696 trunk nets with default-width pieces beyond the 5 um pin access chains, mostly where a trunk passes a buffer pin; R13 165, R9 183 | R18, `make trunk_width` | open |
-| Antennas | clean | no net over the ratio after three rounds in the route (73 nets, 10, 2) and two in the repair (14, 2) | R18 | met |
-| DRC of the GDS | clean | clean (kit's extra rules left out) | R18 (R13, R9 likewise) | met |
-| LVS of the GDS | clean | 25 of 25 items | R18 (R13, R9 likewise) | met |
-| Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.356%, VSS 1.131% (at the workload 1.085% and 0.905%); R13 1.558% and 1.317% | R18, `make grid_reports` | met |
-| Electromigration at 1.25 times peak current | under half the LEF DC limit | VDD Metal1 rails at 1.040 times the bar on 5 segments inside the core; R13 1.228 on 20; R5 1.53 on 1,418 beside the edges | R18, `make em` | open |
-| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R18, `make bist_netlist` | met |
-| No unknown control output after reset (four-state) | none | none | R18, `make xprop` | met |
-| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF FAIL (not signed off): 25 items passed, slack and electrical open, clocks failed only on its pending row, removed since; R13 SIGNOFF FAIL, R9 SIGNOFF OPEN | R18 | open |
+| Clock trees, trunks at twice minimum width | every trunk piece | 163 of 1,696 trunk nets with default-width pieces beyond the 5 um pin access chains, mostly where a trunk passes a buffer pin; R13 165, R9 183 | R19, `make trunk_width` | open |
+| Antennas | clean | no net over the ratio after three rounds in the route (73 nets, 10, 2) and two in the repair (25, 2) | R19 | met |
+| DRC of the GDS | clean | clean (kit's extra rules left out) | R19 (R18, R13, R9 likewise) | met |
+| LVS of the GDS | clean | 25 of 25 items | R19 (R18, R13, R9 likewise) | met |
+| Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.356%, VSS 1.132% (at the workload 1.085% and 0.906%); R13 1.558% and 1.317% | R19, `make grid_reports` | met |
+| Electromigration at 1.25 times peak current | under half the LEF DC limit | VDD Metal1 rails at 1.040 times the bar on 5 segments inside the core; R13 1.228 on 20; R5 1.53 on 1,418 beside the edges | R19 (R18 likewise), `make em` | open |
+| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R19, `make bist_netlist` | met |
+| No unknown control output after reset (four-state) | none | none | R19, `make xprop` | met |
+| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF FAIL (not signed off): 25 items passed, slack and electrical open, clocks failed only on a pending row, removed since; R18 and R13 SIGNOFF FAIL, R9 SIGNOFF OPEN | R19 | open |
 
-R18's `make signoff NUM_CORES=14` took 3 h 6 min from the detailed route on: 80 min of detailed routing with three
+R19's `make signoff NUM_CORES=14` took 1 h 54 min from the repair on the routed wires on. R18's took 3 h 6 min from the detailed route on: 80 min of detailed routing with three
 antenna rounds, 39 min of repair on the routed wires, the GDS, about 45 min of sign-off run and the own checks. R17's stages
 before it ran at 3 and 2 threads in about 55 min. R9 ran commit d678ce3 from a clean clone and an empty build folder as one `make signoff NUM_CORES=12`: 4 h 16 min to
 the GDS (2 h 01 min of detailed routing and 1 h 29 min of antenna rounds) and 46 min of sign-off run; the whole
@@ -129,16 +129,17 @@ These were found by reading the RTL against the specification, in the runs or by
 - The clock trees reach the SRAM clock pins up to 2.99 ns before the last registers (R3; 3.45 ns in R2).
 - The channels beside bank 1 and the cluster rows are kept for wires by taking their rows out, so the engine band's
   cells stand at a minimum density of 0.75 in global placement (R4).
-- In shift mode the scan enable fan and five capture inputs into the FIFO miss hold on the routed wires (R18: -0.407 ns
-  at the fast corner, 258 endpoints), since only the shift-hold stage on placement parasitics repairs the shift mode;
+- In shift mode the scan enable fan and five capture inputs into the FIFO miss hold on the routed wires (R19: -0.431 ns
+  at the fast corner, 240 endpoints), since only the shift-hold stage on placement parasitics repairs the shift mode;
   `make eco_shift` repairs it on the routed wires but is not in the chain to the final database. The head registers
   and the test clock from the core tree's first branch removed R13's scan-in and FIFO input misses.
 - The pass control's accumulator clear reached the 128 columns of an engine through some 25 buffers and gates, and
-  gave the worst core_clk paths (R18 -0.929 ns, R13 -2.061 ns). The RTL now registers it in copies beside the columns,
-  judged at the global route only (R20).
+  gave the worst core_clk paths (R18 -0.929 ns, R13 -2.061 ns). R19's repair on scaled parasitics sized it out of the
+  worst paths (-0.839 ns in the labeler), and the RTL now registers it in copies beside the columns, judged at the
+  global route only (R20).
 - The repair on the global route does not repair setup or hold; the repair on the routed wires (`make eco`) does, by
   sizing and hold buffers only, and it repairs the functional mode only. Up to R18 it read nominal parasitics, 0.45
-  ns better than sign-off's slow corner; from commit 35d504a it reads them scaled per corner as sign-off does. Its reroute draws every clock net with a
+  ns better than sign-off's slow corner; from commit 35d504a (R19) it reads them scaled per corner as sign-off does. Its reroute draws every clock net with a
   non-default rule again whole. The router of its session keeps a moved cell's supply metal at its old place, so a
   short can stay in the router's count that the sign-off routing and DRC items do not find (R13: one marker, routing
   and DRC pass); a route that would repeat the same markers is not retried.
@@ -176,7 +177,7 @@ The project needs the tools installed on the `chip` machine image, used where th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it as `make -j3 --output-sync=target ci NUM_CORES=6`): model tests, case files, unit benches, bench, coverage and mutants under `signoff`, the four-state run, the flow through placement and scan stitching, `signoff run --early`, the floorplan and placement checks, shift simulation, the scan enable trace and BIST on the synthesized netlist, each own check with its failing case. CI's run of commit c3d7604 from a fresh clone with an empty HOME passed in 879 s, beside run R18 at the lowest priority |
+| `make ci` | the test command (CI runs it as `make -j3 --output-sync=target ci NUM_CORES=6`): model tests, case files, unit benches, bench, coverage and mutants under `signoff`, the four-state run, the flow through placement and scan stitching, `signoff run --early`, the floorplan and placement checks, shift simulation, the scan enable trace and BIST on the synthesized netlist, each own check with its failing case. CI's run of commit 44f782a from a fresh clone with an empty HOME passed in 629 s |
 | `make bench` | `signoff run signoff/fbc_chip.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan and pad ring, macro placement, scan replacement, power grid, global and detailed placement |
 | `make check_floorplan` | utilization, macro orientation and keep-outs, pad sides and routing layers of the placed database |
