@@ -87,7 +87,8 @@ The own checks of ``make signoff`` ran on R18's final database (runs/excerpts/r1
 
 After the run, ``make pinout_check`` passed (64 pads against the pin plan), the floorplan and pin-side check
 (flow/check_floorplan.tcl) passed all 73 of its checks on R18's placement (utilization 57.0% of the scan netlist), and
-``make route_image`` wrote runs/img/routed_r18.png. runs/signoff.csv is from R18's sign-off run.
+``make route_image`` wrote runs/img/routed_r18.png. runs/signoff.csv was written from R18's sign-off run, and
+then from R19's.
 
 5 Reading
 ---------
