@@ -145,6 +145,9 @@ These were found by reading the RTL against the specification, in the runs or by
   and DRC pass); a route that would repeat the same markers is not retried.
 - Make targets of one build folder must not run side by side: both rewrite the content stamps and can leave one
   truncated, which reruns the stages behind it (seen in R5).
+- In R17's placement, which R18 and R19 share, the ring_clk pad drives about 1 mm of wire to its test clock
+  multiplexer with no buffer (0.634 ns of slew at the slow corner on placement parasitics). The multiplexer input is
+  not a register clock pin, and sign-off's clock slew item passes on R18 and R19.
 - The buffers beside the SRAMs are kept from setup repair, so they stay at sg13g2_buf_4 however long their nets are.
 - The electromigration check reads the via limits per cut (specification 9.6) and shares an array's current evenly
   over its cuts; uneven sharing inside an array is not modelled. The IR analysis merges abutting boxes of a layer,
