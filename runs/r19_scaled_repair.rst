@@ -80,3 +80,14 @@ runs/img/routed_r19.png. R19 shares R18's placement, whose floorplan and pin-sid
 With the parasitics scaled, the repair's own figure is sign-off's, and setup TNS fell from -167.3 ns to -36.6 ns.
 The worst paths are now engine 1's labeler lookups in the central band, which the RTL after R19 does not change. The
 shift hold misses on the scan enable fan remain, since no stage repairs the shift mode on the routed wires.
+
+5 Trial of the shift-mode repair
+--------------------------------
+
+``make eco_shift`` (the shift mode's hold repair on the routed wires, outside the chain to the final database) was
+started on R19's repaired database at 14 threads and stopped in its legalization, 10 minutes in, to land before the
+end of the session. On the scaled wires it found 950 shift-mode endpoints under hold, worst -0.452 ns at a scan enable
+pin. Two hold buffers took the worst to -0.205 ns and four to -0.101 ns (TNS -27.2 ns to -1.6 ns). It stalled there
+on rst_n's removal into the core reset synchronizer, which hold repair does not mend. Its legalization listed all
+129,536 cells as movable, against 358 in the functional repair; the cause was not found. The stage has no routed
+result.
