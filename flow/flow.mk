@@ -197,11 +197,12 @@ $(eval $(call flow_stage,5_2_route,detail_route,$(FLOW_RESULTS)/5_1_grt_repair.o
 # non-default rule again whole, with the changed nets: R10 rerouted only
 # the changed nets and left 690 clock nets open
 $(eval $(call flow_stage,5_3_eco,eco,$(FLOW_RESULTS)/5_2_route.odb))
-$(eval $(call flow_stage,final,final,$(FLOW_RESULTS)/5_3_eco.odb))
 
-# Hold repair of the shift mode on the routed wires. Not yet a step to the
-# final database: it is judged on the functional repair's result first
+# Hold repair of the shift mode on the routed wires, with the drivers of
+# pins over a slew or capacitance limit on the extracted wires sized up,
+# and the final database from it
 $(eval $(call flow_stage,5_4_eco_shift,eco_shift,$(FLOW_RESULTS)/5_3_eco.odb))
+$(eval $(call flow_stage,final,final,$(FLOW_RESULTS)/5_4_eco_shift.odb))
 
 channel_buffers: $(FLOW_RESULTS)/3_4_channel_buffers.odb
 cts:          $(FLOW_RESULTS)/4_1_cts.odb

@@ -402,3 +402,124 @@ proc cell_state {} {
     }
     return $state
 }
+
+# The resizer's repair_design reads no extracted parasitics on a routed
+# database (EST-0027: it falls back to wire loads), so a few pins that the
+# extracted wires put over a slew or capacitance limit are left by it (R19:
+# the A_MEN pins of two bitmap SRAMs at 0.677 ns of 0.595, and four column
+# line flops at up to 348 fF of 300). Here the timer, on the extracted wires
+# of the given corner, lists the pins over a limit; the driver of each such
+# net is sized up to the next drive strength of its family, and so is the
+# driver of each of its inputs whose slew is over the limit too (the A_MEN
+# nets of R19 were fed by an sg13g2_inv_1 with 1.69 ns on 270 fF). The
+# drivers of pads and SRAMs and dont_touch cells are left. Each round reads
+# the timer again, at most the given number of rounds. A listed pin that is
+# not found is an error. It returns the number of cells sized.
+proc electrical_violators {corner report} {
+    report_check_types -max_slew -max_capacitance -violators -corner $corner > $report
+    set source [open $report]
+    set pins [dict create]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\s*(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+\(VIOLATED\)} $line -> pin limit]} {
+            dict set pins $pin $limit
+        }
+    }
+    close $source
+    return $pins
+}
+
+proc db_iterm_of {pin_name} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        set pin [sta::find_pin [string map {[ \\[ ] \\]} $pin_name]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "electrical: pin $pin_name not found"
+    }
+    lassign [sta::sta_to_db_pin $pin] iterm bterm
+    return $iterm
+}
+
+proc net_driver {net} {
+    foreach net_iterm [$net getITerms] {
+        if {[$net_iterm isOutputSignal]} {
+            return [$net_iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc upsize_electrical {corner report rounds} {
+    set sized 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set pins [electrical_violators $corner $report.$round]
+        set drivers [dict create]
+        dict for {pin_name limit} $pins {
+            set iterm [db_iterm_of $pin_name]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                error "electrical: pin $pin_name has no net"
+            }
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            dict set drivers [$driver getName] $driver
+            # Inputs of the driver that arrive over the same limit
+            foreach input [$driver getITerms] {
+                if {[$input isOutputSignal] || ![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                    continue
+                }
+                set sta_pin [sta::find_pin [$driver getName]/[[$input getMTerm] getName]]
+                if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+                    continue
+                }
+                set slew [get_property $sta_pin slew_max]
+                if {$slew > $limit} {
+                    set upstream [net_driver [$input getNet]]
+                    if {$upstream ne "NULL"} {
+                        puts "electrical: [$driver getName] input [[$input getMTerm] getName] at $slew ns"
+                        dict set drivers [$upstream getName] $upstream
+                    }
+                }
+            }
+        }
+        set round_sized 0
+        dict for {name inst} $drivers {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isPad] || [$inst isDoNotTouch]} {
+                continue
+            }
+            if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> family strength]} {
+                puts "electrical: $name ([$master getName]) has no drive strengths"
+                continue
+            }
+            set larger NULL
+            foreach next {2 4 8 16} {
+                if {$next > $strength} {
+                    set candidate [[ord::get_db] findMaster $family$next]
+                    if {$candidate ne "NULL"} {
+                        set larger $candidate
+                        break
+                    }
+                }
+            }
+            if {$larger eq "NULL"} {
+                puts "electrical: $name ([$master getName]) has no larger size"
+                continue
+            }
+            puts "electrical: round $round: $name [$master getName] to [$larger getName]"
+            $inst swapMaster $larger
+            incr round_sized
+        }
+        puts "electrical: round $round: [dict size $pins] pins over a limit at the $corner corner, $round_sized drivers sized up"
+        incr sized $round_sized
+        if {$round_sized == 0} {
+            break
+        }
+    }
+    return $sized
+}

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_shift.tcl : hold repair of the shift mode on the routed wires
+# eco_shift.tcl : shift-mode hold and pin limits on the routed wires
 # ============================================================================
 
 # The repair on the routed wires (eco.tcl) reads the functional constraints,
@@ -10,7 +10,15 @@
 # 228 scan data pins, 117 data pins, about 40 SRAM inputs, ring_in and
 # rst_n. This stage repairs the shift mode's hold on the extracted wires and
 # routes the changed nets again. The functional mode's setup cannot be seen
-# here; the sign-off run judges it.
+# here; the sign-off run judges it. It is the last stage before the final
+# database (R19: shift hold -0.431 ns at the fast corner on 240 endpoints,
+# with this stage outside the chain).
+#
+# Before the hold repair, the drivers of the pins that the extracted wires
+# of the slow corner put over a slew or capacitance limit are sized up
+# (upsize_electrical in eco_procs.tcl), since repair_design on the routed
+# database reads wire loads and not these wires (R19: 2 SRAM enable pins
+# over the slew limit, 4 flops over the capacitance limit).
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
@@ -39,6 +47,7 @@ report_tns -min -digits 3
 
 remove_fillers
 global_route -start_incremental
+upsize_electrical slow [file join $::env(FLOW_REPORTS) eco_shift_electrical.rpt] 4
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 legalize_changed $before
 reroute_changed $before eco_shift
@@ -47,6 +56,10 @@ save_stage 5_4_eco_shift
 
 extract_stage 5_4_eco_shift [file join $::env(FLOW_REPORTS) eco_shift_rerouted.spef]
 puts "after the change"
+# The pads' board loads are among these pins; sign-off judges the pads by
+# their own limits
+puts "after the change: [dict size [electrical_violators slow [file join $::env(FLOW_REPORTS) eco_shift_electrical_after.rpt]]]\
+      pins over a slew or capacitance limit at the slow corner"
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 report_tns -min -digits 3

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-load_stage 5_3_eco
+load_stage 5_4_eco_shift
 
 global_connect
 check_placement -verbose

@@ -130,8 +130,9 @@ These were found by reading the RTL against the specification, in the runs or by
 - The channels beside bank 1 and the cluster rows are kept for wires by taking their rows out, so the engine band's
   cells stand at a minimum density of 0.75 in global placement (R4).
 - In shift mode the scan enable fan and five capture inputs into the FIFO miss hold on the routed wires (R19: -0.431 ns
-  at the fast corner, 240 endpoints), since only the shift-hold stage on placement parasitics repairs the shift mode;
-  `make eco_shift` repairs it on the routed wires but is not in the chain to the final database. The head registers
+  at the fast corner, 240 endpoints), since only the shift-hold stage on placement parasitics repaired the shift mode
+  there; `make eco_shift`, which repairs it on the routed wires, is now the last stage before the final database and
+  is judged by R21. The head registers
   and the test clock from the core tree's first branch removed R13's scan-in and FIFO input misses.
 - The pass control's accumulator clear reached the 128 columns of an engine through some 25 buffers and gates, and
   gave the worst core_clk paths (R18 -0.929 ns, R13 -2.061 ns). R19's repair on scaled parasitics sized it out of the
@@ -187,7 +188,7 @@ The project needs the tools installed on the `chip` machine image, used where th
 | `make scan_stitch scan_shift` | eight scan chains stitched after placement, and shift simulation through every chain |
 | `make scan_enable` | every scan flop's SCE traced to the scan_en pad, the proof behind the scan data bound of the at-speed modes |
 | `make channel_buffers cts shift_hold global_route grt_repair detail_route final gds` | the back-end stages: buffers beside the SRAMs on nets across them, clock trees with setup and hold repair, hold repair in shift mode, global route with antenna diodes, repair on the global route, detailed route, final database with the strap-to-ring bridges, GDS with seal ring, TopMetal fill by the kit's filler, Metal1 to Metal5 fill and Activ and GatPoly fill in tiles |
-| `make eco` | slew, setup and hold repair on the routed wires, with their parasitics extracted in a session of their own and scaled per corner as sign-off scales them, and the reroute of the changed nets and of every clock net with a non-default rule (5_3_eco.odb), which `make final` reads. `make eco_shift`: the shift mode's hold repair on the routed wires after it (5_4_eco_shift.odb), not used by `make final` |
+| `make eco` | slew, setup and hold repair on the routed wires, with their parasitics extracted in a session of their own and scaled per corner as sign-off scales them, and the reroute of the changed nets and of every clock net with a non-default rule (5_3_eco.odb). `make eco_shift`: after it, the drivers of pins that the extracted wires put over a slew or capacitance limit sized up, the shift mode's hold repair on the routed wires and the reroute of the changed nets (5_4_eco_shift.odb), which `make final` reads |
 | `make clock_groups` | clock arrival per sink group (SRAMs, clock gates, free and gated registers, lock-up latches) after the tree and on the routed wires |
 | `make pinout pinout_check` | the pad table doc/pinout.rst from the final database, and the pads held against the pin plan of specification section 5 |
 | `make views` | hand-off views from the final database into build/views: GDS, LEF abstract, netlists, Liberty and SPEF at three corners, SDC per mode (doc/views.rst) |
