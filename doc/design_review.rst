@@ -210,8 +210,8 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
 3 Findings from the routed repair run
 =====================================
 
-Reading R13's records, cell places and band fill gave findings 32 to 36, and R18's sign-off finding 37. The following table gives each with its
-fix and the run that covers it.
+Reading R13's records, cell places and band fill gave findings 32 to 36, R18's sign-off finding 37, and R19's and
+R21's runs findings 38 to 41. The following table gives each with its fix and the run that covers it.
 
 === ========================================  ========================================  ===============================
 #   Finding (R13)                             Fix                                       Covered by
@@ -241,11 +241,32 @@ fix and the run that covers it.
     buffers of sg13g2_buf_2 (6.8 ns)          buffers sized to sg13g2_buf_8             +2.015 ns, against -0.049 ns.
                                                                                         R18 sign-off: +1.840 ns,
                                                                                         against R13's -0.202 ns. Met
-37  The repair on the routed wires reads      ach corner's SPEF scaled as sign-off      Own session on R18's final
+37  The repair on the routed wires reads      Each corner's SPEF scaled as sign-off     Own session on R18's final
     nominal parasitics: R18's own routed      scales it, 1.12 times the nominal         database: -0.929 ns and TNS
     report read -0.475 ns of setup where      capacitance at the slow corner and 0.88   -167.3 ns scaled, as sign-off.
     sign-off read -0.929 ns                   times at the fast one, in the repair and  R19: the repair's own figure
                                               the routed reports                        after its reroute, -0.839 ns
                                                                                         and TNS -36.6 ns, is sign-
                                                                                         off's. Met
+38  Shift hold on the routed wires: -0.431    The shift mode's hold repair on the       R21 sign-off: shift hold -0.010
+    ns at the fast corner on 240 scan enable  routed wires (eco_shift) in the chain to  ns on 1 endpoint at the fast
+    pins, -0.205 ns slow on 5 capture         the final database                        corner, met at the typical and
+    inputs, rst_n removal -0.106 ns (R19),                                              slow corners; removal met. Open
+    since only the placement stage repaired
+    the shift mode
+39  repair_design on the routed database      The timer lists the pins over a limit on  R21 sign-off: R19's pins met; 4
+    reads wire loads (EST-0027), and left 2   the extracted wires; each driver, and     slew pins on drivers without a
+    slew and 4 capacitance pins on the        its inputs' drivers over the same limit,  larger size or over after the
+    extracted wires (R19)                     go one size up (eco_shift)                reroute, 1 at the fast corner,
+                                                                                        1 capacitance pin. Open
+40  The shift-mode repair does not see the    None yet. The repair must read the        R21 sign-off setup reports:
+    scan-in bound of the functional and BIST  bound, or keep its delay cells off the    chain 2 at -0.416 ns. Open
+    modes, and put a delay cell on the pad    shared pad segment
+    segment that chain 2's scan-in shares
+    with a capture input
+41  The worst labeler path passes an          None yet. Buffering on the routed         R21 sign-off: -0.633 ns, TNS
+    sg13g2_nand3_1 on 126 fF (1.4 ns) and an  database, or timing the placement and     -11.4 ns. Open
+    sg13g2_nand4_1, which have no larger      global route at the slow corner's 1.12
+    size; setup fell 0.95 ns from the global  times capacitance
+    route to the routed wires
 === ========================================  ========================================  ===============================

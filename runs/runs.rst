@@ -100,14 +100,19 @@ R19    R18's route, repair on the routed wires   GDS, sign-off    -0.839      -3
 R20    R18's flow with the accumulator clear in  global route     -0.245      -0.5         -0.380      0         -      3,260,555
        copies beside the columns (commit         (stopped)
        0ea237e's flow)
+R21    full run from the RTL with the clear      GDS, sign-off    -0.633      -11.4        -0.010      0         0      3,276,204
+       copies, the shift-mode repair on the      (SIGNOFF OPEN:
+       routed wires in the chain and pin limits  slack,
+       sized on the extracted wires (commit      electrical)
+       669145e)
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
 the tree. R2's, R3's, R4's and R7's figures are from their placement (build/flow/reports/place_timing.rpt). R5's are
 the sign-off run's on the routed GDS (all corners, every mode), R8's those of its timing sign-off run with the design
 area after the repair on the global route, R8e's those of the repair's own estimate on the first route's wires before
-its reroute, with the violations left when the reroute was stopped (R11 and R12 likewise: R11 one short to VSS, counted at each of its four markers, R12 that short and one beside it), R9's, R10's, R13's, R18's and R19's those of their whole sign-off runs (hold the worst of all
-modes, for R9, R18 and R19 shift at the fast corner, for R10 and R13 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10, R13, R18 and R19: after the repair on the routed wires; R13's DRC column counts the sign-off routing item's violations), and R6's, R14's to R17's and R20's are the worst setup and hold of all groups on
+its reroute, with the violations left when the reroute was stopped (R11 and R12 likewise: R11 one short to VSS, counted at each of its four markers, R12 that short and one beside it), R9's, R10's, R13's, R18's, R19's and R21's those of their whole sign-off runs (hold the worst of all
+modes, for R9, R18, R19 and R21 shift at the fast corner, for R10 and R13 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10, R13, R18 and R19: after the repair on the routed wires, R21 after the shift-mode repair on them; R13's DRC column counts the sign-off routing item's violations), and R6's, R14's to R17's and R20's are the worst setup and hold of all groups on
 the global route's parasitics after the route repair (R14: both corners in one session). R5 to R7 give the design area after the shift-hold stage, R5
 that of its final database, R14 to R17 and R20 that after the route repair. Area is the placed design area (cells and SRAMs) from the detailed placement log.
 
@@ -157,12 +162,15 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
   its sign-off run and own checks.
 - r20_clear_copies.rst: R20, the accumulator clear registered in copies beside the columns on R18's flow, its bench,
   coverage and mutant runs, to the repair on the global route.
+- r21_shift_repair_chain.rst: R21, a full run from the RTL with the clear copies, the shift-mode repair on the
+  routed wires in the chain to the final database and the pin limits sized on the extracted wires, its sign-off
+  run and own checks.
 
 The placed layout picture, img/placed.png, was written by flow/scripts/save_image.tcl from run P7, and the routed
 picture, img/routed.png, by the same script from run R1 (``make route_image``), img/routed_r5.png from run R5 and
 img/routed_r8.png from run R8 and img/routed_r9.png from run R9, all reduced to 600 pixels, and
-img/routed_r13.png, img/routed_r18.png and img/routed_r19.png from runs R13, R18 and R19 at 1,200 pixels. Excerpts of the reports are in
+img/routed_r13.png, img/routed_r18.png, img/routed_r19.png and img/routed_r21.png from runs R13, R18, R19 and R21 at 1,200 pixels. Excerpts of the reports are in
 excerpts/, each naming its generator.
 
-runs/signoff.csv holds the main figures of run R19's sign-off run, written by ``signoff run --record``, which the
+runs/signoff.csv holds the main figures of run R21's sign-off run, written by ``signoff run --record``, which the
 check 'record' compares later runs with.

@@ -7,7 +7,7 @@ signatures as 6-byte records on an 8-bit result port. Two analysis engines, each
 is built flat in IHP SG13G2 inside a 64-pad ring. The specification is in doc/specification.rst and the port, register
 and record definitions are in doc/interface.rst.
 
-![Routed fbc_chip, run R19 (wider engine bands, new clock leaves, repaired on scaled parasitics)](runs/img/routed_r19.png)
+![Routed fbc_chip, run R21 (full run with the shift-mode repair on the routed wires)](runs/img/routed_r21.png)
 
 ## Status
 
@@ -16,30 +16,35 @@ clone of commit d678ce3, from an empty build folder to the GDS with seal ring an
 mode and the own checks. Its sign-off run gave SIGNOFF OPEN (not signed off), with antenna, slack, clocks and
 electrical open.
 
-The latest whole run is R19 (runs/r19_scaled_repair.rst): R18's route with the repair on the routed wires done again
-on parasitics scaled as sign-off scales them, run as `make signoff NUM_CORES=14` from commit 35d504a on a copy of
-R18's build folder (1 h 54 min). Its sign-off run passed 25 items, among them routing, parasitics, DRC, LVS (25 of
-25), antenna, gate-level simulation (22 of 22), equivalence, crossings, IR and clock pin slew. It ended SIGNOFF FAIL:
-clocks failed only on a pending row that its clone still held, and slack and electrical stay open. core_clk setup is
--0.839 ns (162 endpoints, TNS -36.6 ns), worst in engine 1's labeler; recovery, the scan-in bound, cap_clk and
-functional hold pass; shift hold fails by 0.431 ns at the fast corner on the scan enable fan, and shift removal by
-0.106 ns; 2 slew and 4 capacitance pins remain. On R19's final database scan shift through all eight chains, BIST of
-all twelve SRAMs, the four-state run, IR and the pinout check pass; electromigration fails on 5 Metal1 rail segments
-(1.040 times the bar) and the trunk-width check on 163 of 1,696 trunk nets.
+The latest whole run is R21 (runs/r21_shift_repair_chain.rst). It ran as `make signoff NUM_CORES=14` from a clean
+clone of commit 669145e and an empty build folder. The first command started at commit 702ad3c and was stopped 11 s
+into the repair on the global route; a second command at 669145e reused the unchanged stages before it. The second
+command took 3 h 52 min to the end of the own checks. R21 is the first routed run of the RTL with the accumulator
+clear registered beside the columns. It also has the shift-mode hold repair on the routed wires in the chain, and
+drivers of pins over a slew or capacitance limit sized on the extracted wires.
 
-R18 (runs/r18_bands_tree_routed.rst) is the routed run of the flow changes behind both: the engine bands at 17% of the
-free height, sg13g2_buf_8 clock tree leaves, the test clock multiplexers' clk input on the core tree's first branch
-net, and sg13g2_buf_8 reset fans (runs/r16_r17_bands_tree.rst). It ran as `make signoff NUM_CORES=14` from commit
-c3d7604 on R17's build folder and gave core_clk -0.929 ns at sign-off (R13 -2.061 ns). Its repair had read nominal
-parasitics and its own report -0.475 ns. Sign-off takes 1.12 times the kit's nominal capacitance at the slow corner
-and 0.88 times at the fast corner, and R19's repair, which reads them so scaled, reads sign-off's figure. The
-floorplan and pin-side check passes on R18's placement, which R19 shares.
+Its sign-off run gave SIGNOFF OPEN (not signed off): 26 items passed, slack and electrical open. The items that pass
+include clocks (27 of 27), routing, parasitics, DRC, LVS (25 of 25), antenna, gate-level simulation (22 of 22),
+equivalence, crossings, IR and power.
 
-The RTL after R19 registers the accumulator clear in one copy per 16 columns beside them, sent a cycle ahead by the
-pass control (specification 9.7). The bench, coverage, mutant and unit runs pass on it, and R20
-(runs/r20_clear_copies.rst) judged it on R18's flow at the global route: core_clk -0.245 ns (TNS -0.5 ns) against
--0.724 ns, with 0 overflow. No routed run has this RTL yet, so a `make signoff` from a clean checkout builds a chip
-that differs from R19's from synthesis on.
+- **core_clk setup:** -0.633 ns (36 endpoints, TNS -11.4 ns), worst in engine 0's labeler through two gates that
+  have no larger size.
+- **Shift hold:** -0.010 ns on one endpoint at the fast corner (R19: -0.431 ns on 240). Shift removal, recovery,
+  cap_clk and functional hold pass.
+- **Scan-in bound:** -0.416 ns on chain 2, in sign-off's func and mbist setup reports, against +0.101 ns in R19. The
+  shift-mode repair put a delay cell where the chain's scan-in shares its pad segment with a capture input. The slack
+  item does not list this path.
+- **Electrical:** 5 slew pins and 1 capacitance pin remain.
+- **Own checks on R21's final database:** scan shift through all eight chains, BIST of all twelve SRAMs, the
+  four-state run, IR, the pinout check and the floorplan check pass. Electromigration fails on 7 Metal1 rail segments
+  (up to 1.025 times the bar), and the trunk-width check on 151 of 1,717 trunk nets.
+
+R19 (runs/r19_scaled_repair.rst) ran R18's route with the repair on the routed wires done again on parasitics scaled
+as sign-off scales them (1.12 times the kit's nominal capacitance at the slow corner, 0.88 at the fast), and gave
+-0.839 ns. R18 (runs/r18_bands_tree_routed.rst) is the routed run of the engine bands at 17% of the free height,
+sg13g2_buf_8 clock tree leaves, the test clock multiplexers' clk input on the core tree's first branch net and
+sg13g2_buf_8 reset fans (runs/r16_r17_bands_tree.rst), and gave -0.929 ns. R20 (runs/r20_clear_copies.rst) judged
+the accumulator clear copies on R18's flow at the global route.
 
 The previous whole run, R13 (runs/r13_routed_repair.rst), was R9's route with the repair on the routed wires; it
 passed routing, DRC and LVS after its reroute with every clock net drawn again.
@@ -50,7 +55,7 @@ scan netlist at 56%, a 2,210 um core in a 2,920 um die. Two RTL changes have bee
 timing report (run P13) and the accumulator clear copies for R18's routed report (run R20).
 
 The following table gives the targets of the requirements against the measured results. Figures name the run that
-made them: R19, R18 and R13 are their sign-off runs (`signoff run signoff/fbc_chip.toml -j 14 --record`, build/signoff/full) and their own checks, R9 is the release run's `signoff run signoff/fbc_chip.toml -j 12 --record` (build/signoff/full) and its own
+made them: R21, R19, R18 and R13 are their sign-off runs (`signoff run signoff/fbc_chip.toml -j 14 --record`, build/signoff/full) and their own checks, R9 is the release run's `signoff run signoff/fbc_chip.toml -j 12 --record` (build/signoff/full) and its own
 checks, R5 the whole sign-off run of the R5 GDS, R8 the timing sign-off run on the R8 GDS, and P and R runs are
 recorded in runs/.
 
@@ -61,28 +66,29 @@ recorded in runs/.
 | Bench runs on the RTL | all pass | 16 of 16 bench items | R9 | met |
 | Coverage of lines and branches | 90% | 99.8% lines, 99.4% branches | R5 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R5 | met |
-| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R19 (R18, R13, R9 likewise) | met |
+| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R21 (R19, R18, R13, R9 likewise) | met |
 | Standard cells | about 33,000 (sign-off bar 99,000) | 97,628, buffers and ties aside (18,701 registers); 107,450 with them | P13, R5 `size` | planned size corrected, see specification 9.4 |
 | Utilization of the scan netlist | 56% within 2 points (specification 9.7) | 57.0% (1.876 mm2 cells, 0.903 mm2 SRAMs, 2,210 um core, 2,920 um die); 56.0% at freeze (R2) | P13, R5 | met |
 | core_clk setup, placed | WNS no worse than -0.375 ns | -0.373 ns (TNS -7.0 ns, 32 endpoints) | R5 (as R4) | met, 2 ps of margin |
-| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,338 to 2,339 flops (18,709 with a falling-edge head register on each, 5 lock-up latches), 0 and 1 through every register in 2,337 or 2,338 cycles | R19 (R18 likewise), `make scan_shift` | met |
-| Global route | no overflow | 0 | R17 (R18's route) | met |
-| Detailed route | no violation | 0 after the first route, three antenna rounds and the repair's reroute; sign-off routing item passes | R19 (R18 likewise) | met |
-| core_clk setup, routed, every mode | 0 | -0.839 ns (162 endpoints, TNS -36.6 ns), engine 1's labeler; R18 -0.929 ns, R13 -2.061 ns, R9 -3.395 ns | R19 | open |
-| Hold, routed, every mode | 0 | func met; shift -0.431 ns fast (240 endpoints) on the scan enable fan, -0.205 ns slow on 5 capture inputs; R18 -0.407 ns, R13 -2.195 ns shift slow | R19 | open |
-| cap_clk setup, routed | 0 | met at sign-off; R18 +1.794 ns, R13 -0.025 ns | R19 | met |
+| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,338 to 2,339 flops (18,709 with a falling-edge head register on each, 5 lock-up latches), 0 and 1 through every register in 2,337 or 2,338 cycles | R21 (R19, R18 likewise), `make scan_shift` | met |
+| Global route | no overflow | 0 | R21 (R17 likewise) | met |
+| Detailed route | no violation | 0 after the first route, the antenna rounds and both repairs' reroutes; sign-off routing item passes | R21 (R19, R18 likewise) | met |
+| core_clk setup, routed, every mode | 0 | -0.633 ns (36 endpoints, TNS -11.4 ns), engine 0's labeler; R19 -0.839 ns, R18 -0.929 ns, R13 -2.061 ns, R9 -3.395 ns | R21 | open |
+| Hold, routed, every mode | 0 | func met; shift -0.010 ns fast on 1 endpoint, typical and slow met; R19 -0.431 ns fast (240 endpoints), R18 -0.407 ns, R13 -2.195 ns shift slow | R21 | open |
+| cap_clk setup, routed | 0 | met at sign-off; R18 +1.794 ns, R13 -0.025 ns | R21 (R19 likewise) | met |
+| Scan-in bound, func and mbist | 7.5 ns from each scan-in pad | chain 2 at -0.416 ns in sign-off's setup reports (a shift-mode hold delay cell); R19 +0.101 ns | R21 | open |
 | Constraints of every mode | sdc, constrained, exceptions | pass | R9 | met |
-| Clock trees, trunks at twice minimum width | every trunk piece | 163 of 1,696 trunk nets with default-width pieces beyond the 5 um pin access chains, mostly where a trunk passes a buffer pin; R13 165, R9 183 | R19, `make trunk_width` | open |
-| Antennas | clean | no net over the ratio after three rounds in the route (73 nets, 10, 2) and two in the repair (25, 2) | R19 | met |
-| DRC of the GDS | clean | clean (kit's extra rules left out) | R19 (R18, R13, R9 likewise) | met |
-| LVS of the GDS | clean | 25 of 25 items | R19 (R18, R13, R9 likewise) | met |
-| Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.356%, VSS 1.132% (at the workload 1.085% and 0.906%); R13 1.558% and 1.317% | R19, `make grid_reports` | met |
-| Electromigration at 1.25 times peak current | under half the LEF DC limit | VDD Metal1 rails at 1.040 times the bar on 5 segments inside the core; R13 1.228 on 20; R5 1.53 on 1,418 beside the edges | R19 (R18 likewise), `make em` | open |
-| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R19, `make bist_netlist` | met |
-| No unknown control output after reset (four-state) | none | none | R19, `make xprop` | met |
-| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF FAIL (not signed off): 25 items passed, slack and electrical open, clocks failed only on a pending row, removed since; R18 and R13 SIGNOFF FAIL, R9 SIGNOFF OPEN | R19 | open |
+| Clock trees, trunks at twice minimum width | every trunk piece | 151 of 1,717 trunk nets with default-width pieces beyond the 5 um pin access chains, mostly where a trunk passes a buffer pin; R19 163, R13 165, R9 183 | R21, `make trunk_width` | open |
+| Antennas | clean | no net over the ratio after two rounds in the route (66 nets, 6), one in the repair (19) and two in the shift-mode repair (28, 2) | R21 | met |
+| DRC of the GDS | clean | clean (kit's extra rules left out) | R21 (R19, R18, R13, R9 likewise) | met |
+| LVS of the GDS | clean | 25 of 25 items | R21 (R19, R18, R13, R9 likewise) | met |
+| Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.362%, VSS 1.099% (at the workload 1.090% and 0.879%); R19 1.356% and 1.132%, R13 1.558% and 1.317% | R21, `make grid_reports` | met |
+| Electromigration at 1.25 times peak current | under half the LEF DC limit | Metal1 rails at 1.016 times the bar on 4 VDD segments and 1.025 on 3 VSS segments inside the core; R19 1.040 on 5, R13 1.228 on 20; R5 1.53 on 1,418 beside the edges | R21, `make em` | open |
+| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R21 (R19 likewise), `make bist_netlist` | met |
+| No unknown control output after reset (four-state) | none | none | R21 (R19 likewise), `make xprop` | met |
+| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 26 items passed, slack and electrical open; R19 SIGNOFF FAIL only on a stale pending row of clocks, R18 and R13 SIGNOFF FAIL, R9 SIGNOFF OPEN | R21 | open |
 
-R19's `make signoff NUM_CORES=14` took 1 h 54 min from the repair on the routed wires on. R18's took 3 h 6 min from the detailed route on: 80 min of detailed routing with three
+R21's second `make signoff NUM_CORES=14` took 3 h 52 min from the repair on the global route on: 77 min of detailed routing, 31 min of repair on the routed wires, 58 min of shift-mode repair, 7 min to the GDS and 58 min of routed reports, sign-off run and own checks; the stages before it took 18 min. R19's took 1 h 54 min from the repair on the routed wires on. R18's took 3 h 6 min from the detailed route on: 80 min of detailed routing with three
 antenna rounds, 39 min of repair on the routed wires, the GDS, about 45 min of sign-off run and the own checks. R17's stages
 before it ran at 3 and 2 threads in about 55 min. R9 ran commit d678ce3 from a clean clone and an empty build folder as one `make signoff NUM_CORES=12`: 4 h 16 min to
 the GDS (2 h 01 min of detailed routing and 1 h 29 min of antenna rounds) and 46 min of sign-off run; the whole
@@ -129,15 +135,24 @@ These were found by reading the RTL against the specification, in the runs or by
 - The clock trees reach the SRAM clock pins up to 2.99 ns before the last registers (R3; 3.45 ns in R2).
 - The channels beside bank 1 and the cluster rows are kept for wires by taking their rows out, so the engine band's
   cells stand at a minimum density of 0.75 in global placement (R4).
-- In shift mode the scan enable fan and five capture inputs into the FIFO miss hold on the routed wires (R19: -0.431 ns
-  at the fast corner, 240 endpoints), since only the shift-hold stage on placement parasitics repaired the shift mode
-  there; `make eco_shift`, which repairs it on the routed wires, is now the last stage before the final database and
-  is judged by R21. The head registers
-  and the test clock from the core tree's first branch removed R13's scan-in and FIFO input misses.
-- The pass control's accumulator clear reached the 128 columns of an engine through some 25 buffers and gates, and
-  gave the worst core_clk paths (R18 -0.929 ns, R13 -2.061 ns). R19's repair on scaled parasitics sized it out of the
-  worst paths (-0.839 ns in the labeler), and the RTL now registers it in copies beside the columns, judged at the
-  global route only (R20).
+- The shift-mode hold repair on the routed wires (`make eco_shift`) reads the shift constraints alone, so it does not
+  see the scan-in bound of the functional and BIST modes. In R21 it put a delay cell on the segment that chain 2's
+  scan-in shares with a capture input into the FIFO, ahead of their split buffer, and that bound failed by 0.416 ns.
+  One labeler scan data pin still misses shift hold by 10 ps at the fast corner (R19, without that stage: -0.431 ns
+  on 240 endpoints).
+- The resizer legalizes all cells several times during the hold repair, so the shift-mode repair moves cells that it
+  does not change (R21: 1,667 resized or moved, 33 of them over 20 um) and routes their nets again (5,917 nets,
+  58 min).
+- The sizing of drivers over a pin limit (`make eco_shift`) cannot mend a driver without a larger size, such as
+  sg13g2_o21ai_1 or a delay cell (R21: 3 slew pins on one net and 1 capacitance pin), and runs in the shift mode
+  before the reroute, so a pin can go over after it (R21: one SRAM enable pin by 4 ps, a cluster SRAM clock pin by
+  7 ps at the fast corner).
+- The worst core_clk paths are the labeler lookups from pending_column to look_label (R21 -0.633 ns). They pass an
+  sg13g2_nand3_1 on 126 fF (1.4 ns) and an sg13g2_nand4_1; neither has a larger size, and the repair on the routed
+  wires only sizes cells. The accumulator clear, registered beside the columns since R20, no longer limits.
+- The placement and global-route stages time on the kit's nominal layer values, while sign-off's slow corner takes
+  1.12 times the capacitance: R21 went from -0.245 ns at the global route to -1.195 ns on the routed wires before
+  their repair.
 - The repair on the global route does not repair setup or hold; the repair on the routed wires (`make eco`) does, by
   sizing and hold buffers only, and it repairs the functional mode only. Up to R18 it read nominal parasitics, 0.45
   ns better than sign-off's slow corner; from commit 35d504a (R19) it reads them scaled per corner as sign-off does. Its reroute draws every clock net with a
@@ -146,9 +161,9 @@ These were found by reading the RTL against the specification, in the runs or by
   and DRC pass); a route that would repeat the same markers is not retried.
 - Make targets of one build folder must not run side by side: both rewrite the content stamps and can leave one
   truncated, which reruns the stages behind it (seen in R5).
-- In R17's placement, which R18 and R19 share, the ring_clk pad drives about 1 mm of wire to its test clock
-  multiplexer with no buffer (0.634 ns of slew at the slow corner on placement parasitics). The multiplexer input is
-  not a register clock pin, and sign-off's clock slew item passes on R18 and R19.
+- The ring_clk pad drives about 1 mm of wire to its test clock multiplexer with no buffer (R17's placement: 0.634 ns
+  of slew at the slow corner on placement parasitics; R21 has the same floorplan and was not measured). The
+  multiplexer input is not a register clock pin, and sign-off's clock slew item passes on R18, R19 and R21.
 - The buffers beside the SRAMs are kept from setup repair, so they stay at sg13g2_buf_4 however long their nets are.
 - The electromigration check reads the via limits per cut (specification 9.6) and shares an array's current evenly
   over its cuts; uneven sharing inside an array is not modelled. The IR analysis merges abutting boxes of a layer,
