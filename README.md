@@ -70,7 +70,7 @@ recorded in runs/.
 | Standard cells | about 33,000 (sign-off bar 99,000) | 97,628, buffers and ties aside (18,701 registers); 107,450 with them | P13, R5 `size` | planned size corrected, see specification 9.4 |
 | Utilization of the scan netlist | 56% within 2 points (specification 9.7) | 57.0% (1.876 mm2 cells, 0.903 mm2 SRAMs, 2,210 um core, 2,920 um die); 56.0% at freeze (R2) | P13, R5 | met |
 | core_clk setup, placed | WNS no worse than -0.375 ns | -0.373 ns (TNS -7.0 ns, 32 endpoints) | R5 (as R4) | met, 2 ps of margin |
-| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,338 to 2,339 flops (18,709 with a falling-edge head register on each, 5 lock-up latches), 0 and 1 through every register in 2,337 or 2,338 cycles | R21 (R19, R18 likewise), `make scan_shift` | met |
+| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,342 to 2,343 flops (18,737 with a falling-edge head register on each, 5 lock-up latches), 0 and 1 through every register in 2,340 to 2,342 cycles | R21 (R19, R18 likewise), `make scan_shift` | met |
 | Global route | no overflow | 0 | R21 (R17 likewise) | met |
 | Detailed route | no violation | 0 after the first route, the antenna rounds and both repairs' reroutes; sign-off routing item passes | R21 (R19, R18 likewise) | met |
 | core_clk setup, routed, every mode | 0 | -0.633 ns (36 endpoints, TNS -11.4 ns), engine 0's labeler; R19 -0.839 ns, R18 -0.929 ns, R13 -2.061 ns, R9 -3.395 ns | R21 | open |
