@@ -160,3 +160,20 @@ into the FIFO, ahead of the split buffer. The scan-in path to scan_head_2 now ru
 - nets whose driver has no larger size;
 - one SRAM enable pin 4 ps over its limit after the reroute;
 - a cluster SRAM clock pin 7 ps over at the fast corner.
+
+7 Probe of the scan-in bound in the shift-mode repair
+-----------------------------------------------------
+
+After R21, the shift-mode repair was run again on R21's repaired database at 8 threads, from a scratch copy of the
+stage script. The copy adds two bounds to the shift constraints:
+- 7.5 ns to every scan data pin, as in the at-speed constraints;
+- 13.0 ns from the scan-in pads, which is the at-speed 7.5 ns moved by the shift mode's 10 ns input delay in place of
+  4.5 ns.
+
+The probe stopped after the hold repair, with nothing saved or routed. Its hold repair ended as R21's did (-0.211 ns,
+TNS -0.223 ns before the reroute). The path to scan_head_2 read +0.17 ns against the 13.0 ns bound in its own
+session. Two things were not read:
+- whether the delay cell left the shared segment;
+- how that session's figure compares with sign-off's bound.
+
+So the probe decides nothing, and the stage script on main is R21's.
