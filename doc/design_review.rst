@@ -259,11 +259,12 @@ R21's runs findings 38 to 41. The following table gives each with its fix and th
     slew and 4 capacitance pins on the        its inputs' drivers over the same limit,  larger size or over after the
     extracted wires (R19)                     go one size up (eco_shift)                reroute, 1 at the fast corner,
                                                                                         1 capacitance pin. Open
-40  The shift-mode repair does not see the    None yet. The repair must read the        R21 sign-off setup reports:
-    scan-in bound of the functional and BIST  bound, or keep its delay cells off the    chain 2 at -0.416 ns. Open
-    modes, and put a delay cell on the pad    shared pad segment
-    segment that chain 2's scan-in shares
-    with a capture input
+40  The shift-mode repair does not see the    The stage sets the at-speed bounds for    R21 sign-off setup reports:
+    scan-in bound of the functional and BIST  its repair: 7.5 ns to every scan data     chain 2 at -0.416 ns. Probe on
+    modes, and put a delay cell on the pad    pin, 13.0 ns from the tester's pads       R21's database (R21 record,
+    segment that chain 2's scan-in shares                                               section 7): no delay cell on
+    with a capture input                                                                the segment, same hold result.
+                                                                                        Not routed yet. Open
 41  The worst labeler path passes an          None yet. Buffering on the routed         R21 sign-off: -0.633 ns, TNS
     sg13g2_nand3_1 on 126 fF (1.4 ns) and an  database, or timing the placement and     -11.4 ns. Open
     sg13g2_nand4_1, which have no larger      global route at the slow corner's 1.12

@@ -140,6 +140,7 @@ scan netlist, 60.3% placed). runs/signoff.csv is from R21's sign-off run.
 ---------
 
 **Setup.** The worst core_clk path, in engine 0's labeler, loses most of its time in two gates:
+
 - An sg13g2_nand3_1 drives 126 fF at 1.706 ns of slew, 1.405 ns of delay.
 - An sg13g2_nand4_1 drives 35 fF, 0.693 ns of delay.
 
@@ -157,6 +158,7 @@ delay cell (hold23915) on the segment from cap_data[2]'s pad, which the chain's 
 into the FIFO, ahead of the split buffer. The scan-in path to scan_head_2 now runs 7.572 ns against 7.156 ns.
 
 **Pin limits.** The sizing step mended the pins that R19 left. Its new misses are:
+
 - nets whose driver has no larger size;
 - one SRAM enable pin 4 ps over its limit after the reroute;
 - a cluster SRAM clock pin 7 ps over at the fast corner.
@@ -166,14 +168,19 @@ into the FIFO, ahead of the split buffer. The scan-in path to scan_head_2 now ru
 
 After R21, the shift-mode repair was run again on R21's repaired database at 8 threads, from a scratch copy of the
 stage script. The copy adds two bounds to the shift constraints:
+
 - 7.5 ns to every scan data pin, as in the at-speed constraints;
 - 13.0 ns from the scan-in pads, which is the at-speed 7.5 ns moved by the shift mode's 10 ns input delay in place of
   4.5 ns.
 
-The probe stopped after the hold repair, with nothing saved or routed. Its hold repair ended as R21's did (-0.211 ns,
-TNS -0.223 ns before the reroute). The path to scan_head_2 read +0.17 ns against the 13.0 ns bound in its own
-session. Two things were not read:
-- whether the delay cell left the shared segment;
-- how that session's figure compares with sign-off's bound.
+The probe was run twice, each time stopped after the hold repair with nothing saved or routed. The second run also
+walked the cells from scan_head_2's scan data pin back to the pad:
 
-So the probe decides nothing, and the stage script on main is R21's.
+- **R21's final database:** pad, hold23915 (new in the shift-mode repair), hold19567, channel_buffer_0_629, the
+  split buffer.
+- **R21's repaired database before that stage:** pad, hold19567, channel_buffer_0_629, the split buffer.
+- **The probe:** the same cells as before that stage, so the repair put no delay cell on the shared segment.
+
+Its hold repair ended as R21's did: -0.211 ns, TNS -0.223 ns before the reroute. In its own session the path to
+scan_head_2 read +0.17 ns against the 13.0 ns bound. The two bounds are in the stage script on main since this record.
+No run has routed or signed off that script yet.

@@ -29,6 +29,23 @@ read_db [file join $results_dir 5_3_eco.odb]
 read_liberty_corners
 read_sdc [file join $flow_root flow constraints fbc_shift.sdc]
 source $platform_dir/setRC.tcl
+
+# The at-speed constraints bound every scan data input at 7.5 ns from its
+# launch, clock latency aside, with the capture pads at 4.5 ns of input delay
+# (fbc_at_speed.sdc), and the shift constraints do not. Read alone, they let
+# the hold repair put a delay cell on a pad segment that a chain's scan-in
+# shares with a capture input: R21's put one ahead of chain 2's split buffer,
+# and the scan-in bound failed by 0.416 ns in the functional and BIST modes.
+# The same bounds are set here for the repair: 7.5 ns to every scan data
+# pin, and from the tester's pads 13.0 ns, the 7.5 ns moved by the shift
+# mode's 10 ns of input delay in place of 4.5 ns. They are not sign-off
+# constraints; sign-off reads fbc_at_speed.sdc. A probe on R21's repaired
+# database kept that segment's cells as they were, with the same hold
+# result as R21 before the reroute (runs/r21_shift_repair_chain.rst,
+# section 7).
+set scan_data [get_pins -hierarchical */SCD]
+set_max_delay 7.5 -ignore_clock_latency -to $scan_data
+set_max_delay 13.0 -ignore_clock_latency -from [get_ports {cap_data[*] cap_valid ring_in}] -to $scan_data
 set block [ord::get_db_block]
 
 set_dont_use [concat [flow_config DONT_USE_CELLS] {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}]

@@ -21,7 +21,9 @@ clone of commit 669145e and an empty build folder. The first command started at 
 into the repair on the global route; a second command at 669145e reused the unchanged stages before it. The second
 command took 3 h 52 min to the end of the own checks. R21 is the first routed run of the RTL with the accumulator
 clear registered beside the columns. It also has the shift-mode hold repair on the routed wires in the chain, and
-drivers of pins over a slew or capacitance limit sized on the extracted wires.
+drivers of pins over a slew or capacitance limit sized on the extracted wires. Main differs from R21 only in the
+shift-mode repair's bounds for the scan-in paths, added after the run and judged by a probe (see below), and in
+records.
 
 Its sign-off run gave SIGNOFF OPEN (not signed off): 26 items passed, slack and electrical open. The items that pass
 include clocks (27 of 27), routing, parasitics, DRC, LVS (25 of 25), antenna, gate-level simulation (22 of 22),
@@ -135,11 +137,13 @@ These were found by reading the RTL against the specification, in the runs or by
 - The clock trees reach the SRAM clock pins up to 2.99 ns before the last registers (R3; 3.45 ns in R2).
 - The channels beside bank 1 and the cluster rows are kept for wires by taking their rows out, so the engine band's
   cells stand at a minimum density of 0.75 in global placement (R4).
-- The shift-mode hold repair on the routed wires (`make eco_shift`) reads the shift constraints alone, so it does not
-  see the scan-in bound of the functional and BIST modes. In R21 it put a delay cell on the segment that chain 2's
+- In R21 the shift-mode hold repair on the routed wires (`make eco_shift`) read the shift constraints alone, so it did
+  not see the scan-in bound of the functional and BIST modes. It put a delay cell on the segment that chain 2's
   scan-in shares with a capture input into the FIFO, ahead of their split buffer, and that bound failed by 0.416 ns.
-  One labeler scan data pin still misses shift hold by 10 ps at the fast corner (R19, without that stage: -0.431 ns
-  on 240 endpoints).
+  Since R21 the stage sets the at-speed bounds for its repair. A probe on R21's database kept that segment
+  unchanged with the same hold result, but no run has routed or signed off the changed stage (R21 record, section
+  7). One labeler scan data pin still misses shift hold by 10 ps at the fast corner (R19, without that stage: -0.431
+  ns on 240 endpoints).
 - The resizer legalizes all cells several times during the hold repair, so the shift-mode repair moves cells that it
   does not change (R21: 1,667 resized or moved, 33 of them over 20 um) and routes their nets again (5,917 nets,
   58 min).
