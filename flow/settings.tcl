@@ -73,6 +73,18 @@ set core_ring_spacing   3.0
 set core_ring_offset    4.0
 set top_strap_width     2.2
 set top_strap_pitch    75.6
+# The TopMetal1 straps, upright, take the supply down to the Metal1 rails,
+# so the current that a rail carries to its nearest strap grows with their
+# pitch. At 75.6 um the rails of R21 carried up to 1.025 times the
+# electromigration bar (0.180 mA in 0.44 um, at 1.25 times the workload);
+# at 60.48 um, 126 sites, each carries about 0.8 times as much. The
+# TopMetal2 straps keep top_strap_pitch. VDD and VSS straps alternate at
+# half the pitch, so a rail's end piece runs from the core edge to its own
+# net's outermost strap. At an offset of 1.2 um on the 2,209.44 um core, each
+# net has one strap within 1.2 um of one edge and one within 31.5 um of the
+# other, so no end piece is longer than about half the pitch.
+set rail_strap_pitch   60.48
+set rail_strap_offset   1.2
 set top_strap_offset   13.6
 set sram_strap_width    2.0
 set sram_strap_pitch   20.0

@@ -69,6 +69,11 @@ repair_design -slew_margin 10 -cap_margin 10
 # removal would change wires that are not taken out
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
+
+# Stages that the sizing cannot mend: a gate of one size on a long wire
+# gets a buffer beside it (buffer_weak_stages in eco_procs.tcl), where its
+# output slew at the slow corner is over 0.45 ns
+buffer_weak_stages $eco_setup_margin 2000 0.45
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 legalize_changed $before

@@ -523,3 +523,72 @@ proc upsize_electrical {corner report rounds} {
     }
     return $sized
 }
+
+# A setup path that the sizing leaves under the margin can run through a
+# gate that the library has in one size only, driving a long wire: in R21
+# an sg13g2_nand3_1 of engine 0's labeler took 1.405 ns into 126 fF (1.706
+# ns of slew), and an sg13g2_nand4_1 0.693 ns into 35 fF. The sizing cannot
+# mend such a stage, and the resizer's buffering stops on the routed
+# database (RSZ-0074). Here the timer, on the extracted wires, gives the
+# paths under the margin, up to the given number of endpoints; each driver
+# on them whose output slew is over slew_limit and whose family has no
+# larger size gets a buffer on its output net, beside it, that takes over
+# all its loads: sg13g2_buf_8 where the slew is over twice the limit,
+# sg13g2_buf_4 otherwise. Pads, SRAMs, clock nets and dont_touch cells are
+# left. It returns the number of buffers inserted.
+proc has_larger_size {master} {
+    if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> family strength]} {
+        return 0
+    }
+    foreach next {2 4 8 16} {
+        if {$next > $strength && [[ord::get_db] findMaster $family$next] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc buffer_weak_stages {margin endpoints slew_limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set stages [dict create]
+    set path_ends [find_timing_paths -path_delay max -group_path_count $endpoints \
+                       -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+    foreach path_end $path_ends {
+        set path [$path_end path]
+        foreach pin [$path pins] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            lassign [sta::sta_to_db_pin $pin] iterm bterm
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isPad] || [$inst isDoNotTouch] || [has_larger_size $master]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew > $slew_limit && ![dict exists $stages [$net getName]]} {
+                dict set stages [$net getName] [list $inst $slew [get_full_name $pin] [$pin net]]
+            }
+        }
+    }
+    puts "buffer_weak_stages: [llength $path_ends] endpoints under $margin ns, [dict size $stages] stages over $slew_limit ns"
+    set inserted 0
+    dict for {net_name stage} $stages {
+        lassign $stage inst slew pin_name sta_net
+        set cell [expr {$slew > 2.0 * $slew_limit ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+        lassign [$inst getLocation] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        puts [format "buffer_weak_stages: %s (%s) at %.3f ns: %s" $pin_name [[$inst getMaster] getName] $slew $cell]
+        insert_buffer -buffer_cell $cell -net $sta_net -location $location
+        incr inserted
+    }
+    return $inserted
+}

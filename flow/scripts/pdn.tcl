@@ -40,11 +40,12 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
 # micrometres carried current from the ring into the outermost strap, since
 # that strap's middle sits lower than the ring beside it: 1.53 times the
 # electromigration bar at the east edge and 1.42 at the west edge (R5). The
-# outermost straps stand 13.6 um and 4 um inside the edges, so the end cells
-# are fed along short rail pieces.
+# outermost upright straps of each net stand at most about half their pitch
+# inside the edges (settings.tcl), so the end cells are fed along rail
+# pieces no longer than those between straps.
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
-    -offset $top_strap_offset -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_strap_width -pitch $rail_strap_pitch \
+    -offset $rail_strap_offset -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch \
     -offset $top_strap_offset -extend_to_core_ring
 
