@@ -177,6 +177,90 @@ set trunk_register_buffers 0
 move_trunk_registers
 
 # ----------------------------------------------------------------------------
+# SRAM clock pins far from their leaf
+# ----------------------------------------------------------------------------
+
+# The tree builder clusters the SRAM clock pins with clock gates, and on
+# R21's tree engine 0's cluster SRAM took A_CLK from a leaf 563 um away
+# (A_BIST_CLK 631 um), which left that pin 7 ps over its slew limit at the
+# fast corner after routing. Each SRAM clock pin more than macro_clock_reach
+# from its leaf buffer gets a leaf buffer of its own, of the same master, on
+# the same parent net as that leaf, placed beyond the keep-out on the pin's
+# side of the SRAM, so that it takes the clock at the same tree level.
+proc separate_far_macro_clocks {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set reach [expr {round($::macro_clock_reach * $dbu)}]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set leaf NULL
+            foreach net_iterm [$net getITerms] {
+                if {[$net_iterm isOutputSignal]} {
+                    set leaf [$net_iterm getInst]
+                }
+            }
+            if {$leaf eq "NULL" || ![is_tree_buffer $leaf]} {
+                continue
+            }
+            set parent NULL
+            foreach leaf_iterm [$leaf getITerms] {
+                if {[$leaf_iterm isInputSignal] && [$leaf_iterm getNet] ne "NULL"} {
+                    set parent [$leaf_iterm getNet]
+                }
+            }
+            if {$parent eq "NULL"} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set box [$inst getBBox]
+            set gap [expr {round(($::macro_keepout + 5.0) * $dbu)}]
+            if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+                set y [expr {[$box yMin] - $gap}]
+            } else {
+                set y [expr {[$box yMax] + $gap}]
+            }
+            lassign [$leaf getLocation] lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$distance <= $reach} {
+                continue
+            }
+            incr ::macro_clock_buffers
+            set name clkbuf_macro_$::macro_clock_buffers
+            set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+            set out    [odb::dbNet_create $block clknet_macro_$::macro_clock_buffers]
+            $out setSigType CLOCK
+            foreach buffer_iterm [$buffer getITerms] {
+                if {[$buffer_iterm isInputSignal]} {
+                    $buffer_iterm connect $parent
+                } elseif {[$buffer_iterm isOutputSignal]} {
+                    $buffer_iterm connect $out
+                }
+            }
+            $iterm disconnect
+            $iterm connect $out
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            puts [format "macro clock: %s/%s was %.0f um from %s, now on %s" [$inst getName] \
+                      [[$iterm getMTerm] getName] [expr {double($distance) / $dbu}] [$leaf getName] $name]
+            incr added
+        }
+    }
+    puts "macro clock pins given a leaf buffer of their own: $added"
+}
+set macro_clock_buffers 0
+set macro_clock_reach   150.0
+separate_far_macro_clocks
+
+# ----------------------------------------------------------------------------
 # Test clock of the capture and ring trees
 # ----------------------------------------------------------------------------
 

@@ -17,7 +17,7 @@ proc extract_stage {stage spef} {
 
 # Only the new and resized cells move: all others are locked through the
 # legalization and placed again after it
-proc legalize_changed {before} {
+proc lock_unchanged {before} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
@@ -27,10 +27,19 @@ proc legalize_changed {before} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    return $locked
+}
+
+proc unlock {locked} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+}
+
+proc legalize_changed {before} {
+    set locked [lock_unchanged $before]
+    detailed_placement
+    unlock $locked
     check_placement -verbose
 
     # Cells that found no room near their old place (R8e: one moved 507 um)
@@ -411,10 +420,13 @@ proc cell_state {} {
 # of the given corner, lists the pins over a limit; the driver of each such
 # net is sized up to the next drive strength of its family, and so is the
 # driver of each of its inputs whose slew is over the limit too (the A_MEN
-# nets of R19 were fed by an sg13g2_inv_1 with 1.69 ns on 270 fF). The
-# drivers of pads and SRAMs and dont_touch cells are left. Each round reads
-# the timer again, at most the given number of rounds. A listed pin that is
-# not found is an error. It returns the number of cells sized.
+# nets of R19 were fed by an sg13g2_inv_1 with 1.69 ns on 270 fF). A
+# driver with no larger size gets an sg13g2_buf_8 beside it that drives its
+# loads (R21 left an sg13g2_o21ai_1 on a 2.55 ns net and a hold delay cell
+# on 322 fF). The drivers of pads and SRAMs, dont_touch cells and clock nets
+# are left. Each round reads the timer again, at most the given number of
+# rounds. A listed pin that is not found is an error. It returns the number
+# of cells sized or buffered.
 proc electrical_violators {corner report} {
     report_check_types -max_slew -max_capacitance -violators -corner $corner > $report
     set source [open $report]
@@ -508,7 +520,20 @@ proc upsize_electrical {corner report rounds} {
                 }
             }
             if {$larger eq "NULL"} {
-                puts "electrical: $name ([$master getName]) has no larger size"
+                # No larger size: a buffer beside it drives its loads
+                set out NULL
+                foreach out_iterm [$inst getITerms] {
+                    if {[$out_iterm isOutputSignal] && [$out_iterm getNet] ne "NULL"} {
+                        set out [$out_iterm getNet]
+                    }
+                }
+                if {$out eq "NULL" || [$out getSigType] ne "SIGNAL" || [$out isDoNotTouch]} {
+                    puts "electrical: $name ([$master getName]) has no larger size and no signal net to buffer"
+                    continue
+                }
+                set buffer [buffer_after_driver $inst [$out getName] sg13g2_buf_8]
+                puts "electrical: round $round: $name [$master getName] has no larger size, [$buffer getName] drives its loads"
+                incr round_sized
                 continue
             }
             puts "electrical: round $round: $name [$master getName] to [$larger getName]"
@@ -536,6 +561,50 @@ proc upsize_electrical {corner report rounds} {
 # all its loads: sg13g2_buf_8 where the slew is over twice the limit,
 # sg13g2_buf_4 otherwise. Pads, SRAMs, clock nets and dont_touch cells are
 # left. It returns the number of buffers inserted.
+# A buffer of the given master beside the driver inst takes over every load
+# of its output net. It is made in the database itself, since the resizer's
+# insert_buffer stops with a segmentation fault in its naming of the new
+# cell on this database (own trial on R21's route). It returns the buffer.
+set ::eco_buffers 0
+proc buffer_after_driver {inst net_name cell} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "buffer_after_driver: no net $net_name"
+    }
+    # The next number that no cell or net of an earlier stage holds
+    while 1 {
+        incr ::eco_buffers
+        set name eco_buffer_$::eco_buffers
+        set out_name eco_buffer_net_$::eco_buffers
+        if {[$block findInst $name] eq "NULL" && [$block findNet $out_name] eq "NULL"} {
+            break
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set out [odb::dbNet_create $block $out_name]
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $out
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $out
+    }
+    foreach buffer_iterm [$buffer getITerms] {
+        if {[$buffer_iterm isInputSignal]} {
+            $buffer_iterm connect $net
+        } elseif {[$buffer_iterm isOutputSignal]} {
+            $buffer_iterm connect $out
+        }
+    }
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 proc has_larger_size {master} {
     if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> family strength]} {
         return 0
@@ -550,7 +619,6 @@ proc has_larger_size {master} {
 
 proc buffer_weak_stages {margin endpoints slew_limit} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set stages [dict create]
     set path_ends [find_timing_paths -path_delay max -group_path_count $endpoints \
                        -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
@@ -575,19 +643,17 @@ proc buffer_weak_stages {margin endpoints slew_limit} {
             }
             set slew [get_property $pin slew_max]
             if {$slew > $slew_limit && ![dict exists $stages [$net getName]]} {
-                dict set stages [$net getName] [list $inst $slew [get_full_name $pin] [$pin net]]
+                dict set stages [$net getName] [list $inst $slew [get_full_name $pin]]
             }
         }
     }
     puts "buffer_weak_stages: [llength $path_ends] endpoints under $margin ns, [dict size $stages] stages over $slew_limit ns"
     set inserted 0
     dict for {net_name stage} $stages {
-        lassign $stage inst slew pin_name sta_net
+        lassign $stage inst slew pin_name
         set cell [expr {$slew > 2.0 * $slew_limit ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-        lassign [$inst getLocation] x y
-        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         puts [format "buffer_weak_stages: %s (%s) at %.3f ns: %s" $pin_name [[$inst getMaster] getName] $slew $cell]
-        insert_buffer -buffer_cell $cell -net $sta_net -location $location
+        buffer_after_driver $inst $net_name $cell
         incr inserted
     }
     return $inserted

@@ -65,7 +65,15 @@ report_tns -min -digits 3
 remove_fillers
 global_route -start_incremental
 upsize_electrical slow [file join $::env(FLOW_REPORTS) eco_shift_electrical.rpt] 4
+upsize_electrical fast [file join $::env(FLOW_REPORTS) eco_shift_electrical_fast.rpt] 2
+
+# In this version the resizer legalizes all cells during the hold repair: in
+# R21 it left 1,667 cells resized or moved and 5,917 nets to route again for
+# 433 new cells. The cells that the stage has not changed are locked through
+# the repair, so that only its new cells are placed.
+set locked [lock_unchanged $before]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+unlock $locked
 legalize_changed $before
 reroute_changed $before eco_shift
 
