@@ -461,6 +461,7 @@ proc net_driver {net} {
     return NULL
 }
 
+set ::buffered_drivers [dict create]
 proc upsize_electrical {corner report rounds} {
     set sized 0
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -520,7 +521,14 @@ proc upsize_electrical {corner report rounds} {
                 }
             }
             if {$larger eq "NULL"} {
-                # No larger size: a buffer beside it drives its loads
+                # No larger size: a buffer beside it drives its loads. The
+                # net from the driver to that buffer keeps its extracted
+                # wire in the timer until the reroute, so its input is
+                # listed again in the next round; a driver is buffered once
+                if {[dict exists $::buffered_drivers $name]} {
+                    continue
+                }
+                dict set ::buffered_drivers $name 1
                 set out NULL
                 foreach out_iterm [$inst getITerms] {
                     if {[$out_iterm isOutputSignal] && [$out_iterm getNet] ne "NULL"} {
