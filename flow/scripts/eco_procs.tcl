@@ -36,8 +36,50 @@ proc unlock {locked} {
     }
 }
 
-proc legalize_changed {before} {
+# With free_um above 0, each resized cell goes back to its old place, and
+# the locked cells within free_um of it are freed too, so that the legalizer
+# makes room for it there instead of moving it far (the shift-mode repair's
+# probe on R21's database, with every other cell locked, moved three column
+# line flops sized up for their loads 62 to 126 um).
+proc legalize_changed {before {free_um 0}} {
     set locked [lock_unchanged $before]
+    if {$free_um > 0} {
+        set block [ord::get_db_block]
+        set reach [expr {round($free_um * [$block getDbUnitsPerMicron])}]
+        set resized {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+                lassign [lrange [dict get $before $name] 1 2] x y
+                if {[$inst getPlacementStatus] ne "PLACED"} {
+                    continue
+                }
+                $inst setLocation $x $y
+                lappend resized [list $x $y]
+            }
+        }
+        set still_locked {}
+        set freed 0
+        foreach inst $locked {
+            lassign [$inst getLocation] x y
+            set near 0
+            foreach point $resized {
+                lassign $point rx ry
+                if {abs($x - $rx) <= $reach && abs($y - $ry) <= $reach} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                $inst setPlacementStatus PLACED
+                incr freed
+            } else {
+                lappend still_locked $inst
+            }
+        }
+        set locked $still_locked
+        puts "legalize: [llength $resized] resized cells at their old places, $freed cells within $free_um um of them freed"
+    }
     detailed_placement
     unlock $locked
     check_placement -verbose

@@ -67,14 +67,19 @@ global_route -start_incremental
 upsize_electrical slow [file join $::env(FLOW_REPORTS) eco_shift_electrical.rpt] 4
 upsize_electrical fast [file join $::env(FLOW_REPORTS) eco_shift_electrical_fast.rpt] 2
 
+# The sized cells are legalized at their places, with their neighbours
+# within 10 um free to make room, and the new buffers beside their drivers
+legalize_changed $before 10.0
+
 # In this version the resizer legalizes all cells during the hold repair: in
 # R21 it left 1,667 cells resized or moved and 5,917 nets to route again for
-# 433 new cells. The cells that the stage has not changed are locked through
-# the repair, so that only its new cells are placed.
-set locked [lock_unchanged $before]
+# 433 new cells. The cells are locked through the repair, so that only its
+# new cells are placed.
+set sized [cell_state]
+set locked [lock_unchanged $sized]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 unlock $locked
-legalize_changed $before
+legalize_changed $sized
 reroute_changed $before eco_shift
 
 save_stage 5_4_eco_shift
