@@ -76,7 +76,10 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer
 buffer_weak_stages $eco_setup_margin 2000 0.45
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
-legalize_changed $before
+# Each sized cell is legalized at its place, with its neighbours within
+# 10 um free to make room (R21: 16 sized cells moved over 20 um, up to 131
+# um, with every other cell locked)
+legalize_changed $before 10.0
 
 reroute_changed $before eco
 
