@@ -72,8 +72,20 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer
 
 # Stages that the sizing cannot mend: a gate of one size on a long wire
 # gets a buffer beside it (buffer_weak_stages in eco_procs.tcl), where its
-# output slew at the slow corner is over 0.45 ns
-buffer_weak_stages $eco_setup_margin 2000 0.45
+# output slew at the slow corner is over 0.45 ns, on paths within 0.3 ns of
+# failing. The probe on R21's route took paths within the setup margin of
+# 0.1 ns: 13 buffers, and setup went from -0.628 ns (R21 after the reroute)
+# to -0.313 ns (TNS -0.5 ns), but a path at -0.182 ns after the reroute ran
+# through an sg13g2_nand3_1 at 0.66 ns of slew that was not under the
+# margin before it.
+buffer_weak_stages 0.3 2000 0.45
+
+# repair_design reads wire loads here (EST-0027), so the pins that the
+# extracted wires put over a limit are taken from the timer as in the
+# shift-mode repair (upsize_electrical in eco_procs.tcl). The probe on R21's
+# route left an sg13g2_o21ai_1 on 185 fF with 2.74 ns of slew on the worst
+# path after the reroute (-0.313 ns).
+upsize_electrical slow [file join $::env(FLOW_REPORTS) eco_electrical.rpt] 2
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 # Each sized cell is legalized at its place, with its neighbours within

@@ -704,6 +704,7 @@ proc buffer_weak_stages {margin endpoints slew_limit} {
         set cell [expr {$slew > 2.0 * $slew_limit ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
         puts [format "buffer_weak_stages: %s (%s) at %.3f ns: %s" $pin_name [[$inst getMaster] getName] $slew $cell]
         buffer_after_driver $inst $net_name $cell
+        dict set ::buffered_drivers [$inst getName] 1
         incr inserted
     }
     return $inserted
