@@ -211,7 +211,7 @@ with its fix and the run that covers it. Runs are described in the *fbc_chip Run
 =====================================
 
 Reading R13's records, cell places and band fill gave findings 32 to 36, R18's sign-off finding 37, and R19's and
-R21's runs findings 38 to 41. The following table gives each with its fix and the run that covers it.
+R21's runs findings 38 to 41, and R21's sign-off with the probes on its databases findings 42 to 45. The following table gives each with its fix and the run that covers it.
 
 === ========================================  ========================================  ===============================
 #   Finding (R13)                             Fix                                       Covered by
@@ -270,4 +270,22 @@ R21's runs findings 38 to 41. The following table gives each with its fix and th
     sg13g2_nand4_1, which have no larger      global route at the slow corner's 1.12
     size; setup fell 0.95 ns from the global  times capacitance
     route to the routed wires
+42  Engine 0's cluster SRAM clock pin at      A leaf buffer of its own, of the leaf's   R23 (tree): 7 pins, worst 585
+    0.387 ns of slew at the fast corner       cell, for each SRAM clock pin over 150    um from its leaf; setup and
+    (R21), on a leaf net that runs to pins    um from its leaf, on the leaf's parent    hold after the tree's repair
+    up to 585 um away                         net beside the SRAM                       unchanged. Open
+43  Drivers without a larger size stay over   Weak stages on paths within 0.3 ns of     Probe on R21's route (margin
+    a slew limit and slow the worst paths     failing, and drivers of pins over a       0.1 ns): -0.313 ns after the
+    (R21: the nand3_1 of finding 41, an       limit that have no larger size, get a     reroute, against -0.628 ns.
+    o21ai_1 at 2.552 ns of slew)              buffer after the driver in the routed     R23 (cut off): 82 weak-stage
+                                              repair; one buffer a driver per stage     buffers, 17 drivers of 48 pins.
+                                                                                        Open
+44  The routed repairs' legalization moves    Resized cells legalized at their own      Probes on R21's databases: 3
+    resized cells and their neighbours far    places with the cells within 10 um        cells over 20 um (up to 68 um)
+    (R21: 16 cells over 20 um, up to 131      freed; in the shift-mode repair every     in the routed repair, 7 moved
+    um; 1,667 cells resized or moved in the   cell locked through the hold repair       and none over 20 um in the
+    shift-mode repair)                                                                  shift-mode repair. Open
+45  Metal1 rails at 1.025 times the EM bar    TopMetal1 straps at 60.48 um (0.8 times   Grid trial on R21's floorplan:
+    inside the core (R21)                     75.6 um), offset 1.2 um, so each rail     39 and 39 straps, all
+                                              carries less current between straps       connected. Open
 === ========================================  ========================================  ===============================

@@ -105,6 +105,14 @@ R21    full run from the RTL with the clear      GDS, sign-off    -0.633      -1
        routed wires in the chain and pin limits  slack,
        sized on the extracted wires (commit      electrical)
        669145e)
+R22    R21's build from the shift-mode repair    shift-mode       -           -            -           -         -      -
+       with the at-speed bounds set (commit      repair
+       3dd58f0)                                  (stopped)
+R23    far SRAM clock pins on own leaves, rails  shift-mode       -1.324      -72.4        -0.100      0         0      -
+       at 60.48 um, weak stages buffered and     repair (cut
+       sized cells legalized in place in the     off by the
+       routed repairs (commits 0e9b35d to        machine's
+       1815934)                                  shutdown)
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
@@ -114,7 +122,8 @@ area after the repair on the global route, R8e's those of the repair's own estim
 its reroute, with the violations left when the reroute was stopped (R11 and R12 likewise: R11 one short to VSS, counted at each of its four markers, R12 that short and one beside it), R9's, R10's, R13's, R18's, R19's and R21's those of their whole sign-off runs (hold the worst of all
 modes, for R9, R18, R19 and R21 shift at the fast corner, for R10 and R13 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10, R13, R18 and R19: after the repair on the routed wires, R21 after the shift-mode repair on them; R13's DRC column counts the sign-off routing item's violations), and R6's, R14's to R17's and R20's are the worst setup and hold of all groups on
 the global route's parasitics after the route repair (R14: both corners in one session). R5 to R7 give the design area after the shift-hold stage, R5
-that of its final database, R14 to R17 and R20 that after the route repair. Area is the placed design area (cells and SRAMs) from the detailed placement log.
+that of its final database, R14 to R17 and R20 that after the route repair. R23's figures are those of the routed
+repair's own extraction before its repair. Area is the placed design area (cells and SRAMs) from the detailed placement log.
 
 2 Records
 =========
@@ -165,6 +174,9 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
 - r21_shift_repair_chain.rst: R21, a full run from the RTL with the clear copies, the shift-mode repair on the
   routed wires in the chain to the final database and the pin limits sized on the extracted wires, its sign-off
   run and own checks.
+- r24_weak_stages.rst: R22 to R24, the far SRAM clock pins on leaves of their own, the TopMetal1 straps at 60.48
+  um, weak stages buffered and sized cells legalized in place in the routed repairs, the probes on R21's
+  databases, R22 stopped, R23 cut off, and R24.
 
 The placed layout picture, img/placed.png, was written by flow/scripts/save_image.tcl from run P7, and the routed
 picture, img/routed.png, by the same script from run R1 (``make route_image``), img/routed_r5.png from run R5 and

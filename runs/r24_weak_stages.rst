@@ -1,0 +1,107 @@
+R22 to R24: weak stages buffered, far SRAM clock pins, legalization of sized cells, rail straps
+=============================================================================================
+
+R21 left five items open (R21 record, section 6): the labeler's weak stages on the worst setup paths, electrical pins
+on drivers that have no larger size, the cluster SRAM's clock pin slew at the fast corner, the Metal1 rails at 1.025
+times the electromigration bar, and the trunk width. The changes below address the first four; the trunk width is
+unchanged. Each was judged on R21's databases by a probe in a copy of the flow before it went into a run.
+
+1 Changes
+---------
+
+=========  ==============================================================================================
+Commit     Change
+=========  ==============================================================================================
+3dd58f0    The shift-mode repair sets the at-speed scan data bounds before its hold repair (R21 record,
+           section 7).
+0e9b35d    Grid: the TopMetal1 straps at a pitch of 60.48 um (0.8 times 75.6) and an offset of 1.2 um;
+           TopMetal2 keeps 75.6 um. The routed repair buffers a driver that has no larger size where its
+           slew is over 0.45 ns on a path within the setup margin.
+7cdae76    Clock tree: an SRAM clock pin over 150 um from its leaf buffer gets a leaf buffer of its own, of
+           the leaf's cell, on the leaf's parent net, placed just beyond the SRAM's keep-out on its pin side.
+           The repairs' buffers are made in the database, since the resizer's insert_buffer crashes here
+           (in the naming of the new instance).
+cc7d54c    A driver is buffered once per stage: the net to the new buffer keeps its extracted wire until
+           the reroute, so the timer goes on seeing the old load.
+44b4097    Shift-mode repair: sized cells legalized at their own places with the cells within 10 um freed,
+           then every cell locked through the hold repair, so that only the new delay cells are placed.
+f7c6376    Routed repair: sized cells legalized the same way.
+1815934    Routed repair: after sizing, weak stages are buffered on the paths within 0.3 ns of failing, and
+           the pins over a slew or capacitance limit on the extracted wires are sized or buffered, before
+           the hold repair.
+=========  ==============================================================================================
+
+2 Probes on R21's databases
+---------------------------
+
+Each probe ran a copy of the flow's scripts on a copy of R21's database at 4 threads, beside the runs.
+
+=====================================================  ==========================  ==========================
+Probe                                                  R21                         Probe
+=====================================================  ==========================  ==========================
+Grid at 60.48 um on TopMetal1 (pdn only)               39 and 39 straps at 75.6    39 VDD and 39 VSS straps;
+                                                                                   4 PDN-0110 warnings (no
+                                                                                   TopVia2 on a 1.64 um SRAM
+                                                                                   grid stub at x 2,376.4);
+                                                                                   PSM-0040: all connected
+Far SRAM clock pins on R21's placement                 worst pin 585 um from its   7 pins with a leaf buffer
+                                                       leaf                        of their own; setup and
+                                                                                   hold after the tree's
+                                                                                   repair unchanged (-0.249
+                                                                                   ns, +0.010 ns)
+Shift-mode repair on R21's repaired database, cells    1,667 cells resized or      7 cells moved, none over
+legalized in place and locked through hold repair      moved                       20 um
+Routed repair, legalization in place                   16 cells over 20 um (up     3 over 20 um (up to 68
+                                                       to 77 um)                   um), 492 moved in all
+Routed repair with weak stages buffered (margin 0.1    -0.628 ns, TNS -10.0 ns     -0.313 ns, TNS -0.515 ns;
+ns, 13 buffers) on R21's route, after the reroute      after the reroute           hold -0.022 ns
+=====================================================  ==========================  ==========================
+
+In the last probe the worst path then ran through an sg13g2_o21ai_1 in engine 1's bitmap buffer on 185 fF at 2.74 ns
+of slew (bank read data bit 27 to a channel buffer), and engine 0's select gate (GATE, -0.182 ns behind an
+sg13g2_nand3_1 at 0.66 ns). Commit 1815934 widens the margin to 0.3 ns and adds the electrical pins, so that such a
+driver is buffered too; a probe with those settings placed 86 weak-stage and 15 electrical buffers and legalized 221
+resized cells without an error. It was not routed.
+
+3 R22: stopped
+--------------
+
+R22 copied R21's build folder and ran from the shift-mode repair on (commit 3dd58f0), to judge the at-speed bounds
+in that repair. It was stopped during the reroute of that stage, in favour of R23, which carries the same change.
+
+4 R23: cut off
+--------------
+
+R23 ran ``make signoff NUM_CORES=14`` on a clean clone with an empty build folder. It started at commit 0e9b35d, was
+restarted during detailed placement at commit 7cdae76 (global placement reused by its content stamp) and again at
+the start of the routed repair at commit 1815934 (every stage up to the detailed route reused). The machine was
+shut down during the shift-mode repair, and its build folder was lost. Its figures up to then:
+
+=============================================  ==========================  ==========================
+Step                                           R21                         R23
+=============================================  ==========================  ==========================
+SRAM clock pins with a leaf of their own       0                           7 (tree setup -0.249 ns,
+                                                                           hold +0.010 ns)
+Global route overflow                          0                           0
+Setup after the repair on the global route     -0.245 ns, TNS -0.55 ns     -0.560 ns, TNS -2.99 ns
+Hold after the repair on the global route      -0.380 ns                   -0.618 ns
+Detailed route                                 77 min, 0 violations        71 min, 0 violations,
+                                                                           2 antenna rounds
+Setup on the routed wires before the repair    -1.195 ns, TNS -46.9 ns     -1.324 ns, TNS -72.4 ns
+Hold on the routed wires before the repair     -0.183 ns                   -0.100 ns
+Endpoints sized for setup                      229 cells                   252 endpoints
+Weak-stage buffers (paths within 0.3 ns)       -                           82 (143 endpoints)
+Electrical pins on the extracted wires         -                           48 pins, 17 drivers
+Hold buffers                                   301                         192 (121 endpoints)
+Resized cells legalized in place               -                           254, 3,338 neighbours
+                                                                           freed
+=============================================  ==========================  ==========================
+
+The worst path after the global route's repair was engine 1's labeler, from arrive_group_index; the placement's
+report already read -0.391 ns (R21: -0.269 ns), so the loss began before the tree.
+
+5 R24
+-----
+
+R24 is ``make signoff NUM_CORES=14`` on a clean clone of commit 1815934 with an empty build folder, started at 06:00:57,
+run as one command.
