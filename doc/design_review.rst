@@ -272,8 +272,8 @@ R21's runs findings 38 to 41, and R21's sign-off with the probes on its database
     route to the routed wires
 42  Engine 0's cluster SRAM clock pin at      A leaf buffer of its own, of the leaf's   R23 (tree): 7 pins, worst 585
     0.387 ns of slew at the fast corner       cell, for each SRAM clock pin over 150    um from its leaf; setup and
-    (R21), on a leaf net that runs to pins    um from its leaf, on the leaf's parent    hold after the tree's repair
-    up to 585 um away                         net beside the SRAM                       unchanged. Open
+    (R21); 7 SRAM clock pins lie over 150 um  um from its leaf, on the leaf's parent    hold after the tree's repair
+    from their leaf buffer, up to 585 um      net beside the SRAM                       unchanged. Open
 43  Drivers without a larger size stay over   Weak stages on paths within 0.3 ns of     Probe on R21's route (margin
     a slew limit and slow the worst paths     failing, and drivers of pins over a       0.1 ns): -0.313 ns after the
     (R21: the nand3_1 of finding 41, an       limit that have no larger size, get a     reroute, against -0.628 ns.
