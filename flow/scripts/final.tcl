@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-load_stage 5_4_eco_shift
+load_stage 5_5_trunk_widen
 
 global_connect
 check_placement -verbose
