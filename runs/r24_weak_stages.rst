@@ -1,10 +1,11 @@
-R22 to R24: weak stages buffered, far SRAM clock pins, legalization of sized cells, rail straps
-=============================================================================================
+R22 to R24: weak stages buffered, far SRAM clock pins, sized cells legalized in place, rail straps, trunk widening
+=================================================================================================================
 
 R21 left five items open (R21 record, section 6): the labeler's weak stages on the worst setup paths, electrical pins
 on drivers that have no larger size, the cluster SRAM's clock pin slew at the fast corner, the Metal1 rails at 1.025
-times the electromigration bar, and the trunk width. The changes below address the first four; the trunk width is
-unchanged. Each was judged on R21's databases by a probe in a copy of the flow before it went into a run.
+times the electromigration bar, and the trunk width. The changes below address the first four, and the trunk width is
+addressed by a new stage on the routed database (section 5). Each change was judged by a probe in a copy of the flow
+before it went into a run.
 
 1 Changes
 ---------
@@ -29,6 +30,8 @@ f7c6376    Routed repair: sized cells legalized the same way.
 1815934    Routed repair: after sizing, weak stages are buffered on the paths within 0.3 ns of failing, and
            the pins over a slew or capacitance limit on the extracted wires are sized or buffered, before
            the hold repair.
+4f3975b    A stage after the last reroute redraws the narrow pieces of failing trunk chains on the trunk
+           rule where the kit's spacing allows (section 5).
 =========  ==============================================================================================
 
 2 Probes on R21's databases
@@ -100,7 +103,44 @@ Resized cells legalized in place               -                           254, 
 The worst path after the global route's repair was engine 1's labeler, from arrive_group_index; the placement's
 report already read -0.391 ns (R21: -0.269 ns), so the loss began before the tree.
 
-5 R24
+5 Trunk widening on R24's detailed route
+----------------------------------------
+
+The detailed router narrows a net with a non-default rule to the default width within three track pitches of each
+pin it reaches, and the installed OpenROAD has no option to stop it. Where a trunk runs past a buffer pin, the
+narrow pieces on both sides join into one chain over the trunk-width check's 5 um pin access allowance (R21: 151
+nets). The new stage ``trunk_widen`` (commit 4f3975b) takes the failing chains as the check finds them and redraws
+each narrow piece as a segment on the trunk rule, pieces away from pins first, then pin access pieces, then the end
+part of a refused piece. A piece is widened only where the wider drawing keeps the spacing of the technology LEF's
+spacing table (0.21 um, 0.24 um beside a wire over 0.39 um wide, any parallel run taken as over 1 um) to every other
+shape on its layer: other nets' wires, vias and patches, supply wires, cell pins and obstructions, and its own net's
+shapes that it does not touch. The stage compares each old shape with its new drawing and stops without writing the
+database if any old shape is not covered.
+
+A probe ran it on a copy of R24's 5_2_route.odb:
+
+=============================================  ==========================  ==========================
+Figure                                         5_2_route.odb               After trunk_widen
+=============================================  ==========================  ==========================
+Trunk nets failing the trunk-width check       154 of 1,717 (163 chains,   11 (one Metal2 piece each,
+                                               longest 9.19 um)            0.50 to 2.30 um)
+Narrow pieces on the failing nets              1,222                       356 widened, 139 refused
+                                                                           for spacing at full length
+Nets connected, every pin reached (own trace)  154 of 154                  154 of 154
+Antenna violations (check_antennas)            0                           0
+Kit metal and via rules, 162 windows of 3 um   1,153 markers (window       1,153, none new
+around each widened piece                      edges)
+Run time                                       -                           2 min
+=============================================  ==========================  ==========================
+
+The same stage with its spacing test taken out added 143 M2.b and 6 M2.e markers in those windows, so the test
+is needed and the deck finds what it refuses. The 11 pieces left lie between wide parts of a trunk, 8 of them
+0.06 um short of the 0.24 um to a wire on the next track and 3 as short of their own net. They need a reroute.
+49 widened pieces stand 0.275 to 0.28 um from another net, within the kit's rules but below the trunk rule's
+0.42 um. The router's own DRC check reads every segment at the layer's default width, so it cannot judge this
+stage; the sign-off DRC item does.
+
+6 R24
 -----
 
 R24 is ``make signoff NUM_CORES=14`` on a clean clone of commit 1815934 with an empty build folder, started at 06:00:57,
