@@ -143,5 +143,51 @@ stage; the sign-off DRC item does.
 6 R24
 -----
 
-R24 is ``make signoff NUM_CORES=14`` on a clean clone of commit 1815934 with an empty build folder, started at 06:00:57,
-run as one command.
+R24 is ``make signoff NUM_CORES=14`` on a clean clone of commit 1815934 with an empty build folder, started at
+06:00:57. The command was stopped 13 s into the final stage at 11:41:55, the clone was brought to commit b5f409a
+(which adds the trunk_widen stage ahead of the final stage), and the same command was started again at 11:42:08.
+Every stage up to the shift-mode repair kept its content stamp and was not run again. Up to the shift-mode repair,
+R24 repeats R23 figure for figure (same content, 14 threads).
+
+=============================================  ==========================
+Stage                                          Time
+=============================================  ==========================
+Synthesis to the repair on the global route    35 min
+Detailed route, two antenna rounds (90, 1)     117 min
+Repair on the routed wires (``eco``)           100 min
+Shift-mode repair on the routed wires          88 min
+=============================================  ==========================
+
+The detailed route, the repair and the shift-mode repair each ran beside probes and a CI run of 4 to 6 threads, so
+their times are longer than R21's (77, 31 and 58 min).
+
+The following table compares the two repairs on the routed wires with R21's. Both read the wires extracted and
+scaled per corner as sign-off scales them.
+
+=============================================  ==================  ==================
+Step                                           R21                 R24
+=============================================  ==================  ==================
+Setup on the routed wires, before              -1.195 ns           -1.324 ns
+TNS before                                     -46.9 ns            -72.4 ns
+Hold before                                    -0.183 ns           -0.100 ns
+Weak-stage buffers (paths within 0.3 ns)       -                   82 (143 endpoints)
+Electrical pins at the slow corner, then       -                   48 pins and 17
+drivers sized or buffered                                          drivers, then 33 pins
+                                                                   and none
+Hold buffers                                   301                 192
+Cells moved over 20 um by the legalization     16 (up to 131 um)   13 (up to 51.7 um)
+New cells, resized or moved cells              -                   341, 848
+Nets routed again                              3,009               4,275
+Violations after the reroute's first route     0                   0
+Antenna rounds (nets)                          1 (19)              2 (44, 1)
+Setup after the reroute (own extraction)       -0.628 ns           -0.456 ns
+TNS after the reroute                          -10.0 ns            -1.48 ns
+Hold after the reroute (own extraction)        -                   -0.095 ns
+Shift hold before the shift-mode repair        -                   -0.271 ns (TNS
+                                                                   -3.53 ns)
+Shift hold buffers                             -                   435 (491 endpoints)
+Cells resized or moved by the shift-mode       1,667               7
+repair
+Nets routed again by the shift-mode repair     5,917               2,624
+Shift hold after its reroute                   -                   +0.065 ns
+=============================================  ==================  ==================
