@@ -191,3 +191,33 @@ repair
 Nets routed again by the shift-mode repair     5,917               2,624
 Shift hold after its reroute                   -                   +0.065 ns
 =============================================  ==================  ==================
+
+7 Sign-off
+----------
+
+The sign-off run (``signoff run signoff/fbc_chip.toml -j 14 --record``) on R24's GDS gave, for the items it had
+finished when this section was written:
+
+=============================================  ==========================  ==========================
+Item                                           R21                         R24
+=============================================  ==========================  ==========================
+core_clk setup, slow corner, func and mbist    -0.633 ns, TNS -11.4 ns     -0.201 ns, TNS -0.88 ns
+                                                                           (10 failing paths)
+Hold, worst of all modes (fast corner)         -0.010 ns (shift)           +0.057 ns
+Shift setup, slow corner                       met                         +3.584 ns
+Slew and capacitance items                     5 and 1 pins over           all pass
+Fanout                                         pass                        1 pin (9 of 8)
+Clocks, routing, antenna, IR, grid             pass                        pass
+=============================================  ==========================  ==========================
+
+The worst setup path runs from engine 1's run_start_load[0] through a fanout tree of eight sg13g2_buf_2 to column
+99's run_left, each buffer at 0.4 to 0.8 ns of slew on up to 249 fF::
+
+     8  248.8873    0.7922    0.7944    8.3375 ^ .../u_column_accumulators/fanout9537/X (sg13g2_buf_2)
+     7  121.6447    0.3945    0.7066    9.0441 ^ .../u_column_accumulators/fanout9536/X (sg13g2_buf_2)
+                                       -0.2006   slack (VIOLATED)
+
+These buffers have larger sizes, so the weak-stage rule (drivers without one) left them to the setup sizing, which
+did not size them. The labeler paths that bound R21 are off the list. The fanout pin is a parent net of the
+core_clk tree that carries five leaves and four of the new SRAM clock buffers: the rule of commit 7cdae76 hangs each
+new buffer on its leaf's parent net without counting that net's loads.
