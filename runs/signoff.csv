@@ -1,17 +1,17 @@
 name,figure,value
 fbc_chip,bench_capture_cycles_per_block,1024
 fbc_chip,bench_engine_block_cycles,1984
-fbc_chip,cell_area_um2,2.37353e+06
+fbc_chip,cell_area_um2,2.37799e+06
 fbc_chip,core_area_um2,4.87738e+06
 fbc_chip,die_area_um2,8.5264e+06
-fbc_chip,excepted_endpoints,75824
+fbc_chip,excepted_endpoints,75828
 fbc_chip,exceptions,19
-fbc_chip,hold_slack_ns,-0.009968
+fbc_chip,hold_slack_ns,0.056501
 fbc_chip,max_delays_ns,7.5
 fbc_chip,multicycles,3
 fbc_chip,period_ns,7.5
-fbc_chip,power_mw,146.206
-fbc_chip,setup_slack_ns,-0.63269
+fbc_chip,power_mw,146.123
+fbc_chip,setup_slack_ns,-0.200585
 fbc_chip,synth_cells,107289
-fbc_chip,timed_endpoints,195149
-fbc_chip,wire_length_um,8.65313e+06
+fbc_chip,timed_endpoints,195151
+fbc_chip,wire_length_um,8.70494e+06
