@@ -113,14 +113,18 @@ R23    far SRAM clock pins on own leaves, rails  shift-mode       -1.324      -7
        sized cells legalized in place in the     off by the
        routed repairs (commits 0e9b35d to        machine's
        1815934)                                  shutdown)
+R24    as R23 from a clean clone, with narrow    GDS, sign-off    -0.201      -0.9         +0.057      0         0      3,280,669
+       trunk pieces redrawn after the last       (SIGNOFF OPEN:
+       reroute (commits 1815934 and b5f409a)     slack,
+                                                 electrical)
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
 the tree. R2's, R3's, R4's and R7's figures are from their placement (build/flow/reports/place_timing.rpt). R5's are
 the sign-off run's on the routed GDS (all corners, every mode), R8's those of its timing sign-off run with the design
 area after the repair on the global route, R8e's those of the repair's own estimate on the first route's wires before
-its reroute, with the violations left when the reroute was stopped (R11 and R12 likewise: R11 one short to VSS, counted at each of its four markers, R12 that short and one beside it), R9's, R10's, R13's, R18's, R19's and R21's those of their whole sign-off runs (hold the worst of all
-modes, for R9, R18, R19 and R21 shift at the fast corner, for R10 and R13 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10, R13, R18 and R19: after the repair on the routed wires, R21 after the shift-mode repair on them; R13's DRC column counts the sign-off routing item's violations), and R6's, R14's to R17's and R20's are the worst setup and hold of all groups on
+its reroute, with the violations left when the reroute was stopped (R11 and R12 likewise: R11 one short to VSS, counted at each of its four markers, R12 that short and one beside it), R9's, R10's, R13's, R18's, R19's, R21's and R24's those of their whole sign-off runs (hold the worst of all
+modes, for R9, R18, R19 and R21 shift at the fast corner, for R24 func, mbist and shift at the fast corner, for R10 and R13 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10, R13, R18 and R19: after the repair on the routed wires, R21 and R24 after the shift-mode repair on them; R13's DRC column counts the sign-off routing item's violations), and R6's, R14's to R17's and R20's are the worst setup and hold of all groups on
 the global route's parasitics after the route repair (R14: both corners in one session). R5 to R7 give the design area after the shift-hold stage, R5
 that of its final database, R14 to R17 and R20 that after the route repair. R23's figures are those of the routed
 repair's own extraction before its repair. Area is the placed design area (cells and SRAMs) from the detailed placement log.
@@ -181,8 +185,8 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
 The placed layout picture, img/placed.png, was written by flow/scripts/save_image.tcl from run P7, and the routed
 picture, img/routed.png, by the same script from run R1 (``make route_image``), img/routed_r5.png from run R5 and
 img/routed_r8.png from run R8 and img/routed_r9.png from run R9, all reduced to 600 pixels, and
-img/routed_r13.png, img/routed_r18.png, img/routed_r19.png and img/routed_r21.png from runs R13, R18, R19 and R21 at 1,200 pixels. Excerpts of the reports are in
+img/routed_r13.png, img/routed_r18.png, img/routed_r19.png, img/routed_r21.png and img/routed_r24.png from runs R13, R18, R19, R21 and R24 at 1,200 pixels. Excerpts of the reports are in
 excerpts/, each naming its generator.
 
-runs/signoff.csv holds the main figures of run R21's sign-off run, written by ``signoff run --record``, which the
+runs/signoff.csv holds the main figures of run R24's sign-off run, written by ``signoff run --record``, which the
 check 'record' compares later runs with.
