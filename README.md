@@ -7,7 +7,7 @@ signatures as 6-byte records on an 8-bit result port. Two analysis engines, each
 is built flat in IHP SG13G2 inside a 64-pad ring. The specification is in doc/specification.rst and the port, register
 and record definitions are in doc/interface.rst.
 
-![Routed fbc_chip, run R21 (full run with the shift-mode repair on the routed wires)](runs/img/routed_r21.png)
+![Routed fbc_chip, run R24 (full run with weak stages buffered and narrow trunk pieces redrawn)](runs/img/routed_r24.png)
 
 ## Status
 
@@ -16,32 +16,29 @@ clone of commit d678ce3, from an empty build folder to the GDS with seal ring an
 mode and the own checks. Its sign-off run gave SIGNOFF OPEN (not signed off), with antenna, slack, clocks and
 electrical open.
 
-The latest whole run is R21 (runs/r21_shift_repair_chain.rst). It ran as `make signoff NUM_CORES=14` from a clean
-clone of commit 669145e and an empty build folder. The first command started at commit 702ad3c and was stopped 11 s
-into the repair on the global route; a second command at 669145e reused the unchanged stages before it. The second
-command took 3 h 52 min to the end of the own checks. R21 is the first routed run of the RTL with the accumulator
-clear registered beside the columns. It also has the shift-mode hold repair on the routed wires in the chain, and
-drivers of pins over a slew or capacitance limit sized on the extracted wires. Main differs from R21 only in the
-shift-mode repair's bounds for the scan-in paths, added after the run and judged by a probe (see below), and in
-records.
+The latest whole run is R24 (runs/r24_weak_stages.rst). It ran as `make signoff NUM_CORES=14` from a clean clone of
+commit 1815934 and an empty build folder, started at 06:00:57. The command was stopped 13 s into the final stage,
+the clone was brought to commit b5f409a, which adds the stage that redraws narrow trunk pieces after the last
+reroute, and the same command was started again; it reused every stage before the new one and ended with the own
+checks. R24 adds to R21 the SRAM clock pins far from their leaf on leaf buffers of their own, the TopMetal1 straps at
+60.48 um, weak stages buffered and sized cells legalized in place in both repairs on the routed wires, and the
+narrow trunk pieces redrawn. Main differs from R24 only in records.
 
 Its sign-off run gave SIGNOFF OPEN (not signed off): 26 items passed, slack and electrical open. The items that pass
 include clocks (27 of 27), routing, parasitics, DRC, LVS (25 of 25), antenna, gate-level simulation (22 of 22),
 equivalence, crossings, IR and power.
 
-- **core_clk setup:** -0.633 ns (36 endpoints, TNS -11.4 ns), worst in engine 0's labeler through two gates that
-  have no larger size.
-- **Shift hold:** -0.010 ns on one endpoint at the fast corner (R19: -0.431 ns on 240). Shift removal, recovery,
-  cap_clk and functional hold pass.
-- **Scan-in bound:** -0.416 ns on chain 2, in sign-off's func and mbist setup reports, against +0.101 ns in R19. The
-  shift-mode repair put a delay cell where the chain's scan-in shares its pad segment with a capture input. The slack
-  item does not list this path.
-- **Electrical:** 5 slew pins and 1 capacitance pin remain.
+- **core_clk setup:** -0.201 ns in func and mbist (TNS -0.88 ns over the 10 failing paths reported), in engine 1's
+  column accumulators through a fanout tree of eight sg13g2_buf_2 (R21: -0.633 ns, TNS -11.4 ns).
+- **Hold:** met in every mode and corner, worst +0.057 ns at the fast corner (R21: shift -0.010 ns).
+- **Electrical:** every slew and capacitance item passes; one clock tree buffer drives 9 loads against the limit of
+  8, since four SRAM clock pins' own leaf buffers hang on a parent net that already has five leaves.
 - **Own checks on R21's final database:** scan shift through all eight chains, BIST of all twelve SRAMs, the
   four-state run, IR, the pinout check and the floorplan check pass. Electromigration fails on 7 Metal1 rail segments
   (up to 1.025 times the bar), and the trunk-width check on 151 of 1,717 trunk nets.
 
-R19 (runs/r19_scaled_repair.rst) ran R18's route with the repair on the routed wires done again on parasitics scaled
+R21 (runs/r21_shift_repair_chain.rst), the first routed run with the accumulator clear registered beside the
+columns and the shift-mode repair on the routed wires in the chain, gave -0.633 ns. R19 (runs/r19_scaled_repair.rst) ran R18's route with the repair on the routed wires done again on parasitics scaled
 as sign-off scales them (1.12 times the kit's nominal capacitance at the slow corner, 0.88 at the fast), and gave
 -0.839 ns. R18 (runs/r18_bands_tree_routed.rst) is the routed run of the engine bands at 17% of the free height,
 sg13g2_buf_8 clock tree leaves, the test clock multiplexers' clk input on the core tree's first branch net and
@@ -57,7 +54,7 @@ scan netlist at 56%, a 2,210 um core in a 2,920 um die. Two RTL changes have bee
 timing report (run P13) and the accumulator clear copies for R18's routed report (run R20).
 
 The following table gives the targets of the requirements against the measured results. Figures name the run that
-made them: R21, R19, R18 and R13 are their sign-off runs (`signoff run signoff/fbc_chip.toml -j 14 --record`, build/signoff/full) and their own checks, R9 is the release run's `signoff run signoff/fbc_chip.toml -j 12 --record` (build/signoff/full) and its own
+made them: R24, R21, R19, R18 and R13 are their sign-off runs (`signoff run signoff/fbc_chip.toml -j 14 --record`, build/signoff/full) and their own checks, R9 is the release run's `signoff run signoff/fbc_chip.toml -j 12 --record` (build/signoff/full) and its own
 checks, R5 the whole sign-off run of the R5 GDS, R8 the timing sign-off run on the R8 GDS, and P and R runs are
 recorded in runs/.
 
@@ -68,29 +65,29 @@ recorded in runs/.
 | Bench runs on the RTL | all pass | 16 of 16 bench items | R9 | met |
 | Coverage of lines and branches | 90% | 99.8% lines, 99.4% branches | R5 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R5 | met |
-| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R21 (R19, R18, R13, R9 likewise) | met |
+| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R24 (R21, R19, R18, R13, R9 likewise) | met |
 | Standard cells | about 33,000 (sign-off bar 99,000) | 97,628, buffers and ties aside (18,701 registers); 107,450 with them | P13, R5 `size` | planned size corrected, see specification 9.4 |
 | Utilization of the scan netlist | 56% within 2 points (specification 9.7) | 57.0% (1.876 mm2 cells, 0.903 mm2 SRAMs, 2,210 um core, 2,920 um die); 56.0% at freeze (R2) | P13, R5 | met |
 | core_clk setup, placed | WNS no worse than -0.375 ns | -0.373 ns (TNS -7.0 ns, 32 endpoints) | R5 (as R4) | met, 2 ps of margin |
 | Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,342 to 2,343 flops (18,737 with a falling-edge head register on each, 5 lock-up latches), 0 and 1 through every register in 2,340 to 2,342 cycles | R21 (R19, R18 likewise), `make scan_shift` | met |
-| Global route | no overflow | 0 | R21 (R17 likewise) | met |
-| Detailed route | no violation | 0 after the first route, the antenna rounds and both repairs' reroutes; sign-off routing item passes | R21 (R19, R18 likewise) | met |
-| core_clk setup, routed, every mode | 0 | -0.633 ns (36 endpoints, TNS -11.4 ns), engine 0's labeler; R19 -0.839 ns, R18 -0.929 ns, R13 -2.061 ns, R9 -3.395 ns | R21 | open |
-| Hold, routed, every mode | 0 | func met; shift -0.010 ns fast on 1 endpoint, typical and slow met; R19 -0.431 ns fast (240 endpoints), R18 -0.407 ns, R13 -2.195 ns shift slow | R21 | open |
-| cap_clk setup, routed | 0 | met at sign-off; R18 +1.794 ns, R13 -0.025 ns | R21 (R19 likewise) | met |
-| Scan-in bound, func and mbist | 7.5 ns from each scan-in pad | chain 2 at -0.416 ns in sign-off's setup reports (a shift-mode hold delay cell); R19 +0.101 ns | R21 | open |
+| Global route | no overflow | 0 | R24 (R21, R17 likewise) | met |
+| Detailed route | no violation | 0 after the first route, the antenna rounds and both repairs' reroutes; sign-off routing item passes | R24 (R21, R19, R18 likewise) | met |
+| core_clk setup, routed, every mode | 0 | -0.201 ns (TNS -0.88 ns over the 10 failing paths reported), engine 1's column accumulators; R21 -0.633 ns, R19 -0.839 ns, R18 -0.929 ns, R13 -2.061 ns, R9 -3.395 ns | R24 | open |
+| Hold, routed, every mode | 0 | met in every mode and corner, worst +0.057 ns at the fast corner; R21 shift -0.010 ns fast on 1 endpoint, R19 -0.431 ns fast (240 endpoints), R13 -2.195 ns shift slow | R24 | met |
+| cap_clk setup, routed | 0 | met at sign-off; R18 +1.794 ns, R13 -0.025 ns | R24 (R21, R19 likewise) | met |
+| Scan-in bound, func and mbist | 7.5 ns from each scan-in pad | chain 2 at +0.284 ns in sign-off's setup reports, the tightest; R21 -0.416 ns (a shift-mode hold delay cell), R19 +0.101 ns | R24 | met |
 | Constraints of every mode | sdc, constrained, exceptions | pass | R9 | met |
 | Clock trees, trunks at twice minimum width | every trunk piece | 151 of 1,717 trunk nets with default-width pieces beyond the 5 um pin access chains, mostly where a trunk passes a buffer pin; R19 163, R13 165, R9 183 | R21, `make trunk_width` | open |
-| Antennas | clean | no net over the ratio after two rounds in the route (66 nets, 6), one in the repair (19) and two in the shift-mode repair (28, 2) | R21 | met |
-| DRC of the GDS | clean | clean (kit's extra rules left out) | R21 (R19, R18, R13, R9 likewise) | met |
-| LVS of the GDS | clean | 25 of 25 items | R21 (R19, R18, R13, R9 likewise) | met |
+| Antennas | clean | no net over the ratio after two rounds in the route (90 nets, 1), two in the repair (44, 1) and two in the shift-mode repair (7, 1) | R24 | met |
+| DRC of the GDS | clean | clean (kit's extra rules left out) | R24 (R21, R19, R18, R13, R9 likewise) | met |
+| LVS of the GDS | clean | 25 of 25 items | R24 (R21, R19, R18, R13, R9 likewise) | met |
 | Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.362%, VSS 1.099% (at the workload 1.090% and 0.879%); R19 1.356% and 1.132%, R13 1.558% and 1.317% | R21, `make grid_reports` | met |
 | Electromigration at 1.25 times peak current | under half the LEF DC limit | Metal1 rails at 1.016 times the bar on 4 VDD segments and 1.025 on 3 VSS segments inside the core; R19 1.040 on 5, R13 1.228 on 20; R5 1.53 on 1,418 beside the edges | R21, `make em` | open |
 | Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R21 (R19 likewise), `make bist_netlist` | met |
 | No unknown control output after reset (four-state) | none | none | R21 (R19 likewise), `make xprop` | met |
-| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 26 items passed, slack and electrical open; R19 SIGNOFF FAIL only on a stale pending row of clocks, R18 and R13 SIGNOFF FAIL, R9 SIGNOFF OPEN | R21 | open |
+| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 26 items passed, slack and electrical open; R21 likewise, R19 SIGNOFF FAIL only on a stale pending row of clocks, R18 and R13 SIGNOFF FAIL, R9 SIGNOFF OPEN | R24 | open |
 
-R21's second `make signoff NUM_CORES=14` took 3 h 52 min from the repair on the global route on: 77 min of detailed routing, 31 min of repair on the routed wires, 58 min of shift-mode repair, 7 min to the GDS and 58 min of routed reports, sign-off run and own checks; the stages before it took 18 min. R19's took 1 h 54 min from the repair on the routed wires on. R18's took 3 h 6 min from the detailed route on: 80 min of detailed routing with three
+R24's `make signoff NUM_CORES=14` ran from 06:00:57 to the end of its own checks, in two commands split at the final stage (runs/r24_weak_stages.rst): 35 min to the repair on the global route, 117 min of detailed routing, 100 min of repair on the routed wires, 88 min of shift-mode repair (the last three beside probes and a CI run), then the trunk stage, the GDS, the sign-off run (about 60 min) and the own checks. R21's second `make signoff NUM_CORES=14` took 3 h 52 min from the repair on the global route on: 77 min of detailed routing, 31 min of repair on the routed wires, 58 min of shift-mode repair, 7 min to the GDS and 58 min of routed reports, sign-off run and own checks; the stages before it took 18 min. R19's took 1 h 54 min from the repair on the routed wires on. R18's took 3 h 6 min from the detailed route on: 80 min of detailed routing with three
 antenna rounds, 39 min of repair on the routed wires, the GDS, about 45 min of sign-off run and the own checks. R17's stages
 before it ran at 3 and 2 threads in about 55 min. R9 ran commit d678ce3 from a clean clone and an empty build folder as one `make signoff NUM_CORES=12`: 4 h 16 min to
 the GDS (2 h 01 min of detailed routing and 1 h 29 min of antenna rounds) and 46 min of sign-off run; the whole
