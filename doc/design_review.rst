@@ -248,43 +248,49 @@ R21's runs findings 38 to 41, and R21's sign-off with the probes on its database
                                               the routed reports                        after its reroute, -0.839 ns
                                                                                         and TNS -36.6 ns, is sign-
                                                                                         off's. Met
-38  Shift hold on the routed wires: -0.431    The shift mode's hold repair on the       R21 sign-off: shift hold -0.010
-    ns at the fast corner on 240 scan enable  routed wires (eco_shift) in the chain to  ns on 1 endpoint at the fast
-    pins, -0.205 ns slow on 5 capture         the final database                        corner, met at the typical and
-    inputs, rst_n removal -0.106 ns (R19),                                              slow corners; removal met. Open
-    since only the placement stage repaired
+38  Shift hold on the routed wires: -0.431    The shift mode's hold repair on the       R21 sign-off: -0.010 ns on 1
+    ns at the fast corner on 240 scan enable  routed wires (eco_shift) in the chain to  endpoint at the fast corner.
+    pins, -0.205 ns slow on 5 capture         the final database                        R24 sign-off: shift hold met at
+    inputs, rst_n removal -0.106 ns (R19),                                              every corner (worst +0.057 ns
+    since only the placement stage repaired                                             fast), removal met. Met
     the shift mode
-39  repair_design on the routed database      The timer lists the pins over a limit on  R21 sign-off: R19's pins met; 4
-    reads wire loads (EST-0027), and left 2   the extracted wires; each driver, and     slew pins on drivers without a
-    slew and 4 capacitance pins on the        its inputs' drivers over the same limit,  larger size or over after the
-    extracted wires (R19)                     go one size up (eco_shift)                reroute, 1 at the fast corner,
-                                                                                        1 capacitance pin. Open
+39  repair_design on the routed database      The timer lists the pins over a limit on  R21 sign-off: 5 slew pins, 1
+    reads wire loads (EST-0027), and left 2   the extracted wires; each driver, and     capacitance pin. R24 sign-off:
+    slew and 4 capacitance pins on the        its inputs' drivers over the same limit,  every slew and capacitance item
+    extracted wires (R19)                     go one size up, or get a buffer where     passes. Met
+                                              there is no larger size (eco and
+                                              eco_shift)
 40  The shift-mode repair does not see the    The stage sets the at-speed bounds for    R21 sign-off setup reports:
-    scan-in bound of the functional and BIST  its repair: 7.5 ns to every scan data     chain 2 at -0.416 ns. Probe on
-    modes, and put a delay cell on the pad    pin, 13.0 ns from the tester's pads       R21's database (R21 record,
-    segment that chain 2's scan-in shares                                               section 7): no delay cell on
-    with a capture input                                                                the segment, same hold result.
-                                                                                        Not routed yet. Open
-41  The worst labeler path passes an          None yet. Buffering on the routed         R21 sign-off: -0.633 ns, TNS
-    sg13g2_nand3_1 on 126 fF (1.4 ns) and an  database, or timing the placement and     -11.4 ns. Open
-    sg13g2_nand4_1, which have no larger      global route at the slow corner's 1.12
-    size; setup fell 0.95 ns from the global  times capacitance
-    route to the routed wires
-42  Engine 0's cluster SRAM clock pin at      A leaf buffer of its own, of the leaf's   R23 (tree): 7 pins, worst 585
-    0.387 ns of slew at the fast corner       cell, for each SRAM clock pin over 150    um from its leaf; setup and
-    (R21); 7 SRAM clock pins lie over 150 um  um from its leaf, on the leaf's parent    hold after the tree's repair
-    from their leaf buffer, up to 585 um      net beside the SRAM                       unchanged. Open
-43  Drivers without a larger size stay over   Weak stages on paths within 0.3 ns of     Probe on R21's route (margin
-    a slew limit and slow the worst paths     failing, and drivers of pins over a       0.1 ns): -0.313 ns after the
-    (R21: the nand3_1 of finding 41, an       limit that have no larger size, get a     reroute, against -0.628 ns.
-    o21ai_1 at 2.552 ns of slew)              buffer after the driver in the routed     R23 (cut off): 82 weak-stage
-                                              repair; one buffer a driver per stage     buffers, 17 drivers of 48 pins.
+    scan-in bound of the functional and BIST  its repair: 7.5 ns to every scan data     chain 2 at -0.416 ns. R24 sign-
+    modes, and put a delay cell on the pad    pin, 13.0 ns from the tester's pads       off: chain 2 at +0.284 ns, the
+    segment that chain 2's scan-in shares                                               tightest scan-in. Met
+    with a capture input
+41  The worst labeler path passes an          Weak stages buffered in the repair on     R21 sign-off: -0.633 ns, TNS
+    sg13g2_nand3_1 on 126 fF (1.4 ns) and an  the routed wires (finding 43)             -11.4 ns. R24 sign-off: no
+    sg13g2_nand4_1, which have no larger                                                labeler path fails; core_clk
+    size; setup fell 0.95 ns from the global                                            -0.201 ns, TNS -0.88 ns, in
+    route to the routed wires                                                           engine 1's column accumulators
+                                                                                        through eight sg13g2_buf_2 of a
+                                                                                        fanout tree. Open
+42  Engine 0's cluster SRAM clock pin at      A leaf buffer of its own, of the leaf's   R24 (tree): 7 pins, worst 609
+    0.387 ns of slew at the fast corner       cell, for each SRAM clock pin over 150    um from its leaf. R24 sign-off:
+    (R21); SRAM clock pins lie up to 585 um   um from its leaf, on the leaf's parent    clock pin slew met; but one
+    from their leaf buffer (R21's placement)  net beside the SRAM                       parent net drives 9 loads
+                                                                                        against 8 (four new buffers
+                                                                                        beside five leaves). Open
+43  Drivers without a larger size stay over   Weak stages on paths within 0.3 ns of     R24: 82 weak-stage buffers, 17
+    a slew limit and slow the worst paths     failing, and drivers of pins over a       drivers of 48 pins; routed
+    (R21: the nand3_1 of finding 41, an       limit that have no larger size, get a     repair -0.456 ns after its
+    o21ai_1 at 2.552 ns of slew)              buffer after the driver in the routed     reroute (R21 -0.628 ns); sign-
+                                              repair; one buffer a driver per stage     off -0.201 ns. Buffers of a
+                                                                                        fanout tree that have larger
+                                                                                        sizes are left at sg13g2_buf_2.
                                                                                         Open
-44  The routed repairs' legalization moves    Resized cells legalized at their own      Probes on R21's databases: 3
-    resized cells and their neighbours far    places with the cells within 10 um        cells over 20 um (up to 68 um)
-    (R21: 16 cells over 20 um, up to 131      freed; in the shift-mode repair every     in the routed repair, 7 moved
-    um; 1,667 cells resized or moved in the   cell locked through the hold repair       and none over 20 um in the
-    shift-mode repair)                                                                  shift-mode repair. Open
+44  The routed repairs' legalization moves    Resized cells legalized at their own      R24: 13 cells over 20 um, up to
+    resized cells and their neighbours far    places with the cells within 10 um        51.7 um, in the routed repair;
+    (R21: 16 cells over 20 um, up to 131 um;  freed; in the shift-mode repair every     7 cells resized or moved in the
+    1,667 cells resized or moved in the       cell locked through the hold repair       shift-mode repair. Met
+    shift-mode repair)
 45  Metal1 rails at 1.025 times the EM bar    TopMetal1 straps at 60.48 um (0.8 times   Grid trial on R21's floorplan:
     inside the core (R21)                     75.6 um), offset 1.2 um, so each rail     39 and 39 straps, all
                                               carries less current between straps       connected. Open
