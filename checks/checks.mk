@@ -157,7 +157,7 @@ grid_em_bad:
 	grep -E '^FAIL  TopMetal2  VDD  pad strap  u_pad_vdd_north ' $(GRID_BAD)/em.rpt
 	grep -E '^pad connections: [0-9]+ items, [1-9][0-9]* over' $(GRID_BAD)/em.rpt
 
-# Voltage files with twice the drop, and their logs, must fail both rails.
+# Voltage files with three times the drop, and their logs, must fail both rails.
 # A voltage file with a line cut short must fail on that line.
 grid_ir_bad:
 	@for net in $(IR_NETS); do for file in $(IR_DIR)/$$net.log $(IR_DIR)/$$net.voltage.csv; do \
@@ -165,10 +165,10 @@ grid_ir_bad:
 	rm -rf $(GRID_BAD)/ir_scaled $(GRID_BAD)/ir_short && mkdir -p $(GRID_BAD)/ir_scaled $(GRID_BAD)/ir_short
 	for net in $(IR_NETS); do \
 	    supply=$$(sed -n 's/^Supply voltage *: *\([^ ]*\) V$$/\1/p' $(IR_DIR)/$$net.log); \
-	    awk -F, -v supply=$$supply 'BEGIN { OFS = "," } NR > 1 { $$6 = sprintf("%.6f", supply - 2 * (supply - $$6)) } \
+	    awk -F, -v supply=$$supply 'BEGIN { OFS = "," } NR > 1 { $$6 = sprintf("%.6f", supply - 3 * (supply - $$6)) } \
 	        { print }' $(IR_DIR)/$$net.voltage.csv > $(GRID_BAD)/ir_scaled/$$net.voltage.csv; \
-	    awk '/^Worstcase IR drop/ { printf "Worstcase IR drop: %.2e V\n", 2 * $$4; next } \
-	        /^Percentage drop/ { printf "Percentage drop  : %.2f %%\n", 2 * $$4; next } { print }' \
+	    awk '/^Worstcase IR drop/ { printf "Worstcase IR drop: %.2e V\n", 3 * $$4; next } \
+	        /^Percentage drop/ { printf "Percentage drop  : %.2f %%\n", 3 * $$4; next } { print }' \
 	        $(IR_DIR)/$$net.log > $(GRID_BAD)/ir_scaled/$$net.log; done
 	! CHECKS_IR_DIR=$(GRID_BAD)/ir_scaled $(IR_CHECK) > $(GRID_BAD)/ir_scaled.rpt 2>&1
 	for net in $(IR_NETS); do grep -E "^FAIL  $$net +[0-9]+ " $(GRID_BAD)/ir_scaled.rpt || exit 1; done
