@@ -195,8 +195,8 @@ Shift hold after its reroute                   -                   +0.065 ns
 7 Sign-off
 ----------
 
-The sign-off run (``signoff run signoff/fbc_chip.toml -j 14 --record``) on R24's GDS gave, for the items it had
-finished when this section was written:
+The sign-off run (``signoff run signoff/fbc_chip.toml -j 14 --record``) on R24's GDS gave SIGNOFF OPEN (not signed
+off): 26 items passed, slack and electrical open. DRC and LVS (25 of 25) pass with the widened trunk pieces.
 
 =============================================  ==========================  ==========================
 Item                                           R21                         R24
@@ -221,3 +221,37 @@ These buffers have larger sizes, so the weak-stage rule (drivers without one) le
 did not size them. The labeler paths that bound R21 are off the list. The fanout pin is a parent net of the
 core_clk tree that carries five leaves and four of the new SRAM clock buffers: the rule of commit 7cdae76 hangs each
 new buffer on its leaf's parent net without counting that net's loads.
+
+8 Own checks
+------------
+
+On R24's final database (runs/excerpts/r24_own_checks.txt):
+
+- scan shift through all eight chains, BIST of all twelve SRAMs through the ring and the four-state run pass;
+- IR passes: VDD 0.966% and VSS 0.791% at the workload, 1.208% and 0.989% at 1.25 times (R21: 1.362% and 1.099%);
+- electromigration fails on 2 VDD Metal1 segments at 1.013 times the bar at (2,325.1, 1,924.0), the place of R21's
+  worst; the VSS rails now pass (R21: 4 VDD segments at 1.016, 3 VSS at 1.025). The denser TopMetal1 straps did not
+  reach this spot, so its cause is local and not yet found;
+- the trunk-width check fails on 18 of 1,717 nets, each one Metal2 piece that the trunk stage refused for spacing
+  (150 nets before the stage in this run; R21: 151);
+- the failing cases of every own check fail as they should, except that the IR check's case with twice the drop
+  no longer failed the VSS rail (1.978% against the 2.0% bar), since the grid improved. The case now takes three
+  times the drop (commit after R24), and both rails fail on R24's files with it.
+
+9 Reading
+---------
+
+R24 is the best routed run so far: setup from -0.633 to -0.201 ns, hold met in every mode, every slew and
+capacitance pin met, the scan-in bound met. What is left:
+
+- setup: the fanout trees of engine 1's column accumulators stay at sg13g2_buf_2. The routed repair should size
+  the buffers of a weak stage that has a larger size, as it buffers those that have none;
+- fanout: the SRAM clock rule must count the parent net's loads and, where it would exceed 8, drive the new
+  buffers from one more buffer of the same cell;
+- electromigration: the Metal1 rails at (2,325.1, 1,924.0) are 1.3% over the bar; the cells under them need to be
+  read before the grid is changed again;
+- trunk width: the 18 pieces need their neighbours rerouted, or a router that can leave the trunk rule on near the
+  pins.
+
+Not run on R24: the pinout and floorplan checks on its databases (the placement is R23's, built from the same
+content), unless listed below.
