@@ -33,9 +33,9 @@ equivalence, crossings, IR and power.
 - **Hold:** met in every mode and corner, worst +0.057 ns at the fast corner (R21: shift -0.010 ns).
 - **Electrical:** every slew and capacitance item passes; one clock tree buffer drives 9 loads against the limit of
   8, since four SRAM clock pins' own leaf buffers hang on a parent net that already has five leaves.
-- **Own checks on R21's final database:** scan shift through all eight chains, BIST of all twelve SRAMs, the
-  four-state run, IR, the pinout check and the floorplan check pass. Electromigration fails on 7 Metal1 rail segments
-  (up to 1.025 times the bar), and the trunk-width check on 151 of 1,717 trunk nets.
+- **Own checks on R24's final database:** scan shift through all eight chains, BIST of all twelve SRAMs, the
+  four-state run and IR pass. Electromigration fails on 2 VDD Metal1 rail segments (1.013 times the bar), and the
+  trunk-width check on 18 of 1,717 trunk nets after the stage that redraws narrow trunk pieces (150 before it).
 
 R21 (runs/r21_shift_repair_chain.rst), the first routed run with the accumulator clear registered beside the
 columns and the shift-mode repair on the routed wires in the chain, gave -0.633 ns. R19 (runs/r19_scaled_repair.rst) ran R18's route with the repair on the routed wires done again on parasitics scaled
@@ -134,23 +134,13 @@ These were found by reading the RTL against the specification, in the runs or by
 - The clock trees reach the SRAM clock pins up to 2.99 ns before the last registers (R3; 3.45 ns in R2).
 - The channels beside bank 1 and the cluster rows are kept for wires by taking their rows out, so the engine band's
   cells stand at a minimum density of 0.75 in global placement (R4).
-- In R21 the shift-mode hold repair on the routed wires (`make eco_shift`) read the shift constraints alone, so it did
-  not see the scan-in bound of the functional and BIST modes. It put a delay cell on the segment that chain 2's
-  scan-in shares with a capture input into the FIFO, ahead of their split buffer, and that bound failed by 0.416 ns.
-  Since R21 the stage sets the at-speed bounds for its repair. A probe on R21's database kept that segment
-  unchanged with the same hold result, but no run has routed or signed off the changed stage (R21 record, section
-  7). One labeler scan data pin still misses shift hold by 10 ps at the fast corner (R19, without that stage: -0.431
-  ns on 240 endpoints).
-- The resizer legalizes all cells several times during the hold repair, so the shift-mode repair moves cells that it
-  does not change (R21: 1,667 resized or moved, 33 of them over 20 um) and routes their nets again (5,917 nets,
-  58 min).
-- The sizing of drivers over a pin limit (`make eco_shift`) cannot mend a driver without a larger size, such as
-  sg13g2_o21ai_1 or a delay cell (R21: 3 slew pins on one net and 1 capacitance pin), and runs in the shift mode
-  before the reroute, so a pin can go over after it (R21: one SRAM enable pin by 4 ps, a cluster SRAM clock pin by
-  7 ps at the fast corner).
-- The worst core_clk paths are the labeler lookups from pending_column to look_label (R21 -0.633 ns). They pass an
-  sg13g2_nand3_1 on 126 fF (1.4 ns) and an sg13g2_nand4_1; neither has a larger size, and the repair on the routed
-  wires only sizes cells. The accumulator clear, registered beside the columns since R20, no longer limits.
+- The repair on the routed wires buffers weak stages only where the driver has no larger size, and its setup sizing
+  left the fanout trees of engine 1's column accumulators at sg13g2_buf_2 (R24: -0.201 ns through eight of them).
+- An SRAM clock pin far from its leaf gets a buffer of its own on the leaf's parent net, without counting that
+  net's loads, so one parent net drives 9 loads against the limit of 8 (R24).
+- The trunk stage widens only where the kit's spacing allows, and leaves 18 narrow Metal2 pieces (R24). 49 of the
+  widened pieces in the probe on R24's route stand 0.275 to 0.28 um from another net, inside the kit's rules but
+  below the trunk rule's 0.42 um spacing. The router's own DRC check cannot see the widening; sign-off's DRC passes.
 - The placement and global-route stages time on the kit's nominal layer values, while sign-off's slow corner takes
   1.12 times the capacitance: R21 went from -0.245 ns at the global route to -1.195 ns on the routed wires before
   their repair.
