@@ -253,5 +253,5 @@ capacitance pin met, the scan-in bound met. What is left:
 - trunk width: the 18 pieces need their neighbours rerouted, or a router that can leave the trunk rule on near the
   pins.
 
-Not run on R24: the pinout and floorplan checks on its databases (the placement is R23's, built from the same
-content), unless listed below.
+The pinout check on R24's final database (64 pads against the pin plan, 0 failed) and the floorplan check on its
+placed database (0 failed, utilization of the scan netlist 57.0%) pass, run after the sign-off command.
