@@ -34,7 +34,7 @@ equivalence, crossings, IR and power.
 - **Electrical:** every slew and capacitance item passes; one clock tree buffer drives 9 loads against the limit of
   8, since four SRAM clock pins' own leaf buffers hang on a parent net that already has five leaves.
 - **Own checks on R24's final database:** scan shift through all eight chains, BIST of all twelve SRAMs, the
-  four-state run and IR pass. Electromigration fails on 2 VDD Metal1 rail segments (1.013 times the bar), and the
+  four-state run, IR, the pinout check and the floorplan check pass. Electromigration fails on 2 VDD Metal1 rail segments (1.013 times the bar), and the
   trunk-width check on 18 of 1,717 trunk nets after the stage that redraws narrow trunk pieces (150 before it).
 
 R21 (runs/r21_shift_repair_chain.rst), the first routed run with the accumulator clear registered beside the
