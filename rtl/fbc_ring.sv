@@ -262,9 +262,11 @@ module fbc_ring #(
                 if (status_update) begin
                     longest[e] <= status_bus[32*e +: 16];
                 end
+                // A start while a BIST is requested keeps it armed, so that the end of the
+                // BIST that runs is still taken
                 if (bist_start_command) begin
                     bist_result[e] <= 16'd0;
-                    bist_armed[e]  <= 1'b0;
+                    bist_armed[e]  <= bist_armed[e] & bist_request;
                 end else if (datapath_reset_command) begin
                     bist_result[e][15] <= 1'b0;
                     bist_armed[e]      <= 1'b0;
