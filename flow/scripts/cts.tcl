@@ -176,6 +176,48 @@ proc output_net {inst} {
 set trunk_register_buffers 0
 move_trunk_registers
 
+# Sink pins on a net, the driver not counted
+proc net_load_count {net} {
+    set loads 0
+    foreach net_iterm [$net getITerms] {
+        if {[$net_iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# The net that drives a new macro leaf buffer: the leaf's parent net while it
+# has fewer than macro_clock_fanout loads, or else the first tree net above it
+# that has (on R24's tree, four new buffers on the parent net of
+# clkbuf_5_18_0_clk_core gave it nine loads against the limit of eight). A
+# net further up takes the clock one buffer earlier, which the wire to the far
+# pin partly makes up.
+proc macro_clock_parent {net} {
+    while {$net ne "NULL"} {
+        if {[net_load_count $net] < $::macro_clock_fanout} {
+            return $net
+        }
+        set driver NULL
+        foreach net_iterm [$net getITerms] {
+            if {[$net_iterm isOutputSignal]} {
+                set driver [$net_iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![is_tree_buffer $driver]} {
+            return NULL
+        }
+        set up NULL
+        foreach driver_iterm [$driver getITerms] {
+            if {[$driver_iterm isInputSignal] && [$driver_iterm getNet] ne "NULL"} {
+                set up [$driver_iterm getNet]
+            }
+        }
+        set net $up
+    }
+    return NULL
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins far from their leaf
 # ----------------------------------------------------------------------------
@@ -185,8 +227,9 @@ move_trunk_registers
 # (A_BIST_CLK 631 um), which left that pin 7 ps over its slew limit at the
 # fast corner after routing. Each SRAM clock pin more than macro_clock_reach
 # from its leaf buffer gets a leaf buffer of its own, of the same master, on
-# the same parent net as that leaf, placed beyond the keep-out on the pin's
-# side of the SRAM, so that it takes the clock at the same tree level.
+# the same parent net as that leaf (see macro_clock_parent), placed beyond the
+# keep-out on the pin's side of the SRAM, so that it takes the clock at the
+# same tree level.
 proc separate_far_macro_clocks {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -217,6 +260,11 @@ proc separate_far_macro_clocks {} {
                 }
             }
             if {$parent eq "NULL"} {
+                continue
+            }
+            set parent [macro_clock_parent $parent]
+            if {$parent eq "NULL"} {
+                puts "macro clock: [$inst getName]/[[$iterm getMTerm] getName] kept on [$leaf getName], no tree net above it has a free load"
                 continue
             }
             set pin [$iterm getBBox]
@@ -258,6 +306,7 @@ proc separate_far_macro_clocks {} {
 }
 set macro_clock_buffers 0
 set macro_clock_reach   150.0
+set macro_clock_fanout  8
 separate_far_macro_clocks
 
 # ----------------------------------------------------------------------------
