@@ -80,6 +80,11 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer
 # margin before it.
 buffer_weak_stages 0.3 2000 0.45
 
+# Weak stages that have a larger size are sized up on the same paths, from
+# 0.35 ns of slew, since a size costs no new net (size_weak_stages in
+# eco_procs.tcl, for R24's fanout tree of sg13g2_buf_2 at 0.4 to 0.8 ns)
+size_weak_stages 0.3 2000 0.35 3
+
 # repair_design reads wire loads here (EST-0027), so the pins that the
 # extracted wires put over a limit are taken from the timer as in the
 # shift-mode repair (upsize_electrical in eco_procs.tcl). The probe on R21's

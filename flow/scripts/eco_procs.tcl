@@ -709,3 +709,75 @@ proc buffer_weak_stages {margin endpoints slew_limit} {
     }
     return $inserted
 }
+
+# A weak stage whose family does have a larger size is left by the sizing
+# above when the timer does not reach it: R24's worst path after the repair
+# ran from run_start_load[0] through eight sg13g2_buf_2 of a fanout tree in
+# engine 1's column accumulators, at 0.4 to 0.8 ns of slew each (-0.201 ns
+# at sign-off). Here each such driver on the paths within the margin, with
+# its output slew over slew_limit, goes one size up, two where the slew is
+# over twice the limit. The timer then reads the stage before it, whose load
+# has grown, in the next round, at most the given number of rounds. Flops,
+# latches and clock gates, pads, SRAMs, clock nets, dont_touch cells and the
+# drivers buffered here already are left. It returns the number of cells
+# sized.
+proc size_weak_stages {margin endpoints slew_limit rounds} {
+    set sized 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set stages [dict create]
+        set path_ends [find_timing_paths -path_delay max -group_path_count $endpoints \
+                           -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+        foreach path_end $path_ends {
+            foreach pin [[$path_end path] pins] {
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                lassign [sta::sta_to_db_pin $pin] iterm bterm
+                if {$iterm eq "NULL" || $iterm eq ""} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master isPad] || [$inst isDoNotTouch]
+                    || [regexp {_(s?df|dl|lgcp|slgcp)} [$master getName]]
+                    || [dict exists $::buffered_drivers [$inst getName]] || ![has_larger_size $master]} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+                    continue
+                }
+                set slew [get_property $pin slew_max]
+                if {$slew > $slew_limit && ![dict exists $stages [$inst getName]]} {
+                    dict set stages [$inst getName] [list $inst $slew]
+                }
+            }
+        }
+        set round_sized 0
+        dict for {name stage} $stages {
+            lassign $stage inst slew
+            regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> family strength
+            set steps [expr {$slew > 2.0 * $slew_limit ? 2 : 1}]
+            set larger NULL
+            foreach next {2 4 8 16} {
+                if {$next > $strength && $steps > 0} {
+                    set candidate [[ord::get_db] findMaster $family$next]
+                    if {$candidate ne "NULL"} {
+                        set larger $candidate
+                        incr steps -1
+                    }
+                }
+            }
+            puts [format "size_weak_stages: round %d: %s %s at %.3f ns to %s" $round $name \
+                      [[$inst getMaster] getName] $slew [$larger getName]]
+            $inst swapMaster $larger
+            incr round_sized
+        }
+        puts "size_weak_stages: round $round: [llength $path_ends] endpoints under $margin ns, $round_sized cells sized"
+        incr sized $round_sized
+        if {$round_sized == 0} {
+            break
+        }
+    }
+    return $sized
+}
