@@ -160,7 +160,8 @@ Reset             Minimum length                  End
                                                   ring frame at the third ``ring_clk`` edge, ``res_clk`` from the
                                                   first falling ``clk`` edge.
 Datapath reset    Timed by the chip, 8 core and   Ended in both domains 1 us after the write frame has left
-(CONTROL[8])      8 capture cycles                ``ring_out``. ``clk`` and ``cap_clk`` must run.
+(CONTROL[8])      8 capture cycles                ``ring_out``. ``clk`` and ``cap_clk`` must run, ``cap_clk``
+                                                  with a period of at most 20 ns.
 ================  ==============================  ==============================================================
 
 ``rst_n`` should change away from the rising edges of the three input clocks, and the supplies must be stable before
@@ -198,9 +199,9 @@ capture, clearing the enable of an engine whose SRAMs failed. Capture closes at 
 closed until that datapath reset, because BIST overwrites the bitmap banks. The steps and the result bits are given
 in the *fbc_chip Interface*, section 8.
 
-Only one BIST start should be written per run, and no datapath reset should be written while BIST runs (section
-9.2). In R9 the BIST of all twelve SRAMs passed in a simulation of the final netlist through the ring, and a stuck
-bit failed its own SRAM alone (``make bist_netlist``, ``make bist_netlist_bad``).
+No datapath reset should be written while BIST runs (section 9.2). In R9 the BIST of all twelve SRAMs passed in a
+simulation of the final netlist through the ring, and a stuck bit failed its own SRAM alone (``make bist_netlist``,
+``make bist_netlist_bad``).
 
 7 Port timing
 =============
@@ -340,13 +341,10 @@ The following weaknesses of the RTL are not yet fixed. Each is given with what t
 - If an overflow drops word 1023 of a block, that block stays open until its engine gets another word 0, and
   records and BIST wait. The sender must not overflow the FIFO, and the host writes a datapath reset whenever
   STATUS[0] is set.
-- A BIST start written during a running BIST briefly clears E0_BIST, E1_BIST and STATUS[3:2], and in the last
-  0.3 us of a BIST it loses the results and leaves BIST requested until a datapath reset. The host writes one start
-  and polls STATUS[3].
 - A datapath reset during BIST leaves the fail bits undefined. The six done bits of an engine are set together at
   the end of its BIST, not one per SRAM.
 - A datapath reset written while the handshake of the previous one closes is lost. This happens only with
-  ``cap_clk`` stopped, so ``cap_clk`` should run whenever the host writes a datapath reset.
+  ``cap_clk`` stopped, so ``cap_clk`` must run whenever the host writes a datapath reset.
 - After a datapath reset ``cap_ready`` can be 1 while words are still discarded up to the next block boundary, and
   ``res_data`` keeps its last byte. The host counts on the first whole block after the reset, as given in the
   *fbc_chip Interface*, section 7.2.

@@ -32,6 +32,7 @@ Port             Dir   Width  Clock       Reset    Description
 ===============  ====  =====  ==========  =======  ========================================================
 
 Every output drives a 10 pF board load. ``rst_n`` should change away from the rising edges of the three input clocks.
+``cap_clk`` may run slower than 100 MHz and may stop between words, within the limits of sections 7.2 and 8.
 
 2 Capture port
 ==============
@@ -154,14 +155,14 @@ but the host must not rely on that order. A block has at most 96 records after i
 4.3 Blocks
 ----------
 
-A block that starts while no engine is enabled is discarded whole, up to the next word 0, and gets no sequence
-number and no records. Every other block is dispatched and gives records. When word 0 of a block reaches the head of
-the FIFO, the dispatcher samples the engine enables and picks the next enabled engine after the one that took the
-previous block (engine 0 first after a reset). It then waits until that engine has a free bank and the order queue
-has room. The thresholds of that engine and the line cap are taken when word 0 is handed to the engine, at the end of
-the wait. Enables and settings hold for the whole block. The sequence number is 0 for the first dispatched block
-after ``rst_n`` or a datapath reset and counts up by 1, wrapping at 256. Records leave in sequence order. Words that
-arrive after a reset and before the first word 0 are discarded.
+A block that starts while no engine is enabled is discarded whole, up to the next word 0, and gets no sequence number
+and no records. Every other block is dispatched and gives records. When word 0 of a block reaches the head of the FIFO,
+the dispatcher samples the engine enables and picks the next enabled engine after the one that took the previous block
+(engine 0 first after a reset). It then waits in the FIFO's output register, outside the 16 entries, until that engine
+has a free bank and the order queue has room. The thresholds of that engine and the line cap are taken when word 0 is
+handed to the engine, at the end of the wait. Enables and settings hold for the whole block. The sequence number is 0
+for the first dispatched block after ``rst_n`` or a datapath reset and counts up by 1, wrapping at 256. Records leave in
+sequence order. Words that arrive after a reset and before the first word 0 are discarded.
 
 A block ends in its engine at word 1023. When word 1023 was lost, the block ends when its engine receives its next
 word 0.
@@ -188,7 +189,7 @@ Bits       Field   Meaning
 ``ring_in`` is registered once and then passes three stations (station 0 for the chip registers, stations 1 and 2
 for engines 0 and 1), each of which delays the stream by one ``ring_clk`` cycle. ``ring_out`` is the last station's
 register. A bit sampled from ``ring_in`` at rising edge n is thus sampled back from ``ring_out`` at rising edge n+4,
-or n+3 with one engine.
+or n+3 with one engine. ``ring_clk`` may stop between frames.
 
 On a read the addressed station replaces the data bits with the register's value and sets ack. On a write it sets ack,
 passes the data bits on unchanged and takes them into the register as the ack bit passes. An unknown address leaves
@@ -206,7 +207,7 @@ side has taken it before the dispatcher samples the enables or settings for that
 this gives two bounds:
 
 - A write whose frame has left ``ring_out`` at least 1 us before word 0 of a block is sent applies to that block and
-  every later one.
+  every later one. While the core domain is in reset, the 1 us counts from its release.
 - A write whose frame starts after word 32 of a block has been taken, with no overflow since, does not apply to that
   block.
 
@@ -219,6 +220,7 @@ values that are less than 1 us old.
 ===========
 
 Registers are 16 bits. Bits not listed read 0, and writes to them are ignored, so CONTROL stores only bits [1:0].
+With one engine, CONTROL[1] is stored and enables no engine.
 The ring registers are reset by ``rst_n`` only. The following table gives the register map.
 
 ==========  =================  ======  ========  ==============================================================
@@ -284,11 +286,11 @@ engine 0 and sequence number 0.
 Writing CONTROL[8] = 1 starts a datapath reset as the ack bit passes station 0. It holds the core datapath in reset
 for 8 core cycles (dispatch, engines, BIST controllers, result unit, FIFO read side, order queue, sequence counter)
 and the capture datapath for 8 capture cycles (FIFO write side, overflow flag, closed state). Each side times its own
-reset from a synchronized request, and the ring side holds the request until both sides have acknowledged it, so the
-reset completes only while ``clk`` and ``cap_clk`` run. The ring registers, the settings and the word counter are
-kept, so blocks after the reset use the settings in the ring registers and stay framed. A pending BIST request is
-cleared. With all clocks running, the reset has ended in both domains 1 us after the write frame has left
-``ring_out``.
+reset from a synchronized request, so ``clk`` and ``cap_clk`` must run from the write frame until the reset has ended,
+``cap_clk`` with a period of at most 20 ns. With ``cap_clk`` stopped or slower, blocks from before the reset can be
+reported again. The ring registers, the settings and the word counter are kept, so blocks after the reset use the
+settings in the ring registers and stay framed. A pending BIST request is cleared. With all clocks running, the reset
+has ended in both domains 1 us after the write frame has left ``ring_out``.
 
 Words are discarded from the reset up to the next block boundary, so the block in which the reset lands is lost, as
 are the blocks in the FIFO and the engines. Capture resumes with the first block whose word 0 arrives after the reset
@@ -333,15 +335,16 @@ each engine in parallel, through their BIST ports, whether the engine is enabled
 addresses 64 to 255. The host runs it as follows:
 
 1. Write CONTROL with bit 9 set and the enables unchanged. The write clears E0_BIST, E1_BIST and STATUS[3:2].
-2. Capture closes when the word counter next reads 0, or at once when it reads 0 already, also with no traffic. From
-   then on ``cap_ready`` is 0, every word is discarded, and STATUS[1] is 1. Blocks received before that point are
-   analysed and reported. If the sender stops within a block, capture stays open and BIST waits. The words that a
-   sender still sends after ``cap_ready`` has fallen at the boundary begin a block that is lost whole. It gets no
-   sequence number and no records, also when the sender finishes it after step 6.
+2. Capture closes when the word counter next reads 0, or at once when it reads 0 already, also with no traffic. Capture
+   closes only while ``cap_clk`` runs, so BIST waits for it. From then on ``cap_ready`` is 0, every word is discarded,
+   and STATUS[1] is 1. Blocks received before that point are analysed and reported. If the sender stops within a block,
+   capture stays open and BIST waits. The words that a sender still sends after ``cap_ready`` has fallen at the boundary
+   begin a block that is lost whole. It gets no sequence number and no records, also when the sender finishes it after
+   step 6.
 3. BIST starts in both engines once capture is closed, the FIFO is empty, and dispatch, both engines and the result
    unit are idle. E0_BIST[15], E1_BIST[15] and STATUS[2] are 1 while it runs.
-4. Poll STATUS until bit 3 is 1. With no block waiting, this happens within 100 us of the write frame. The BIST
-   request clears when BIST finishes.
+4. Poll STATUS until bit 3 is 1. With no block waiting and ``cap_clk`` running, this happens within 100 us of the write
+   frame. The BIST request clears when BIST finishes.
 5. Read E0_BIST and E1_BIST. Bits [13:8] read 0x3F, and a 1 in bits [5:0] marks a failing SRAM.
 6. Write CONTROL with bit 8 set to reopen capture, and clear the enable of an engine whose SRAMs failed. Capture
    resumes at the next block boundary after the reset, and STATUS[1] clears.
@@ -387,10 +390,8 @@ Words after the BIST close             Discarded and counted. The block that the
                                        the datapath reset discards its remaining words up to the next
                                        boundary.
 BIST start while BIST is requested     BIST runs once. The write clears E0_BIST, E1_BIST and STATUS[3:2],
-or running                             and a running BIST shows in them again within 1 us. A write that
-                                       arrives within 1 us of the end of BIST can lose its results, and
-                                       STATUS[3] then stays 0 and BIST stays requested until a datapath
-                                       reset.
+or running                             and a running BIST shows in them again within 1 us. STATUS[3] and
+                                       the results follow when BIST ends.
 Word while the FIFO is full            The word is dropped, STATUS[0] is set and the word counter keeps
                                        the framing. The records of the block that lost the word are not
                                        defined, and a block that lost word 0 gives none. A block that lost

@@ -125,10 +125,10 @@ column. Labels are 0 to 63.
 - In a merge the run's root survives. Every label that pointed to the other root now points to the run's root, and
   the other root's cluster record is folded into the run's (bounding boxes joined, counts added).
 
-A label is in use while it is a root (of an open cluster, or of a closed one whose record is still to be sent) or while
-a bit of the current or the previously visited row holds it. A bit holds the run's root at the time it was visited.
-When the labeler moves on, the older row's labels are dropped, and the current row is kept as the row above only when
-the next visited row is the next row.
+A label is in use while it is a root (of an open cluster, or of a closed one whose record is still to be sent), or while
+a bit of the current row, or of the previously visited row when that row is the row above, holds it. A bit holds the
+run's root at the time it was visited. When the labeler moves on, the older row's labels are dropped, and the current
+row is kept as the row above only when the next visited row is the next row.
 
 Labeling stops with a block fail in two cases:
 

@@ -102,8 +102,6 @@ These were found by reading the RTL against the specification, in the runs or by
 
 - If an overflow drops word 1023 of a block, the block stays open until its engine gets another word 0, and records
   and BIST wait until a datapath reset.
-- A BIST start written during a running BIST briefly clears E*_BIST and STATUS[3:2]; in the last 0.3 us of a BIST it
-  loses the results and leaves BIST requested until a datapath reset.
 - A datapath reset during BIST leaves the fail bits undefined, and the six done bits are set together at the end, not
   one per SRAM.
 - A datapath reset written while the previous one's handshake closes is lost (only with cap_clk stopped).
