@@ -16,6 +16,7 @@ module fbc_tb;
     localparam int MAX_RECORDS  = MAX_BLOCKS * 98 + 2;
     localparam int FAIL_CYCLES  = 2000;
     localparam int PREPARE_WORD = 48;
+    localparam int BIST_CYCLES  = 2565;
     localparam int RESET_LENGTH_RING_CYCLES = 2;
 
     localparam logic [7:0] ADDRESS_CONTROL  = 8'h00;
@@ -657,6 +658,7 @@ module fbc_tb;
     longint stream_first_edge = -1;
     longint full_block_edges [$];
     longint stream_last_edge = -1;
+    real    block_end_times [$];
     int     stream_blocks = 0;
     int     ready_falls = 0;
     bit     ready_previous = 1'b0;
@@ -754,6 +756,7 @@ module fbc_tb;
                 expected_blocks[i].complete = 1'b1;
         stream_blocks++;
         stream_last_edge = capture_edges;
+        block_end_times.push_back($realtime);
     endfunction
 
     // The word driven for this edge is taken once the capture domain is out of reset
@@ -1419,6 +1422,14 @@ module fbc_tb;
                        ready_falls));
         $display("FIGURE capture_cycles_per_block %0.1f", per_block);
         $display("FIGURE engine_block_cycles %0d", largest_cycles);
+
+        // Peak window: from the second block's last word, when both engines hold a block, to the last block's
+        if (block_end_times.size() < 3)
+            fail($sformatf("%0d blocks in the stream, too few for a peak window", block_end_times.size()));
+        else begin
+            $display("FIGURE peak_from_ns %0.0f", block_end_times[1]);
+            $display("FIGURE peak_to_ns %0.0f", block_end_times[block_end_times.size() - 1]);
+        end
         if (per_block > 1024.0)
             fail($sformatf("mean capture cycles per block %0.1f, over 1024", per_block));
         if (largest_cycles > FAIL_CYCLES)
@@ -1835,6 +1846,86 @@ module fbc_tb;
         end
     endtask
 
+    // Further BIST starts at the given numbers of ring cycles after the first, with no traffic. Every
+    // frame is placed on its ring cycle, so an offset is also the time between the frames leaving ring_out.
+    task automatic bist_restart_at(int offsets [$]);
+        logic [15:0]  control;
+        logic [15:0]  status;
+        ring_result_t result;
+        longint       first_cycle;
+        longint       closed_from;
+        int           serial;
+        real          limit;
+        string        what;
+        control = {14'd0, shadow_enables} | CONTROL_BIST_START;
+
+        // First start
+        ring_acquire();
+        first_cycle = ring_cycle + 2;
+        serial = ring_queue(ring_frame(1'b1, ADDRESS_CONTROL, control), 1, first_cycle, 0);
+        ring_wait(serial, result);
+        ring_lock = 1'b0;
+        if (result.lost)
+            fail("first BIST start was lost");
+        else
+            ring_check_reply(1'b1, ADDRESS_CONTROL, control, result.frame);
+        ring_expect(ADDRESS_STATUS, 16'h000F, 16'h0006, "BIST running before a further start");
+        closed_from = capture_edges - ready_low_run;
+
+        foreach (offsets[i]) begin
+            what = $sformatf("BIST start %0.2f us after the first", offsets[i] * ring_period / 1000.0);
+
+            // Further start
+            while (ring_cycle < first_cycle + offsets[i] - 4)
+                @(posedge ring_bench_clk);
+            ring_acquire();
+            if (ring_cycle + 1 >= first_cycle + offsets[i])
+                fail($sformatf("bench timing: %s missed its ring cycle", what));
+            serial = ring_queue(ring_frame(1'b1, ADDRESS_CONTROL, control), 1, first_cycle + offsets[i], 0);
+            ring_wait(serial, result);
+            ring_lock = 1'b0;
+            limit = $realtime + 100000.0;
+            if (result.lost)
+                fail($sformatf("%s was lost", what));
+            else
+                ring_check_reply(1'b1, ADDRESS_CONTROL, control, result.frame);
+
+            // Running again within 1 us, where at least 2 us of BIST remain
+            if (BIST_CYCLES * core_period - offsets[i] * ring_period > 2000.0) begin
+                #(1000.0);
+                ring_expect(ADDRESS_STATUS, 16'h000F, 16'h0006, what);
+                for (int e = 0; e < NUM_ENGINES; e++)
+                    ring_expect(engine_address(e, OFFSET_BIST), 16'hFFFF, 16'h8000,
+                                $sformatf("E%0d_BIST after the %s", e, what));
+            end
+        end
+
+        // Results
+        status = '0;
+        while (status[3] !== 1'b1 && $realtime < limit)
+            ring_read(ADDRESS_STATUS, status);
+        if (status[3] !== 1'b1)
+            fail($sformatf("%s: STATUS %04h after 100.0 us", what, status));
+        else if (status[3:0] !== 4'hA)
+            fail($sformatf("%s: STATUS %04h when BIST was done", what, status));
+        for (int e = 0; e < NUM_ENGINES; e++)
+            ring_expect(engine_address(e, OFFSET_BIST), 16'hFFFF, 16'h3F00,
+                        $sformatf("E%0d_BIST after the %s", e, what));
+        if (capture_edges - ready_low_run != closed_from)
+            fail($sformatf("%s: cap_ready rose while capture was closed", what));
+
+        datapath_reset(1'b0);
+        ring_expect(ADDRESS_STATUS, 16'h0006, 16'h0000, "capture open after datapath reset");
+    endtask
+
+    // Starts early, in the middle and 1 us before the end of one BIST. Then a second start on each ring
+    // cycle from 19.16 to 19.64 us after the first, around the end of BIST.
+    task automatic bist_restart_sweep();
+        bist_restart_at('{80, 240, 460});
+        for (int offset = 479; offset <= 491; offset++)
+            bist_restart_at('{offset});
+    endtask
+
     task automatic test_mbist();
         logic [5:0] clean [NUM_ENGINES] = '{6'h00, 6'h00};
         power_on();
@@ -1842,6 +1933,7 @@ module fbc_tb;
         bist_at(600, clean);
         ready_lag = 4;
         bist_in_stream();
+        bist_restart_sweep();
         note($sformatf("%0d blocks received", blocks_received));
     endtask
 
@@ -1932,7 +2024,7 @@ module fbc_tb;
                 "ring":           timeout_us = 400.0;
                 "reset_pin":      timeout_us = 500.0;
                 "reset_datapath": timeout_us = 1000.0;
-                "mbist":          timeout_us = 700.0;
+                "mbist":          timeout_us = 1000.0;
                 "mbist_fault":    timeout_us = 300.0;
                 "stall":          timeout_us = 600.0;
                 "test_mode":      timeout_us = 100.0;
