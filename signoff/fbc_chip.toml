@@ -70,6 +70,15 @@ name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/fbc_sram_models.sv"]
 
 # ----------------------------------------------------------------------------
+# Power at the peak workload
+# ----------------------------------------------------------------------------
+
+# The workload run prints the span in which both engines take four-pass blocks at full capture rate
+[power]
+from_ns = "peak_from_ns"
+to_ns   = "peak_to_ns"
+
+# ----------------------------------------------------------------------------
 # Output pads into the board load
 # ----------------------------------------------------------------------------
 
@@ -85,12 +94,11 @@ reason = "the 10 pF board load of the specification exceeds the pad's own max_ca
 # Scan chains, stitched after placement
 # ----------------------------------------------------------------------------
 
-# Compared with scan off; in test_mode res_data carries the chain ends
+# Compared in the functional mode, since in test_mode res_data carries the chain ends
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["res_data*"]
+hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
-reason = "the chains are stitched after placement, and the test input of each result output mux is rewired from 0 to its chain's end"
+reason = "the chains are stitched after placement, and the test input of each result output mux is rewired from 0 to its chain's end, which res_data shows only with test_mode at 1"
 
 [[allow]]
 what   = "latch"
