@@ -35,7 +35,7 @@ FLOW_SDC      := flow/constraints/fbc_func.sdc flow/constraints/fbc_at_speed.sdc
 
 .PHONY: synth floorplan macro_place scan_replace pdn global_place detail_place place channel_buffers \
         place_timing place_image check_floorplan check_floorplan_bad cts shift_hold global_route grt_repair \
-        detail_route eco eco_shift trunk_widen final gds route_timing clock_groups route_image signoff FORCE
+        detail_route eco eco_shift long_wires trunk_widen final gds route_timing clock_groups route_image signoff FORCE
 
 FORCE:
 
@@ -69,6 +69,7 @@ $(eval $(call content_stamp,grt_repair,flow/scripts/grt_repair.tcl $(FLOW_SETTIN
 $(eval $(call content_stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,eco_shift,flow/scripts/eco_shift.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl flow/constraints/fbc_shift.sdc $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,long_wires,flow/scripts/long_wires.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,trunk_widen,flow/scripts/trunk_widen.tcl checks/trunk/trunk_nets.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,final,flow/scripts/final.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,gds,flow/scripts/seal_fill.sh flow/scripts/metal_fill.py flow/scripts/activ_fill.py flow/settings.tcl))
@@ -204,8 +205,11 @@ $(eval $(call flow_stage,5_3_eco,eco,$(FLOW_RESULTS)/5_2_route.odb))
 # and the final database from it
 $(eval $(call flow_stage,5_4_eco_shift,eco_shift,$(FLOW_RESULTS)/5_3_eco.odb))
 
+# Weak drivers on failing paths whose nets the reroutes lengthened
+$(eval $(call flow_stage,5_4_long_wires,long_wires,$(FLOW_RESULTS)/5_4_eco_shift.odb))
+
 # Narrow trunk pieces redrawn at the trunk width where the spacing allows
-$(eval $(call flow_stage,5_5_trunk_widen,trunk_widen,$(FLOW_RESULTS)/5_4_eco_shift.odb))
+$(eval $(call flow_stage,5_5_trunk_widen,trunk_widen,$(FLOW_RESULTS)/5_4_long_wires.odb))
 $(eval $(call flow_stage,final,final,$(FLOW_RESULTS)/5_5_trunk_widen.odb))
 
 channel_buffers: $(FLOW_RESULTS)/3_4_channel_buffers.odb
@@ -216,6 +220,7 @@ grt_repair:   $(FLOW_RESULTS)/5_1_grt_repair.odb
 detail_route: $(FLOW_RESULTS)/5_2_route.odb
 eco:          $(FLOW_RESULTS)/5_3_eco.odb
 eco_shift:    $(FLOW_RESULTS)/5_4_eco_shift.odb
+long_wires:   $(FLOW_RESULTS)/5_4_long_wires.odb
 trunk_widen:  $(FLOW_RESULTS)/5_5_trunk_widen.odb
 final:        $(FLOW_RESULTS)/final.odb
 

@@ -192,7 +192,7 @@ The project needs the tools installed on the `chip` machine image, used where th
 | `make scan_stitch scan_shift` | eight scan chains stitched after placement, and shift simulation through every chain |
 | `make scan_enable` | every scan flop's SCE traced to the scan_en pad, the proof behind the scan data bound of the at-speed modes |
 | `make channel_buffers cts shift_hold global_route grt_repair detail_route final gds` | the back-end stages: buffers beside the SRAMs on nets across them, clock trees with setup and hold repair, hold repair in shift mode, global route with antenna diodes, repair on the global route, detailed route, final database with the strap-to-ring bridges, GDS with seal ring, TopMetal fill by the kit's filler, Metal1 to Metal5 fill and Activ and GatPoly fill in tiles |
-| `make eco` | slew, setup and hold repair on the routed wires, with their parasitics extracted in a session of their own and scaled per corner as sign-off scales them, and the reroute of the changed nets and of every clock net with a non-default rule (5_3_eco.odb). `make eco_shift`: after it, the drivers of pins that the extracted wires put over a slew or capacitance limit sized up, the shift mode's hold repair on the routed wires and the reroute of the changed nets (5_4_eco_shift.odb). `make trunk_widen`: the narrow trunk pieces of chains over the trunk-width check's pin access allowance redrawn on the trunk rule where the kit's spacing allows, with no reroute (5_5_trunk_widen.odb), which `make final` reads |
+| `make eco` | slew, setup and hold repair on the routed wires, with their parasitics extracted in a session of their own and scaled per corner as sign-off scales them, and the reroute of the changed nets and of every clock net with a non-default rule (5_3_eco.odb). `make eco_shift`: after it, the drivers of pins that the extracted wires put over a slew or capacitance limit sized up, the shift mode's hold repair on the routed wires and the reroute of the changed nets (5_4_eco_shift.odb). `make long_wires`: on the extracted wires after both repairs, each driver on a failing setup path with over 1.0 ns of output slew buffered or sized up, and the changed nets routed again (5_4_long_wires.odb). `make trunk_widen`: the narrow trunk pieces of chains over the trunk-width check's pin access allowance redrawn on the trunk rule where the kit's spacing allows, with no reroute (5_5_trunk_widen.odb), which `make final` reads |
 | `make clock_groups` | clock arrival per sink group (SRAMs, clock gates, free and gated registers, lock-up latches) after the tree and on the routed wires |
 | `make pinout pinout_check` | the pad table doc/pinout.rst from the final database, and the pads held against the pin plan of specification section 5 |
 | `make views` | hand-off views from the final database into build/views: GDS, LEF abstract, netlists, Liberty and SPEF at three corners, SDC per mode (doc/views.rst) |
