@@ -49,13 +49,21 @@ puts "long_wires: $buffered buffers, $sized cells sized"
 # Legalization and reroute
 # ----------------------------------------------------------------------------
 
-legalize_changed $before 10.0
-reroute_changed $before long_wires
+# With nothing changed the route is kept, since the reroute would draw
+# every clock net with a non-default rule again
+if {$buffered + $sized == 0} {
+    filler_placement $::fill_masters
+    global_connect
+    save_stage 5_4_long_wires
+    puts "long_wires: no driver to mend, the route of the shift-mode repair is kept"
+} else {
+    legalize_changed $before 10.0
+    reroute_changed $before long_wires
+    save_stage 5_4_long_wires
 
-save_stage 5_4_long_wires
-
-extract_stage 5_4_long_wires [file join $::env(FLOW_REPORTS) long_wires_rerouted.spef]
-puts "after the change"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+    extract_stage 5_4_long_wires [file join $::env(FLOW_REPORTS) long_wires_rerouted.spef]
+    puts "after the change"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+}

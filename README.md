@@ -132,10 +132,10 @@ These were found by reading the RTL against the specification, in the runs or by
 - The clock trees reach the SRAM clock pins up to 2.99 ns before the last registers (R3; 3.45 ns in R2).
 - The channels beside bank 1 and the cluster rows are kept for wires by taking their rows out, so the engine band's
   cells stand at a minimum density of 0.75 in global placement (R4).
-- The repair on the routed wires buffers weak stages only where the driver has no larger size, and its setup sizing
-  left the fanout trees of engine 1's column accumulators at sg13g2_buf_2 (R24: -0.201 ns through eight of them).
-- An SRAM clock pin far from its leaf gets a buffer of its own on the leaf's parent net, without counting that
-  net's loads, so one parent net drives 9 loads against the limit of 8 (R24).
+- The reroutes of the repairs on the routed wires can lengthen a net well past its first route, after the repair has
+  read that route: R25's took a row-unit net from 0.104 pF to 0.483 pF (-6.245 ns). The long_wires stage after the
+  shift-mode repair mends only drivers over 1.0 ns of slew on failing paths, and why the reroute lengthened the net
+  was not found.
 - The trunk stage widens only where the kit's spacing allows, and leaves 18 narrow Metal2 pieces (R24). 49 of the
   widened pieces in the probe on R24's route stand 0.275 to 0.28 um from another net, inside the kit's rules but
   below the trunk rule's 0.42 um spacing. The router's own DRC check cannot see the widening; sign-off's DRC passes.
