@@ -145,7 +145,8 @@ reason = "settings held on the ring side from the request until the acknowledge 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_ring.status_bus"]
-to     = ["u_core.u_ring.bist_request", "u_core.u_ring.bist_result", "u_core.u_ring.longest"]
+to     = ["u_core.u_ring.bist_armed", "u_core.u_ring.bist_request", "u_core.u_ring.bist_result",
+          "u_core.u_ring.longest"]
 reason = "engine status held on the core side from the request until the acknowledge returns, loaded on the ring side on the synchronized request"
 
 [[crossing]]
