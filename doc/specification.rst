@@ -334,8 +334,8 @@ engine in one cycle. ``A_DLY`` is tied to 1 and ``A_BIST_CLK`` to the wrapper's 
 ============
 
 Supply enters only at the eight core pads. A core ring on TopMetal1 and TopMetal2 is joined to the pads. TopMetal1
-and TopMetal2 straps cross the core, Metal5 straps carry the supply down to the Metal1 followpin rails and cross the
-SRAMs' Metal4 supply pins. The Metal5 straps are spaced to leave the bands' Metal5 tracks to the row buses. Signals
+and TopMetal2 straps cross the core, and the TopMetal1 straps carry the supply down to the Metal1 followpin rails.
+Metal5 straps over the SRAMs cross their Metal4 supply pins and join the TopMetal1 straps. Signals
 route on Metal1 to Metal5.
 
 The peak workload is a dense-fail stream that keeps both engines in four-pass blocks at full capture rate. The drop
@@ -472,14 +472,16 @@ core-limited. Placement repair, scan stitching and the clock trees add about 9% 
 ------------------
 
 The peak current is that of the testbench's workload run, the sustained dense-fail stream that keeps both engines in
-four-pass blocks at full capture rate. Sign-off's power step takes the switching activity of every pin from that run
-on the final netlist, with the core clock at 7.5 ns (133 MHz), the capture clock at 10 ns and the ring clock at 40 ns.
-The sign-off configuration sets no power table, so the step uses its defaults: the run named workload, the functional
-mode, the typical corner (1.20 V, 25 C) with its extracted parasitics, and the whole run as the window. In R5 that
-window is 141.4 us, of which the ten blocks of the stream take 102.4 us, so the start-up and the last analysis are
-averaged in. R5 gave 171.3 mW, of which 11.8 mW in the pads. The IR analysis leaves the pads out and feeds each rail
-with the remaining 160 mW of cell power, about 133 mA at 1.2 V, each cell drawing its power over the supply as a
-fixed current.
+four-pass blocks at full capture rate. Sign-off's power step takes the switching activity of every pin from that run on
+the final netlist, with the core clock at 7.5 ns (133 MHz), the capture clock at 10 ns and the ring clock at 40 ns, in
+the functional mode at the typical corner (1.20 V, 25 C) with its extracted parasitics. The window of the power step
+runs from the last word of the stream's second block, when both engines hold a block, to the last word of its tenth
+block. These are the FIGURE lines peak_from_ns and peak_to_ns of the workload run (38,171 ns and 120,091 ns, a window of
+81.92 us), which the sign-off configuration names. In the window capture runs at full rate and the engines take
+four-pass blocks in turn. Start-up, register reads and the last analysis lie outside it. In R25 the window gave 156.7
+mW, of which 13.2 mW in the pads and 143.5 mW in cells and SRAMs, where R24's whole run gave 146.1 mW. The IR analysis
+leaves the pads out and feeds each rail with the cell power, each cell drawing its power over the supply as a fixed
+current.
 
 At 1.25 times the peak workload's current the static drop must stay within 2% on each rail. The analysis solves a
 linear resistor network, so every drop and every segment current grows in proportion to the cell currents. The own
