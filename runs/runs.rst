@@ -117,6 +117,12 @@ R24    as R23 from a clean clone, with narrow    GDS, sign-off    -0.201      -0
        trunk pieces redrawn after the last       (SIGNOFF OPEN:
        reroute (commits 1815934 and b5f409a)     slack,
                                                  electrical)
+R25    BIST restart mended, SRAM clock buffers   GDS, sign-off    -0.403      -5.7         -0.050      0         0      3,282,246
+       on nets with a free load, weak stages     (SIGNOFF FAIL:
+       sized, long_wires stage, peak power       crossings and
+       window (commits 7f0244f to ff1d58d)       electrical
+                                                 stale, clocks;
+                                                 slack open)
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
@@ -181,12 +187,16 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
 - r24_weak_stages.rst: R22 to R24, the far SRAM clock pins on leaves of their own, the TopMetal1 straps at 60.48
   um, weak stages buffered and sized cells legalized in place in the routed repairs, the probes on R21's
   databases, R22 stopped, R23 cut off, and R24.
+- r25_peak_window.rst: R25, a full run from the RTL with the BIST restart mended, the SRAM clock buffers on tree
+  nets with a free load, weak stages sized in the routed repair, the long_wires stage, the power window at the
+  peak of the workload run, its sign-off run, the rerun of three checks with the mended configuration, and the own
+  checks.
 
 The placed layout picture, img/placed.png, was written by flow/scripts/save_image.tcl from run P7, and the routed
 picture, img/routed.png, by the same script from run R1 (``make route_image``), img/routed_r5.png from run R5 and
 img/routed_r8.png from run R8 and img/routed_r9.png from run R9, all reduced to 600 pixels, and
-img/routed_r13.png, img/routed_r18.png, img/routed_r19.png, img/routed_r21.png and img/routed_r24.png from runs R13, R18, R19, R21 and R24 at 1,200 pixels. Excerpts of the reports are in
+img/routed_r13.png, img/routed_r18.png, img/routed_r19.png, img/routed_r21.png, img/routed_r24.png and img/routed_r25.png from runs R13, R18, R19, R21, R24 and R25 at 1,200 pixels. Excerpts of the reports are in
 excerpts/, each naming its generator.
 
-runs/signoff.csv holds the main figures of run R24's sign-off run, written by ``signoff run --record``, which the
+runs/signoff.csv holds the main figures of run R25's sign-off run, written by ``signoff run --record``, which the
 check 'record' compares later runs with.

@@ -7,7 +7,7 @@ signatures as 6-byte records on an 8-bit result port. Two analysis engines, each
 is built flat in IHP SG13G2 inside a 64-pad ring. The specification is in doc/specification.rst and the port, register
 and record definitions are in doc/interface.rst.
 
-![Routed fbc_chip, run R24 (full run with weak stages buffered and narrow trunk pieces redrawn)](runs/img/routed_r24.png)
+![Routed fbc_chip, run R25 (full run with the BIST restart mended)](runs/img/routed_r25.png)
 
 ## Status
 
@@ -16,26 +16,35 @@ clone of commit d678ce3, from an empty build folder to the GDS with seal ring an
 mode and the own checks. Its sign-off run gave SIGNOFF OPEN (not signed off), with antenna, slack, clocks and
 electrical open.
 
-The latest whole run is R24 (runs/r24_weak_stages.rst). It ran as `make signoff NUM_CORES=14` from a clean clone of
-commit 1815934 and an empty build folder, started at 06:00:57. The command was stopped 13 s into the final stage,
-the clone was brought to commit b5f409a, which adds the stage that redraws narrow trunk pieces after the last
-reroute, and the same command was started again; it reused every stage before the new one and ended with the own
-checks. R24 adds to R21 the SRAM clock pins far from their leaf on leaf buffers of their own, the TopMetal1 straps at
-60.48 um, weak stages buffered and sized cells legalized in place in both repairs on the routed wires, and the
-narrow trunk pieces redrawn. Main differs from R24 only in records.
+The latest whole run is R25 (runs/r25_peak_window.rst). It ran as `make signoff NUM_CORES=14` from a clean clone of
+commit 7f0244f and an empty build folder, started at 22:14:28, and was restarted three times between stages at later
+commits (18282be in the detailed placement, 8667b45 and ff1d58d after the shift-mode repair), each time reusing the
+stages whose content stamps had not changed; the clone was also brought to 7776ddb during the detailed route, which
+changes no flow input. R25 is the layout of the RTL with the BIST restart mended (a BIST start while BIST is
+requested keeps the engines armed). It adds to R24 a fanout count on the tree net of each new SRAM clock buffer,
+weak stages sized up in the repair on the routed wires, the long_wires stage, the power window at the peak of the
+workload run, and equivalence with test_mode held at 0 so that it compares res_data.
 
-Its sign-off run gave SIGNOFF OPEN (not signed off): 26 items passed, slack and electrical open. The items that pass
-include clocks (27 of 27), routing, parasitics, DRC, LVS (25 of 25), antenna, gate-level simulation (22 of 22),
-equivalence, crossings, IR and power.
+Its sign-off run gave SIGNOFF FAIL (not signed off): 24 items passed, crossings, clocks and electrical failed, and
+slack was open. Crossings failed because bist_armed, no longer merged with bist_result[15] by synthesis, is a new
+register behind the status crossing that the configuration did not list; electrical failed on its pending row, since
+every electrical item passed; clocks failed on a new port-skew miss. The configuration was mended after the run
+(bist_armed in the status crossing, pending rows keyed on the failing items), and crossings, slack, electrical and
+clocks were rerun on R25's database (build/signoff/recheck and recheck_clocks): crossings passes (12 of 12),
+electrical passes (28 of 28), and slack and clocks are open under their rows. No whole sign-off run has been made
+with the mended configuration. DRC, LVS (25 of 25), routing, antenna, equivalence (with test_mode and scan_en at 0,
+so res_data is compared), gate-level simulation (22 of 22), power and IR pass.
 
-- **core_clk setup:** -0.201 ns in func and mbist (TNS -0.88 ns over the 10 failing paths reported), in engine 1's
-  column accumulators through a fanout tree of eight sg13g2_buf_2 (R21: -0.633 ns, TNS -11.4 ns).
-- **Hold:** met in every mode and corner, worst +0.057 ns at the fast corner (R21: shift -0.010 ns).
-- **Electrical:** every slew and capacitance item passes; one clock tree buffer drives 9 loads against the limit of
-  8, since four SRAM clock pins' own leaf buffers hang on a parent net that already has five leaves.
-- **Own checks on R24's final database:** scan shift through all eight chains, BIST of all twelve SRAMs, the
-  four-state run, IR, the pinout check and the floorplan check pass. Electromigration fails on 2 VDD Metal1 rail segments (1.013 times the bar), and the
-  trunk-width check on 18 of 1,717 trunk nets after the stage that redraws narrow trunk pieces (150 before it).
+- **core_clk setup:** -0.403 ns in func and mbist at the slow corner (TNS -5.661 ns, 19 endpoints), in engine 0's
+  labeler (R24: -0.201 ns).
+- **Hold:** -0.050 ns in shift at the fast corner (4 endpoints) and -0.002 ns in func and mbist (1 endpoint), after
+  the shift-mode repair left -0.044 ns on its own wires (R24: met everywhere).
+- **Clocks:** core_clk port skew in shift at the slow corner 1.278 ns against 1.2 ns (240 registers); R24 passed.
+- **Electrical:** every item passes (R24: one clock buffer at fanout 9 of 8).
+- **Own checks on R25's final database:** scan shift through all eight chains, BIST of all twelve SRAMs, the
+  four-state run, IR at the peak window (VDD 1.019% and VSS 0.885%, 1.274% and 1.106% at 1.25 times), the pinout
+  check and the floorplan check pass. Electromigration fails on 1 VDD Metal1 rail segment at 1.062 times the bar,
+  and the trunk-width check on 16 of 1,724 trunk nets.
 
 R21 (runs/r21_shift_repair_chain.rst), the first routed run with the accumulator clear registered beside the
 columns and the shift-mode repair on the routed wires in the chain, gave -0.633 ns. R19 (runs/r19_scaled_repair.rst) ran R18's route with the repair on the routed wires done again on parasitics scaled
@@ -62,32 +71,32 @@ recorded in runs/.
 |---|---|---|---|---|
 | Capture cycles per block, dense four-pass stream | at most 1,024 | 1,024 | R5, bench workload | met |
 | Longest analysis of one block | at most 2,000 core cycles | 1,984 | R5, bench workload | met |
-| Bench runs on the RTL | all pass | 16 of 16 bench items | R9 | met |
+| Bench runs on the RTL | all pass | 16 of 16 bench items, with the BIST restart sweep in the mbist run | R25 (R9 likewise) | met |
 | Coverage of lines and branches | 90% | 99.8% lines, 99.4% branches | R5 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R5 | met |
-| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R24 (R21, R19, R18, R13, R9 likewise) | met |
+| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R25 (R24, R21, R19, R18, R13, R9 likewise) | met |
 | Standard cells | about 33,000 (sign-off bar 99,000) | 97,628, buffers and ties aside (18,701 registers); 107,450 with them | P13, R5 `size` | planned size corrected, see specification 9.4 |
 | Utilization of the scan netlist | 56% within 2 points (specification 9.7) | 57.0% (1.876 mm2 cells, 0.903 mm2 SRAMs, 2,210 um core, 2,920 um die); 56.0% at freeze (R2) | P13, R5 | met |
 | core_clk setup, placed | WNS no worse than -0.375 ns | -0.373 ns (TNS -7.0 ns, 32 endpoints) | R5 (as R4) | met, 2 ps of margin |
-| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,342 to 2,343 flops (18,737 with a falling-edge head register on each, 5 lock-up latches), 0 and 1 through every register in 2,340 to 2,342 cycles | R21 (R19, R18 likewise), `make scan_shift` | met |
-| Global route | no overflow | 0 | R24 (R21, R17 likewise) | met |
-| Detailed route | no violation | 0 after the first route, the antenna rounds and both repairs' reroutes; sign-off routing item passes | R24 (R21, R19, R18 likewise) | met |
-| core_clk setup, routed, every mode | 0 | -0.201 ns (TNS -0.88 ns over the 10 failing paths reported), engine 1's column accumulators; R21 -0.633 ns, R19 -0.839 ns, R18 -0.929 ns, R13 -2.061 ns, R9 -3.395 ns | R24 | open |
-| Hold, routed, every mode | 0 | met in every mode and corner, worst +0.057 ns at the fast corner; R21 shift -0.010 ns fast on 1 endpoint, R19 -0.431 ns fast (240 endpoints), R13 -2.195 ns shift slow | R24 | met |
-| cap_clk setup, routed | 0 | met at sign-off; R18 +1.794 ns, R13 -0.025 ns | R24 (R21, R19 likewise) | met |
+| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,340 to 2,342 flops (18,739 with a falling-edge head register on each, 4 lock-up latches), 0 and 1 through every register | R25 (R21, R19, R18 likewise), `make scan_shift` | met |
+| Global route | no overflow | 0 | R25 (R24, R21, R17 likewise) | met |
+| Detailed route | no violation | 0 after the first route, the antenna rounds and both repairs' reroutes; sign-off routing item passes | R25 (R24, R21, R19, R18 likewise) | met |
+| core_clk setup, routed, every mode | 0 | -0.403 ns in func and mbist (TNS -5.661 ns, 19 endpoints), engine 0's labeler; R24 -0.201 ns, R21 -0.633 ns, R19 -0.839 ns, R18 -0.929 ns, R13 -2.061 ns, R9 -3.395 ns | R25 | open |
+| Hold, routed, every mode | 0 | -0.050 ns in shift at the fast corner (4 endpoints), -0.002 ns in func and mbist (1 endpoint); R24 met everywhere (worst +0.057 ns), R21 shift -0.010 ns, R19 -0.431 ns, R13 -2.195 ns | R25 | open |
+| cap_clk setup, routed | 0 | met at sign-off; R18 +1.794 ns, R13 -0.025 ns | R25 (R24, R21, R19 likewise) | met |
 | Scan-in bound, func and mbist | 7.5 ns from each scan-in pad | chain 2 at +0.284 ns in sign-off's setup reports, the tightest; R21 -0.416 ns (a shift-mode hold delay cell), R19 +0.101 ns | R24 | met |
 | Constraints of every mode | sdc, constrained, exceptions | pass | R9 | met |
-| Clock trees, trunks at twice minimum width | every trunk piece | 151 of 1,717 trunk nets with default-width pieces beyond the 5 um pin access chains, mostly where a trunk passes a buffer pin; R19 163, R13 165, R9 183 | R21, `make trunk_width` | open |
-| Antennas | clean | no net over the ratio after two rounds in the route (90 nets, 1), two in the repair (44, 1) and two in the shift-mode repair (7, 1) | R24 | met |
+| Clock trees, trunks at twice minimum width | every trunk piece | 16 of 1,724 trunk nets keep a narrow Metal2 piece after the trunk stage; R24 18, R21 151 before the stage | R25, `make trunk_width` | open |
+| Antennas | clean | no net over the ratio after two rounds in the route (76 nets, 5), two in the repair (33, 2) and one in the shift-mode repair (9); sign-off antenna item passes | R25 | met |
 | DRC of the GDS | clean | clean (kit's extra rules left out) | R24 (R21, R19, R18, R13, R9 likewise) | met |
 | LVS of the GDS | clean | 25 of 25 items | R24 (R21, R19, R18, R13, R9 likewise) | met |
-| Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.362%, VSS 1.099% (at the workload 1.090% and 0.879%); R19 1.356% and 1.132%, R13 1.558% and 1.317% | R21, `make grid_reports` | met |
-| Electromigration at 1.25 times peak current | under half the LEF DC limit | Metal1 rails at 1.016 times the bar on 4 VDD segments and 1.025 on 3 VSS segments inside the core; R19 1.040 on 5, R13 1.228 on 20; R5 1.53 on 1,418 beside the edges | R21, `make em` | open |
-| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R21 (R19 likewise), `make bist_netlist` | met |
-| No unknown control output after reset (four-state) | none | none | R21 (R19 likewise), `make xprop` | met |
-| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 26 items passed, slack and electrical open; R21 likewise, R19 SIGNOFF FAIL only on a stale pending row of clocks, R18 and R13 SIGNOFF FAIL, R9 SIGNOFF OPEN | R24 | open |
+| Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.274%, VSS 1.106% at the peak window (at the peak itself 1.019% and 0.885%); R24 1.208% and 0.989% on the whole run's average | R25, `make grid_reports` | met |
+| Electromigration at 1.25 times peak current | under half the LEF DC limit | 1 VDD Metal1 rail segment at 1.062 times the bar (0.187 mA in 0.44 um at 1,782.9, 994.1), at the peak window; every other layer passes; R24 1.013 on 2 segments on the whole run's average, R21 1.025 on 7 | R25, `make em` | open |
+| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R25 (R21, R19 likewise), `make bist_netlist` | met |
+| No unknown control output after reset (four-state) | none | none | R25 (R21, R19 likewise), `make xprop` | met |
+| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF FAIL (not signed off): 24 items passed, crossings, clocks and electrical failed on configuration stale for the mended RTL and on port skew, slack open; rerun of those four with the mended configuration: crossings and electrical pass, slack and clocks open; R24 SIGNOFF OPEN | R25 | open |
 
-R24's `make signoff NUM_CORES=14` ran from 06:00:57 to the end of its own checks, in two commands split at the final stage (runs/r24_weak_stages.rst): 35 min to the repair on the global route, 117 min of detailed routing, 100 min of repair on the routed wires, 88 min of shift-mode repair (the last three beside probes and a CI run), then the trunk stage, the GDS, the sign-off run (about 60 min) and the own checks. R21's second `make signoff NUM_CORES=14` took 3 h 52 min from the repair on the global route on: 77 min of detailed routing, 31 min of repair on the routed wires, 58 min of shift-mode repair, 7 min to the GDS and 58 min of routed reports, sign-off run and own checks; the stages before it took 18 min. R19's took 1 h 54 min from the repair on the routed wires on. R18's took 3 h 6 min from the detailed route on: 80 min of detailed routing with three
+R25's `make signoff NUM_CORES=14` ran from 22:14:28 to the end of its own checks, in four commands split between stages (runs/r25_peak_window.rst): 25 min to the repair on the global route, 95 min of detailed routing, 80 min of repair on the routed wires, 72 min of shift-mode repair, 4 min of the long_wires stage, 12 min to the GDS, 4 min of routed reports and 86 min of sign-off run; the own checks ran beside its LVS from a second clone. R24's `make signoff NUM_CORES=14` ran from 06:00:57 to the end of its own checks, in two commands split at the final stage (runs/r24_weak_stages.rst): 35 min to the repair on the global route, 117 min of detailed routing, 100 min of repair on the routed wires, 88 min of shift-mode repair (the last three beside probes and a CI run), then the trunk stage, the GDS, the sign-off run (about 60 min) and the own checks. R21's second `make signoff NUM_CORES=14` took 3 h 52 min from the repair on the global route on: 77 min of detailed routing, 31 min of repair on the routed wires, 58 min of shift-mode repair, 7 min to the GDS and 58 min of routed reports, sign-off run and own checks; the stages before it took 18 min. R19's took 1 h 54 min from the repair on the routed wires on. R18's took 3 h 6 min from the detailed route on: 80 min of detailed routing with three
 antenna rounds, 39 min of repair on the routed wires, the GDS, about 45 min of sign-off run and the own checks. R17's stages
 before it ran at 3 and 2 threads in about 55 min. R9 ran commit d678ce3 from a clean clone and an empty build folder as one `make signoff NUM_CORES=12`: 4 h 16 min to
 the GDS (2 h 01 min of detailed routing and 1 h 29 min of antenna rounds) and 46 min of sign-off run; the whole
@@ -119,6 +128,9 @@ These were found by reading the RTL against the specification, in the runs or by
   mutant_proofs_reach` covers the pair reads under the same assumptions (40 cycles deep, about ten minutes). None
   of these targets is part of `make ci`. The equivalence table's compare-root mutant is caught by the case
   alias_after_two_merges.
+- Mutant 103 of R25's mutant run survives: bit 0 of the constant in pass_cycle == CLEAR_CYCLE - 1 inverted in
+  fbc_pass_control, which moves the accumulator clear by one cycle. No test or proof answers it yet. The mutants
+  check passes on its bars.
 - The bench's runs take 27 to 56 s of simulation, depending on the machine's load (53 s in build/signoff/r3_function),
   against the 40 s that the sign-off tool asks for.
 - The clock tree builder puts clock gates and SRAMs on an earlier branch, which gives 1.6 ns of setup skew between a
