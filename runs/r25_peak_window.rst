@@ -99,9 +99,9 @@ nothing. Its first version then routed all 1,724 clock nets with a non-default r
 4 Sign-off
 ----------
 
-The sign-off run (``signoff run signoff/fbc_chip.toml -j 14 --record``, build/signoff/full) gave SIGNOFF FAIL (not signed off): 24 items
-passed, crossings, clocks and electrical failed and slack was open. Two items of the configuration were stale for
-this RTL, and clocks failed on a new miss that had no row:
+The sign-off run (``signoff run signoff/fbc_chip.toml -j 14 --record``, build/signoff/full) gave SIGNOFF FAIL (not
+signed off): 24 items passed, crossings, clocks and electrical failed and slack was open. Two items of the configuration
+were stale for this RTL, and clocks failed on a new miss that had no row:
 
 - crossings failed on status_bus to bist_armed (unlisted, func and mbist). Until the BIST restart mend bist_armed
   equalled bist_result[15] and synthesis merged the two; now it is a register of its own, loaded from the status bus
