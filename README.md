@@ -23,7 +23,9 @@ stages whose content stamps had not changed; the clone was also brought to 7776d
 changes no flow input. R25 is the layout of the RTL with the BIST restart mended (a BIST start while BIST is
 requested keeps the engines armed). It adds to R24 a fanout count on the tree net of each new SRAM clock buffer,
 weak stages sized up in the repair on the routed wires, the long_wires stage, the power window at the peak of the
-workload run, and equivalence with test_mode held at 0 so that it compares res_data.
+workload run, and equivalence with test_mode held at 0 so that it compares res_data. Main differs from R25's last
+commit, ff1d58d, only in the status crossing's entry and the pending rows of the sign-off configuration, the
+documents and the records.
 
 Its sign-off run gave SIGNOFF FAIL (not signed off): 24 items passed, crossings, clocks and electrical failed, and
 slack was open. Crossings failed because bist_armed, no longer merged with bist_result[15] by synthesis, is a new
