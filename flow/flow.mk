@@ -35,7 +35,7 @@ FLOW_SDC      := flow/constraints/fbc_func.sdc flow/constraints/fbc_at_speed.sdc
 
 .PHONY: synth floorplan macro_place scan_replace pdn global_place detail_place place channel_buffers \
         place_timing place_image check_floorplan check_floorplan_bad cts shift_hold global_route grt_repair \
-        detail_route eco eco_shift long_wires trunk_widen final gds route_timing clock_groups route_image signoff FORCE
+        detail_route eco eco_shift long_wires closure trunk_widen final gds route_timing clock_groups route_image signoff FORCE
 
 FORCE:
 
@@ -70,6 +70,7 @@ $(eval $(call content_stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_SE
 $(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,eco_shift,flow/scripts/eco_shift.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl flow/constraints/fbc_shift.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,long_wires,flow/scripts/long_wires.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
+$(eval $(call content_stamp,closure,flow/scripts/closure.tcl flow/scripts/closure_procs.tcl flow/scripts/closure_shift_hold.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl flow/constraints/fbc_shift.sdc $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,trunk_widen,flow/scripts/trunk_widen.tcl checks/trunk/trunk_nets.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,final,flow/scripts/final.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,gds,flow/scripts/seal_fill.sh flow/scripts/metal_fill.py flow/scripts/activ_fill.py flow/settings.tcl))
@@ -208,8 +209,12 @@ $(eval $(call flow_stage,5_4_eco_shift,eco_shift,$(FLOW_RESULTS)/5_3_eco.odb))
 # Weak drivers on failing paths whose nets the reroutes lengthened
 $(eval $(call flow_stage,5_4_long_wires,long_wires,$(FLOW_RESULTS)/5_4_eco_shift.odb))
 
+# Delay chains on failing setup paths, clock gates of late registers and
+# hold at single pins, on the routed wires
+$(eval $(call flow_stage,5_4_closure,closure,$(FLOW_RESULTS)/5_4_long_wires.odb))
+
 # Narrow trunk pieces redrawn at the trunk width where the spacing allows
-$(eval $(call flow_stage,5_5_trunk_widen,trunk_widen,$(FLOW_RESULTS)/5_4_long_wires.odb))
+$(eval $(call flow_stage,5_5_trunk_widen,trunk_widen,$(FLOW_RESULTS)/5_4_closure.odb))
 $(eval $(call flow_stage,final,final,$(FLOW_RESULTS)/5_5_trunk_widen.odb))
 
 channel_buffers: $(FLOW_RESULTS)/3_4_channel_buffers.odb
@@ -221,6 +226,7 @@ detail_route: $(FLOW_RESULTS)/5_2_route.odb
 eco:          $(FLOW_RESULTS)/5_3_eco.odb
 eco_shift:    $(FLOW_RESULTS)/5_4_eco_shift.odb
 long_wires:   $(FLOW_RESULTS)/5_4_long_wires.odb
+closure:      $(FLOW_RESULTS)/5_4_closure.odb
 trunk_widen:  $(FLOW_RESULTS)/5_5_trunk_widen.odb
 final:        $(FLOW_RESULTS)/final.odb
 

@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join $flow_root checks trunk trunk_nets.tcl]
 
 set start [clock milliseconds]
-read_db [file join $::results_dir 5_4_long_wires.odb]
+read_db [file join $::results_dir 5_4_closure.odb]
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
