@@ -66,7 +66,7 @@ R9     release 1.0: clean clone of commit        GDS, sign-off    -3.395      -1
        d678ce3, one make signoff, up to three
        antenna rounds
 R10    R9's route, repair on the routed wires    GDS, sign-off    -1.365      -246.3       -1.242      0         1,294  3,287,882
-       in the chain (commit e51d1c7); clock       (SIGNOFF FAIL)
+       in the chain (commit e51d1c7); clock      (SIGNOFF FAIL)
        nets left open, chain taken back
 R11    as R10, with every clock net drawn again  routed repair    -0.937      -13.5        +0.080      -         4      -
        in the reroute (commit 1b088ba)           (stopped in the
@@ -82,7 +82,8 @@ R14    R9's placement, a falling-edge head       global route     -2.149      -5
        register on each chain, no register on    (stopped)
        a trunk net
 R15    main's flow (commit 9122a86) from the     detailed route   -2.149      -566.6       -0.430      0         -      3,296,986
-       chain stage on R9's placement             (stopped for R18)
+       chain stage on R9's placement             (stopped for
+                                                 R18)
 R16    R14's placement, sg13g2_buf_8 leaves,     global route     -0.757      -9.1         -0.513      0         -      3,246,833
        test clock from the core tree's first     (stopped)
        branch net
