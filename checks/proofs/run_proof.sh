@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# run_proof.sh : one formal proof on the labeler with SymbiYosys
+# run_proof.sh : one formal proof with SymbiYosys
 # ============================================================================
 
 set -uo pipefail
@@ -20,6 +20,12 @@ fail() {
 # Task of each proof
 # ----------------------------------------------------------------------------
 
+# The labeler unless a proof names its own design
+design="fbc_equiv_table.sv fbc_clock_gate.sv fbc_labeler.sv"
+unit=fbc_labeler
+top=labeler_proof_top
+parameters=""
+
 # Depths count half clock periods, as the clock toggles once a step
 case "$proof" in
     clear_write)
@@ -37,12 +43,23 @@ case "$proof" in
         depth=80
         checkers="labeler_environment.sv labeler_covers.sv"
         ;;
+    # Column groups 0 to 7, then the line count as group 8
+    early_clear_[0-7] | early_clear_count)
+        mode=prove
+        depth=4
+        design="fbc_clock_gate.sv fbc_pass_control.sv fbc_column_accumulators.sv"
+        checkers="accumulators_early_clear.sv"
+        unit=fbc_accumulators_early_clear
+        top=accumulators_proof_top
+        group=${proof#early_clear_}
+        parameters="-G GROUP=${group/count/8}"
+        ;;
     *)
         fail "unknown proof"
         ;;
 esac
 
-for file in fbc_equiv_table.sv fbc_clock_gate.sv fbc_labeler.sv; do
+for file in $design; do
     [ -f "$rtl/$file" ] || fail "$rtl/$file is missing"
 done
 command -v sby > /dev/null || fail "sby is not installed"
@@ -61,17 +78,15 @@ multiclock on
 smtbmc yices
 
 [script]
-read_slang clock_gate_model.sv fbc_equiv_table.sv fbc_clock_gate.sv fbc_labeler.sv $checkers --top fbc_labeler
-read_verilog -formal -sv labeler_proof_top.sv
-prep -top fbc_labeler_proof_top
+read_slang clock_gate_model.sv $design $checkers --top $unit $parameters
+read_verilog -formal -sv $top.sv
+prep -top fbc_$top
 
 [files]
 $here/clock_gate_model.sv
-$rtl/fbc_equiv_table.sv
-$rtl/fbc_clock_gate.sv
-$rtl/fbc_labeler.sv
+$(for file in $design; do echo "$rtl/$file"; done)
 $(for file in $checkers; do echo "$here/$file"; done)
-$here/labeler_proof_top.sv
+$here/$top.sv
 SBY
 
 # ----------------------------------------------------------------------------
