@@ -271,7 +271,8 @@ R21's runs findings 38 to 41, and R21's sign-off with the probes on its database
     size; setup fell 0.95 ns from the global                                            -0.201 ns, TNS -0.88 ns, in
     route to the routed wires                                                           engine 1's column accumulators
                                                                                         through eight sg13g2_buf_2 of a
-                                                                                        fanout tree. Open
+                                                                                        fanout tree. R26 sign-off:
+                                                                                        setup met. Met
 42  Engine 0's cluster SRAM clock pin at      A leaf buffer of its own, of the leaf's   R24 (tree): 7 pins, worst 609
     0.387 ns of slew at the fast corner       cell, for each SRAM clock pin over 150    um from its leaf. R24 sign-off:
     (R21); SRAM clock pins lie up to 585 um   um from its leaf, on the leaf's parent    clock pin slew met; but one
@@ -294,4 +295,21 @@ R21's runs findings 38 to 41, and R21's sign-off with the probes on its database
 45  Metal1 rails at 1.025 times the EM bar    TopMetal1 straps at 60.48 um (0.8 times   Grid trial on R21's floorplan:
     inside the core (R21)                     75.6 um), offset 1.2 um, so each rail     39 and 39 straps, all
                                               carries less current between straps       connected. Open
+46  All 19 failing setup endpoints of R25     The closure stage takes out runs of       R26 sign-off: setup met in
+    run through ten sg13g2_buf_2 in series    three or more single-load buffers within  every mode, worst +0.027 ns in
+    in engine 0's labeler, each driving only  40 um on failing setup paths, where the   func and mbist at the slow
+    the next, within 14 um: 1.2 ns of delay   hold slack at the run's end exceeds its   corner. Met
+    at the slow corner                        fast-corner delay by 0.15 ns
+47  Port skew in shift, 1.278 ns of 1.2       The closure stage moves the clock pin of  R26 sign-off: port skew 1.003
+    (R25): engine 0's live_clk gate takes     a gate whose registers arrive over 0.95   ns of 1.2 in shift at the slow
+    its clock from a leaf on                  ns after the mean to the earliest leaf    corner. Met
+    clknet_5_15_0_clk_core, a 2.26 mm net     net of the main tree within 200 um that
+    that also feeds three SRAM clock buffers  drives fewer than 8 pins
+    (0.513 ns of slew at the leaf buffer's
+    input)
+48  Hold after the shift-mode repair: -0.050  A delay cell ahead of each endpoint       R26 sign-off: hold met, worst
+    ns in shift and -0.002 ns in func at the  under 0.04 ns at the fast corner, in the  +0.048 ns in shift and +0.066
+    fast corner (R25), with no repair after   functional mode and in the shift mode     ns in func at the fast corner.
+    that stage                                read in a session of its own, in the      Met
+                                              closure stage
 === ========================================  ========================================  ===============================

@@ -124,17 +124,21 @@ R25    BIST restart mended, SRAM clock buffers   GDS, sign-off    -0.403      -5
        window (commits 7f0244f to ff1d58d)       electrical
                                                  stale, clocks;
                                                  slack open)
+R26    R25's route through the closure stage:    GDS, sign-off    +0.027      0.0          +0.048      0         0      3,282,242
+       a delay chain taken out, engine 0's       (SIGNOFF PASS)
+       live_clk gate on an earlier leaf, six
+       hold delay cells (commit 79c79c4)
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
 the tree. R2's, R3's, R4's and R7's figures are from their placement (build/flow/reports/place_timing.rpt). R5's are
 the sign-off run's on the routed GDS (all corners, every mode), R8's those of its timing sign-off run with the design
 area after the repair on the global route, R8e's those of the repair's own estimate on the first route's wires before
-its reroute, with the violations left when the reroute was stopped (R11 and R12 likewise: R11 one short to VSS, counted at each of its four markers, R12 that short and one beside it), R9's, R10's, R13's, R18's, R19's, R21's and R24's those of their whole sign-off runs (hold the worst of all
-modes, for R9, R18, R19 and R21 shift at the fast corner, for R24 func, mbist and shift at the fast corner, for R10 and R13 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10, R13, R18 and R19: after the repair on the routed wires, R21 and R24 after the shift-mode repair on them; R13's DRC column counts the sign-off routing item's violations), and R6's, R14's to R17's and R20's are the worst setup and hold of all groups on
+its reroute, with the violations left when the reroute was stopped (R11 and R12 likewise: R11 one short to VSS, counted at each of its four markers, R12 that short and one beside it), R9's, R10's, R13's, R18's, R19's, R21's, R24's, R25's and R26's those of their whole sign-off runs (hold the worst of all
+modes, for R9, R18, R19 and R21 shift at the fast corner, for R24 func, mbist and shift at the fast corner, for R26 shift at the fast corner, for R10 and R13 shift at the slow corner; R10's DRC column counts the sign-off routing item's rule violations, and its timing rests on clock nets with partial parasitics) with the design area after the repair on the global route (R10, R13, R18 and R19: after the repair on the routed wires, R21 and R24 after the shift-mode repair on them; R13's DRC column counts the sign-off routing item's violations), and R6's, R14's to R17's and R20's are the worst setup and hold of all groups on
 the global route's parasitics after the route repair (R14: both corners in one session). R5 to R7 give the design area after the shift-hold stage, R5
 that of its final database, R14 to R17 and R20 that after the route repair. R23's figures are those of the routed
-repair's own extraction before its repair. Area is the placed design area (cells and SRAMs) from the detailed placement log.
+repair's own extraction before its repair. R26's area is the sign-off run's cell and macro area. Area is the placed design area (cells and SRAMs) from the detailed placement log.
 
 2 Records
 =========
@@ -192,12 +196,14 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
   nets with a free load, weak stages sized in the routed repair, the long_wires stage, the power window at the
   peak of the workload run, its sign-off run, the rerun of three checks with the mended configuration, and the own
   checks.
+- r26_closure.rst: R26, R25's route through the closure stage (a delay chain on the failing setup paths, a clock
+  gate moved off a slow tree net, hold delay cells), its sign-off run (SIGNOFF PASS) and own checks.
 
 The placed layout picture, img/placed.png, was written by flow/scripts/save_image.tcl from run P7, and the routed
 picture, img/routed.png, by the same script from run R1 (``make route_image``), img/routed_r5.png from run R5 and
 img/routed_r8.png from run R8 and img/routed_r9.png from run R9, all reduced to 600 pixels, and
-img/routed_r13.png, img/routed_r18.png, img/routed_r19.png, img/routed_r21.png, img/routed_r24.png and img/routed_r25.png from runs R13, R18, R19, R21, R24 and R25 at 1,200 pixels. Excerpts of the reports are in
+img/routed_r13.png, img/routed_r18.png, img/routed_r19.png, img/routed_r21.png, img/routed_r24.png, img/routed_r25.png and img/routed_r26.png from runs R13, R18, R19, R21, R24, R25 and R26 at 1,200 pixels. Excerpts of the reports are in
 excerpts/, each naming its generator.
 
-runs/signoff.csv holds the main figures of run R25's sign-off run, written by ``signoff run --record``, which the
+runs/signoff.csv holds the main figures of run R26's sign-off run, written by ``signoff run --record``, which the
 check 'record' compares later runs with.

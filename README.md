@@ -7,46 +7,44 @@ signatures as 6-byte records on an 8-bit result port. Two analysis engines, each
 is built flat in IHP SG13G2 inside a 64-pad ring. The specification is in doc/specification.rst and the port, register
 and record definitions are in doc/interface.rst.
 
-![Routed fbc_chip, run R25 (full run with the BIST restart mended)](runs/img/routed_r25.png)
+![Routed fbc_chip, run R26 (R25's route through the closure stage)](runs/img/routed_r26.png)
 
 ## Status
 
-The chip is NOT signed off. Release 1.0 is run R9 (runs/r9_release.rst): one `make signoff NUM_CORES=12` on a clean
-clone of commit d678ce3, from an empty build folder to the GDS with seal ring and fill, the whole sign-off run in every
-mode and the own checks. Its sign-off run gave SIGNOFF OPEN (not signed off), with antenna, slack, clocks and
-electrical open.
+R26 (runs/r26_closure.rst) is signed off: its sign-off run gave SIGNOFF PASS in every mode and corner. Two own
+checks of the requirements' targets stay open on it, electromigration on one Metal1 rail segment and the trunk
+width of 14 clock nets, and both stand in signoff/pending with their figures. Release 1.0 is run R9
+(runs/r9_release.rst): one `make signoff NUM_CORES=12` on a clean clone of commit d678ce3, whose sign-off run gave
+SIGNOFF OPEN (not signed off), with antenna, slack, clocks and electrical open.
 
-The latest whole run is R25 (runs/r25_peak_window.rst). It ran as `make signoff NUM_CORES=14` from a clean clone of
-commit 7f0244f and an empty build folder, started at 22:14:28, and was restarted three times between stages at later
-commits (18282be in the detailed placement, 8667b45 and ff1d58d after the shift-mode repair), each time reusing the
-stages whose content stamps had not changed; the clone was also brought to 7776ddb during the detailed route, which
-changes no flow input. R25 is the layout of the RTL with the BIST restart mended (a BIST start while BIST is
-requested keeps the engines armed). It adds to R24 a fanout count on the tree net of each new SRAM clock buffer,
-weak stages sized up in the repair on the routed wires, the long_wires stage, the power window at the peak of the
-workload run, and equivalence with test_mode held at 0 so that it compares res_data. Main differs from R25's last
-commit, ff1d58d, only in the status crossing's entry and the pending rows of the sign-off configuration, the
-documents and the records.
+The latest run is R26 (runs/r26_closure.rst). It is R25's routed database taken through the closure stage, then
+the trunk stage, the final database, the GDS, the whole sign-off run and the own checks, as `make signoff
+NUM_CORES=14` in R25's clone and build folder at commit 79c79c4 (the pending rows of a8bea1b pulled in during the
+GDS step), started at 06:41:06. Every stage up to long_wires kept its content stamp and was R25's. R25
+(runs/r25_peak_window.rst) is the full run from a clean clone and an empty build folder, of the RTL with the BIST
+restart mended, and main holds the same inputs as R25 for every stage up to long_wires.
 
-Its sign-off run gave SIGNOFF FAIL (not signed off): 24 items passed, crossings, clocks and electrical failed, and
-slack was open. Crossings failed because bist_armed, no longer merged with bist_result[15] by synthesis, is a new
-register behind the status crossing that the configuration did not list; electrical failed on its pending row, since
-every electrical item passed; clocks failed on a new port-skew miss. The configuration was mended after the run
-(bist_armed in the status crossing, pending rows keyed on the failing items), and crossings, slack, electrical and
-clocks were rerun on R25's database (build/signoff/recheck and recheck_clocks): crossings passes (12 of 12),
-electrical passes (28 of 28), and slack and clocks are open under their rows. No whole sign-off run has been made
-with the mended configuration. DRC, LVS (25 of 25), routing, antenna, equivalence (with test_mode and scan_en at 0,
-so res_data is compared), gate-level simulation (22 of 22), power and IR pass.
+The closure stage took out a run of ten single-load buffers (1.2 ns) on R25's 19 failing setup paths, gave engine
+0's live_clk gate its clock from an earlier leaf of the main tree, and put delay cells ahead of six hold endpoints
+(section 3 of the record).
 
-- **core_clk setup:** -0.403 ns in func and mbist at the slow corner (TNS -5.661 ns, 19 endpoints), in engine 0's
-  labeler (R24: -0.201 ns).
-- **Hold:** -0.050 ns in shift at the fast corner (4 endpoints) and -0.002 ns in func and mbist (1 endpoint), after
-  the shift-mode repair left -0.044 ns on its own wires (R24: met everywhere).
-- **Clocks:** core_clk port skew in shift at the slow corner 1.278 ns against 1.2 ns (240 registers); R24 passed.
-- **Electrical:** every item passes (R24: one clock buffer at fanout 9 of 8).
-- **Own checks on R25's final database:** scan shift through all eight chains, BIST of all twelve SRAMs, the
+Its sign-off run gave SIGNOFF PASS: 28 checks passed, and lock, frozen, rebuilt, levels, faults and record were not
+applicable (runs/excerpts/r26_signoff.txt). Lock compared nothing there, since the run's clone lay outside the folder
+that holds the locked limits; `signoff run signoff/fbc_chip.toml --only lock` on the same configuration in the main
+working tree passed 2 of 2 items. DRC, LVS (25 of 25), routing, antenna, equivalence (12 of 12 outputs, with scan_en
+and test_mode at 0), gate-level simulation (22 of 22), power (156.7 mW in the peak window) and IR pass. R26 was not
+made by one `make signoff` from a clean clone: its stages up to long_wires are R25's, whose inputs main has not
+changed, and a clean run of main was not made.
+
+- **core_clk setup:** met in every mode, worst +0.027 ns in func and mbist at the slow corner (R25 -0.403 ns).
+- **Hold:** met in every mode, worst +0.048 ns in shift and +0.066 ns in func and mbist at the fast corner (R25
+  -0.050 ns and -0.002 ns).
+- **Clocks:** every item passes; core_clk port skew in shift at the slow corner 1.003 ns of 1.2 (R25 1.278 ns).
+- **Electrical:** every item passes (28 of 28).
+- **Own checks on R26's final database:** scan shift through all eight chains, BIST of all twelve SRAMs, the
   four-state run, IR at the peak window (VDD 1.019% and VSS 0.885%, 1.274% and 1.106% at 1.25 times), the pinout
-  check and the floorplan check pass. Electromigration fails on 1 VDD Metal1 rail segment at 1.062 times the bar,
-  and the trunk-width check on 16 of 1,724 trunk nets.
+  check and the floorplan check pass. Electromigration fails on 1 VDD Metal1 rail segment at 1.062 times the bar
+  (as in R25), and the trunk-width check on 14 of 1,724 trunk nets.
 
 R21 (runs/r21_shift_repair_chain.rst), the first routed run with the accumulator clear registered beside the
 columns and the shift-mode repair on the routed wires in the chain, gave -0.633 ns. R19 (runs/r19_scaled_repair.rst) ran R18's route with the repair on the routed wires done again on parasitics scaled
@@ -65,7 +63,7 @@ scan netlist at 56%, a 2,210 um core in a 2,920 um die. Two RTL changes have bee
 timing report (run P13) and the accumulator clear copies for R18's routed report (run R20).
 
 The following table gives the targets of the requirements against the measured results. Figures name the run that
-made them: R24, R21, R19, R18 and R13 are their sign-off runs (`signoff run signoff/fbc_chip.toml -j 14 --record`, build/signoff/full) and their own checks, R9 is the release run's `signoff run signoff/fbc_chip.toml -j 12 --record` (build/signoff/full) and its own
+made them: R26, R25, R24, R21, R19, R18 and R13 are their sign-off runs (`signoff run signoff/fbc_chip.toml -j 14 --record`, build/signoff/full) and their own checks, R9 is the release run's `signoff run signoff/fbc_chip.toml -j 12 --record` (build/signoff/full) and its own
 checks, R5 the whole sign-off run of the R5 GDS, R8 the timing sign-off run on the R8 GDS, and P and R runs are
 recorded in runs/.
 
@@ -73,32 +71,32 @@ recorded in runs/.
 |---|---|---|---|---|
 | Capture cycles per block, dense four-pass stream | at most 1,024 | 1,024 | R5, bench workload | met |
 | Longest analysis of one block | at most 2,000 core cycles | 1,984 | R5, bench workload | met |
-| Bench runs on the RTL | all pass | 16 of 16 bench items, with the BIST restart sweep in the mbist run | R25 (R9 likewise) | met |
+| Bench runs on the RTL | all pass | 16 of 16 bench items, with the BIST restart sweep in the mbist run | R26 (R25, R9 likewise) | met |
 | Coverage of lines and branches | 90% | 99.8% lines, 99.4% branches | R5 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R5 | met |
-| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R25 (R24, R21, R19, R18, R13, R9 likewise) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (mutants 24, 90 and 103 survive, each proved equivalent by `make mutant_proofs`); R5 29 of 30, 19 of 20 | R26 | met |
+| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R26 (R25, R24, R21, R19, R18, R13, R9 likewise) | met |
 | Standard cells | about 33,000 (sign-off bar 99,000) | 97,628, buffers and ties aside (18,701 registers); 107,450 with them | P13, R5 `size` | planned size corrected, see specification 9.4 |
 | Utilization of the scan netlist | 56% within 2 points (specification 9.7) | 57.0% (1.876 mm2 cells, 0.903 mm2 SRAMs, 2,210 um core, 2,920 um die); 56.0% at freeze (R2) | P13, R5 | met |
 | core_clk setup, placed | WNS no worse than -0.375 ns | -0.373 ns (TNS -7.0 ns, 32 endpoints) | R5 (as R4) | met, 2 ps of margin |
-| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,340 to 2,342 flops (18,739 with a falling-edge head register on each, 4 lock-up latches), 0 and 1 through every register | R25 (R21, R19, R18 likewise), `make scan_shift` | met |
-| Global route | no overflow | 0 | R25 (R24, R21, R17 likewise) | met |
-| Detailed route | no violation | 0 after the first route, the antenna rounds and both repairs' reroutes; sign-off routing item passes | R25 (R24, R21, R19, R18 likewise) | met |
-| core_clk setup, routed, every mode | 0 | -0.403 ns in func and mbist (TNS -5.661 ns, 19 endpoints), engine 0's labeler; R24 -0.201 ns, R21 -0.633 ns, R19 -0.839 ns, R18 -0.929 ns, R13 -2.061 ns, R9 -3.395 ns | R25 | open |
-| Hold, routed, every mode | 0 | -0.050 ns in shift at the fast corner (4 endpoints), -0.002 ns in func and mbist (1 endpoint); R24 met everywhere (worst +0.057 ns), R21 shift -0.010 ns, R19 -0.431 ns, R13 -2.195 ns | R25 | open |
-| cap_clk setup, routed | 0 | met at sign-off; R18 +1.794 ns, R13 -0.025 ns | R25 (R24, R21, R19 likewise) | met |
-| Scan-in bound, func and mbist | 7.5 ns from each scan-in pad | chain 2 at +0.284 ns in sign-off's setup reports, the tightest; R21 -0.416 ns (a shift-mode hold delay cell), R19 +0.101 ns | R24 | met |
-| Constraints of every mode | sdc, constrained, exceptions | pass | R9 | met |
-| Clock trees, trunks at twice minimum width | every trunk piece | 16 of 1,724 trunk nets keep a narrow Metal2 piece after the trunk stage; R24 18, R21 151 before the stage | R25, `make trunk_width` | open |
-| Antennas | clean | no net over the ratio after two rounds in the route (76 nets, 5), two in the repair (33, 2) and one in the shift-mode repair (9); sign-off antenna item passes | R25 | met |
-| DRC of the GDS | clean | clean (kit's extra rules left out) | R24 (R21, R19, R18, R13, R9 likewise) | met |
-| LVS of the GDS | clean | 25 of 25 items | R24 (R21, R19, R18, R13, R9 likewise) | met |
-| Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.274%, VSS 1.106% at the peak window (at the peak itself 1.019% and 0.885%); R24 1.208% and 0.989% on the whole run's average | R25, `make grid_reports` | met |
-| Electromigration at 1.25 times peak current | under half the LEF DC limit | 1 VDD Metal1 rail segment at 1.062 times the bar (0.187 mA in 0.44 um at 1,782.9, 994.1), at the peak window; every other layer passes; R24 1.013 on 2 segments on the whole run's average, R21 1.025 on 7 | R25, `make em` | open |
-| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R25 (R21, R19 likewise), `make bist_netlist` | met |
-| No unknown control output after reset (four-state) | none | none | R25 (R21, R19 likewise), `make xprop` | met |
-| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF FAIL (not signed off): 24 items passed, crossings, clocks and electrical failed on configuration stale for the mended RTL and on port skew, slack open; rerun of those four with the mended configuration: crossings and electrical pass, slack and clocks open; R24 SIGNOFF OPEN | R25 | open |
+| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,340 to 2,342 flops (18,739 with a falling-edge head register on each, 4 lock-up latches), 0 and 1 through every register | R26 (R25, R21, R19, R18 likewise), `make scan_shift` | met |
+| Global route | no overflow | 0 | R25, the route that R26 keeps (R24, R21, R17 likewise) | met |
+| Detailed route | no violation | 0 after the first route, the antenna rounds and every repair's reroute, the closure stage's included; sign-off routing item passes | R26 (R25, R24, R21, R19, R18 likewise) | met |
+| core_clk setup, routed, every mode | 0 | +0.027 ns in func and mbist, engine 0's labeler; R25 -0.403 ns, R24 -0.201 ns, R21 -0.633 ns, R19 -0.839 ns, R18 -0.929 ns, R13 -2.061 ns, R9 -3.395 ns | R26 | met |
+| Hold, routed, every mode | 0 | +0.048 ns in shift, +0.066 ns in func and mbist, at the fast corner; R25 -0.050 ns and -0.002 ns, R24 met everywhere (worst +0.057 ns), R21 shift -0.010 ns, R19 -0.431 ns, R13 -2.195 ns | R26 | met |
+| cap_clk setup, routed | 0 | met at sign-off; R18 +1.794 ns, R13 -0.025 ns | R26 (R25, R24, R21, R19 likewise) | met |
+| Scan-in bound, func and mbist | 7.5 ns from each scan-in pad | chain 3 at +0.365 ns in sign-off's setup reports, the tightest; R24 chain 2 at +0.284 ns, R21 -0.416 ns (a shift-mode hold delay cell), R19 +0.101 ns | R26 | met |
+| Constraints of every mode | sdc, constrained, exceptions | pass | R26 (R9 likewise) | met |
+| Clock trees, trunks at twice minimum width | every trunk piece | 14 of 1,724 trunk nets keep a narrow Metal2 piece after the trunk stage; R25 16, R24 18, R21 151 before the stage | R26, `make trunk_width` | open |
+| Antennas | clean | no net over the ratio after two rounds in the route (76 nets, 5), two in the repair (33, 2) and one in the shift-mode repair (9) in R25, none needed after the closure stage's reroute; sign-off antenna item passes | R26 | met |
+| DRC of the GDS | clean | clean (kit's extra rules left out) | R26 (R25, R24, R21, R19, R18, R13, R9 likewise) | met |
+| LVS of the GDS | clean | 25 of 25 items | R26 (R25, R24, R21, R19, R18, R13, R9 likewise) | met |
+| Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.274%, VSS 1.106% at the peak window (at the peak itself 1.019% and 0.885%); R25 the same, R24 1.208% and 0.989% on the whole run's average | R26, `make grid_reports` | met |
+| Electromigration at 1.25 times peak current | under half the LEF DC limit | 1 VDD Metal1 rail segment at 1.062 times the bar (0.187 mA in 0.44 um at 1,782.9, 994.1), at the peak window; every other layer passes; R25 the same, R24 1.013 on 2 segments on the whole run's average, R21 1.025 on 7 | R26, `make em` | open |
+| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R26 (R25, R21, R19 likewise), `make bist_netlist` | met |
+| No unknown control output after reset (four-state) | none | none | R26 (R25, R21, R19 likewise), `make xprop` | met |
+| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, six not applicable; lock 2 of 2 in the main working tree; R25 SIGNOFF FAIL, R24 SIGNOFF OPEN | R26 | met |
 
-R25's `make signoff NUM_CORES=14` ran from 22:14:28 to the end of its own checks, in four commands split between stages (runs/r25_peak_window.rst): 25 min to the repair on the global route, 95 min of detailed routing, 80 min of repair on the routed wires, 72 min of shift-mode repair, 4 min of the long_wires stage, 12 min to the GDS, 4 min of routed reports and 86 min of sign-off run; the own checks ran beside its LVS from a second clone. R24's `make signoff NUM_CORES=14` ran from 06:00:57 to the end of its own checks, in two commands split at the final stage (runs/r24_weak_stages.rst): 35 min to the repair on the global route, 117 min of detailed routing, 100 min of repair on the routed wires, 88 min of shift-mode repair (the last three beside probes and a CI run), then the trunk stage, the GDS, the sign-off run (about 60 min) and the own checks. R21's second `make signoff NUM_CORES=14` took 3 h 52 min from the repair on the global route on: 77 min of detailed routing, 31 min of repair on the routed wires, 58 min of shift-mode repair, 7 min to the GDS and 58 min of routed reports, sign-off run and own checks; the stages before it took 18 min. R19's took 1 h 54 min from the repair on the routed wires on. R18's took 3 h 6 min from the detailed route on: 80 min of detailed routing with three
+R26's `make signoff NUM_CORES=14` in R25's build folder ran from 06:41:06 (runs/r26_closure.rst): 33 min of the closure stage, 2 min of trunk stage and final database, 11 min of GDS, 7 min of routed reports and 71 min of sign-off run; the own checks ran beside its LVS from a second clone. R25's `make signoff NUM_CORES=14` ran from 22:14:28 to the end of its own checks, in four commands split between stages (runs/r25_peak_window.rst): 25 min to the repair on the global route, 95 min of detailed routing, 80 min of repair on the routed wires, 72 min of shift-mode repair, 4 min of the long_wires stage, 12 min to the GDS, 4 min of routed reports and 86 min of sign-off run; the own checks ran beside its LVS from a second clone. R24's `make signoff NUM_CORES=14` ran from 06:00:57 to the end of its own checks, in two commands split at the final stage (runs/r24_weak_stages.rst): 35 min to the repair on the global route, 117 min of detailed routing, 100 min of repair on the routed wires, 88 min of shift-mode repair (the last three beside probes and a CI run), then the trunk stage, the GDS, the sign-off run (about 60 min) and the own checks. R21's second `make signoff NUM_CORES=14` took 3 h 52 min from the repair on the global route on: 77 min of detailed routing, 31 min of repair on the routed wires, 58 min of shift-mode repair, 7 min to the GDS and 58 min of routed reports, sign-off run and own checks; the stages before it took 18 min. R19's took 1 h 54 min from the repair on the routed wires on. R18's took 3 h 6 min from the detailed route on: 80 min of detailed routing with three
 antenna rounds, 39 min of repair on the routed wires, the GDS, about 45 min of sign-off run and the own checks. R17's stages
 before it ran at 3 and 2 threads in about 55 min. R9 ran commit d678ce3 from a clean clone and an empty build folder as one `make signoff NUM_CORES=12`: 4 h 16 min to
 the GDS (2 h 01 min of detailed routing and 1 h 29 min of antenna rounds) and 46 min of sign-off run; the whole
@@ -130,9 +128,13 @@ These were found by reading the RTL against the specification, in the runs or by
   mutant_proofs_reach` covers the pair reads under the same assumptions (40 cycles deep, about ten minutes). None
   of these targets is part of `make ci`. The equivalence table's compare-root mutant is caught by the case
   alias_after_two_merges.
-- Mutant 103 of R25's mutant run survives: bit 0 of the constant in pass_cycle == CLEAR_CYCLE - 1 inverted in
-  fbc_pass_control, which moves the accumulator clear by one cycle. No test or proof answers it yet. The mutants
-  check passes on its bars.
+- Mutant 103 of R25's mutant run moves the column accumulators' clear from pass cycle 2 to cycle 1, and `make
+  mutant_proofs` proves it equivalent by k-induction. No row reaches the accumulators before cycle 3 and their load
+  values are settled from cycle 1, so a set cleared a cycle early holds the same column lines and line count wherever
+  the pass control reads them (pass end and decide). The proof holds in functional mode and takes the engine's start
+  from idle, its threshold loading and the row unit's first register as given; that nothing else reads the
+  accumulators is read from the RTL, not proved. It runs once per 16-column group and once for the line count, about
+  3 minutes in all, and `make mutant_proofs_bad` sees it fail when the clear is moved onto the first row's cycle.
 - The bench's runs take 27 to 56 s of simulation, depending on the machine's load (53 s in build/signoff/r3_function),
   against the 40 s that the sign-off tool asks for.
 - The clock tree builder puts clock gates and SRAMs on an earlier branch, which gives 1.6 ns of setup skew between a
@@ -150,7 +152,14 @@ These were found by reading the RTL against the specification, in the runs or by
   read that route: R25's took a row-unit net from 0.104 pF to 0.483 pF (-6.245 ns). The long_wires stage after the
   shift-mode repair mends only drivers over 1.0 ns of slew on failing paths, and why the reroute lengthened the net
   was not found.
-- The trunk stage widens only where the kit's spacing allows, and leaves 18 narrow Metal2 pieces (R24). 49 of the
+- The closure stage (R26) reads the shift mode on the parasitics from before its edits, so its list of shift-mode
+  hold endpoints is an estimate; it moved engine 0's live_clk gate only, and engine 1's keeps 30 registers over the
+  stage's bound with no earlier leaf within 200 um. Setup is met by 0.027 ns, so any change to a stage before the
+  closure stage needs the whole run again.
+- The tree stage's SRAM clock buffers can load a tree net with a long wire: in R25 clknet_5_15_0_clk_core measured
+  2.26 mm for eight loads, with 0.513 ns of slew at its leaf buffers' inputs, which the closure stage works around
+  for the clock gate behind it and does not mend.
+- The trunk stage widens only where the kit's spacing allows, and leaves 14 trunk nets with a narrow Metal2 piece (R26). 49 of the
   widened pieces in the probe on R24's route stand 0.275 to 0.28 um from another net, inside the kit's rules but
   below the trunk rule's 0.42 um spacing. The router's own DRC check cannot see the widening; sign-off's DRC passes.
 - The placement and global-route stages time on the kit's nominal layer values, while sign-off's slow corner takes
@@ -206,11 +215,11 @@ The project needs the tools installed on the `chip` machine image, used where th
 | `make scan_stitch scan_shift` | eight scan chains stitched after placement, and shift simulation through every chain |
 | `make scan_enable` | every scan flop's SCE traced to the scan_en pad, the proof behind the scan data bound of the at-speed modes |
 | `make channel_buffers cts shift_hold global_route grt_repair detail_route final gds` | the back-end stages: buffers beside the SRAMs on nets across them, clock trees with setup and hold repair, hold repair in shift mode, global route with antenna diodes, repair on the global route, detailed route, final database with the strap-to-ring bridges, GDS with seal ring, TopMetal fill by the kit's filler, Metal1 to Metal5 fill and Activ and GatPoly fill in tiles |
-| `make eco` | slew, setup and hold repair on the routed wires, with their parasitics extracted in a session of their own and scaled per corner as sign-off scales them, and the reroute of the changed nets and of every clock net with a non-default rule (5_3_eco.odb). `make eco_shift`: after it, the drivers of pins that the extracted wires put over a slew or capacitance limit sized up, the shift mode's hold repair on the routed wires and the reroute of the changed nets (5_4_eco_shift.odb). `make long_wires`: on the extracted wires after both repairs, each driver on a failing setup path with over 1.0 ns of output slew buffered or sized up, and the changed nets routed again (5_4_long_wires.odb). `make trunk_widen`: the narrow trunk pieces of chains over the trunk-width check's pin access allowance redrawn on the trunk rule where the kit's spacing allows, with no reroute (5_5_trunk_widen.odb), which `make final` reads |
+| `make eco` | slew, setup and hold repair on the routed wires, with their parasitics extracted in a session of their own and scaled per corner as sign-off scales them, and the reroute of the changed nets and of every clock net with a non-default rule (5_3_eco.odb). `make eco_shift`: after it, the drivers of pins that the extracted wires put over a slew or capacitance limit sized up, the shift mode's hold repair on the routed wires and the reroute of the changed nets (5_4_eco_shift.odb). `make long_wires`: on the extracted wires after both repairs, each driver on a failing setup path with over 1.0 ns of output slew buffered or sized up, and the changed nets routed again (5_4_long_wires.odb). `make closure`: on the extracted wires, runs of three or more single-load buffers within 40 um on failing setup paths taken out where the hold slack at their end exceeds their fast-corner delay by 0.15 ns, the clock pin of each gate whose registers arrive over 0.95 ns after core_clk's mean moved to an earlier leaf net of the main tree within 200 um, a delay cell ahead of each endpoint under 0.04 ns of hold at the fast corner in the functional and shift modes, and the changed nets routed again (5_4_closure.odb). `make trunk_widen`: the narrow trunk pieces of chains over the trunk-width check's pin access allowance redrawn on the trunk rule where the kit's spacing allows, with no reroute (5_5_trunk_widen.odb), which `make final` reads |
 | `make clock_groups` | clock arrival per sink group (SRAMs, clock gates, free and gated registers, lock-up latches) after the tree and on the routed wires |
 | `make pinout pinout_check` | the pad table doc/pinout.rst from the final database, and the pads held against the pin plan of specification section 5 |
 | `make views` | hand-off views from the final database into build/views: GDS, LEF abstract, netlists, Liberty and SPEF at three corners, SDC per mode (doc/views.rst) |
-| `make mutant_proofs` | induction proofs behind the two surviving mutants of the labeler |
+| `make mutant_proofs` | induction proofs behind the three surviving mutants, two in the labeler and one in the pass control |
 | `make FLOW_BUILD=build/flow signoff` | the whole flow to GDS, `signoff run` on it, then the own checks (scan shift and BIST on the final netlist, four-state run, electromigration, grid reports, trunk widths) |
 | `make grid_reports EM_RUN=build/signoff/full` | the hand-off electromigration report (worst ten items of each layer, every pad connection) and static IR report of the grid at 1.25 times peak current, from a sign-off run's analysis, in build/checks/grid_em.rpt and grid_ir.rpt |
 | `make cases` | regenerates tests/cases/ from the model |
