@@ -147,7 +147,8 @@ The grid and nearly every cell are R25's, and the IR and electromigration figure
 6 Open
 ------
 
-- Electromigration on one VDD Metal1 rail segment at 1.062 times the bar, and 14 narrow trunk pieces. Both are own
+- Electromigration on one VDD Metal1 rail segment at 1.062 times the bar, where seven sg13g2_buf_16 clock tree
+  buffers stand within 50 um on its two rows beside engine 1's summary SRAM, and 14 narrow trunk pieces. Both are own
   checks; the sign-off command passes its grid, IR and routing items.
 - R26 was not built from a clean clone in one command: every stage up to long_wires is R25's, whose inputs are
   unchanged on main. A clean ``make signoff`` of main runs the same stages and was not run.

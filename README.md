@@ -91,7 +91,7 @@ recorded in runs/.
 | DRC of the GDS | clean | clean (kit's extra rules left out) | R26 (R25, R24, R21, R19, R18, R13, R9 likewise) | met |
 | LVS of the GDS | clean | 25 of 25 items | R26 (R25, R24, R21, R19, R18, R13, R9 likewise) | met |
 | Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.274%, VSS 1.106% at the peak window (at the peak itself 1.019% and 0.885%); R25 the same, R24 1.208% and 0.989% on the whole run's average | R26, `make grid_reports` | met |
-| Electromigration at 1.25 times peak current | under half the LEF DC limit | 1 VDD Metal1 rail segment at 1.062 times the bar (0.187 mA in 0.44 um at 1,782.9, 994.1), at the peak window; every other layer passes; R25 the same, R24 1.013 on 2 segments on the whole run's average, R21 1.025 on 7 | R26, `make em` | open |
+| Electromigration at 1.25 times peak current | under half the LEF DC limit | 1 VDD Metal1 rail segment at 1.062 times the bar (0.187 mA in 0.44 um at 1,782.9, 994.1), at the peak window, where seven sg13g2_buf_16 clock tree buffers stand within 50 um on its two rows beside engine 1's summary SRAM; every other layer passes; R25 the same, R24 1.013 on 2 segments on the whole run's average, R21 1.025 on 7 | R26, `make em` | open |
 | Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R26 (R25, R21, R19 likewise), `make bist_netlist` | met |
 | No unknown control output after reset (four-state) | none | none | R26 (R25, R21, R19 likewise), `make xprop` | met |
 | Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, six not applicable; lock 2 of 2 in the main working tree; R25 SIGNOFF FAIL, R24 SIGNOFF OPEN | R26 | met |
