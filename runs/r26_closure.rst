@@ -142,6 +142,10 @@ Pinout                                         64 pads against the pin plan, 0 f
 Floorplan (placed database)                    0 failed, utilization of the scan netlist 57.0%
 =============================================  ==========================================================
 
+The own checks of ``make signoff`` itself ran after the sign-off run in R25's clone and gave the same results; the
+command ended at 09:08:31 and exited with an error on the electromigration and trunk-width checks, as it must while
+they fail.
+
 The grid and nearly every cell are R25's, and the IR and electromigration figures equal R25's to the digits given.
 
 6 Open
