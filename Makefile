@@ -55,6 +55,7 @@ include checks/checks.mk
 include checks/pinout.mk
 include flow/views.mk
 include checks/proofs.mk
+include eco/eco.mk
 
 # Constraints and taps of the placed design in every mode and corner
 early: $(FLOW_RESULTS)/3_2_place_detail.odb

@@ -47,8 +47,11 @@ bist_netlist_bad: $(if $(NETLIST),,$(CHECKS_BUILD)/final.v)
 # Unknown control outputs after reset
 # ----------------------------------------------------------------------------
 
+# XPROP_RTL may name a patched copy of the RTL
+XPROP_RTL ?= rtl
+
 xprop:
-	bash checks/xprop/run_xprop.sh rtl $(CHECKS_BUILD)/xprop
+	bash checks/xprop/run_xprop.sh $(XPROP_RTL) $(CHECKS_BUILD)/xprop
 
 # The result port's phase register loses its reset in a copy of the RTL, so
 # res_clk and res_valid stay unknown
@@ -56,9 +59,9 @@ XPROP_BAD_RTL := $(CHECKS_BUILD)/xprop_bad_rtl
 
 xprop_bad:
 	rm -rf $(XPROP_BAD_RTL) && mkdir -p $(XPROP_BAD_RTL)
-	cp rtl/*.sv $(XPROP_BAD_RTL)/
+	cp $(XPROP_RTL)/*.sv $(XPROP_BAD_RTL)/
 	sed -i '/^ *phase *<= 1.b0;$$/d' $(XPROP_BAD_RTL)/fbc_result.sv
-	! cmp -s rtl/fbc_result.sv $(XPROP_BAD_RTL)/fbc_result.sv
+	! cmp -s $(XPROP_RTL)/fbc_result.sv $(XPROP_BAD_RTL)/fbc_result.sv
 	! bash checks/xprop/run_xprop.sh $(XPROP_BAD_RTL) $(CHECKS_BUILD)/xprop_bad > $(CHECKS_BUILD)/xprop_bad.log 2>&1
 	grep '^FAIL  res_clk is x at ' $(CHECKS_BUILD)/xprop_bad.log
 	grep '^FAIL  res_valid is x at ' $(CHECKS_BUILD)/xprop_bad.log

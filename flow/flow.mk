@@ -35,7 +35,8 @@ FLOW_SDC      := flow/constraints/fbc_func.sdc flow/constraints/fbc_at_speed.sdc
 
 .PHONY: synth floorplan macro_place scan_replace pdn global_place detail_place place channel_buffers \
         place_timing place_image check_floorplan check_floorplan_bad cts shift_hold global_route grt_repair \
-        detail_route eco eco_shift long_wires closure trunk_widen final gds route_timing clock_groups route_image signoff FORCE
+        detail_route eco eco_shift long_wires closure trunk_widen final gds route_timing clock_groups route_image signoff \
+        signoff_frozen FORCE
 
 FORCE:
 
@@ -275,6 +276,9 @@ route_image: $(FLOW_BUILD)/routed.png
 # Sign-off of the routed chip, every check in every mode
 # ----------------------------------------------------------------------------
 
+# The chip as delivered is the ring status ECO on this flow's database, and
+# make signoff judges that (eco/eco.mk). signoff_frozen judges the frozen
+# database without the ECO.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 
 # The own checks follow the sign-off run whatever its verdict, since the
@@ -282,7 +286,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/full
 # They run with -k, so that one failing check does not hide the rest (R9's
 # run stopped at the electromigration check, before the grid reports, the
 # trunk widths and the failing cases)
-signoff: $(FLOW_RESULTS)/final.gds route_timing clock_groups
+signoff_frozen: $(FLOW_RESULTS)/final.gds route_timing clock_groups
 	status=0; \
 	signoff run signoff/fbc_chip.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) -D flow=$(FLOW_BUILD) || status=1; \
 	$(MAKE) -k scan_shift scan_shift_bad final_checks final_checks_bad SCAN_DB=$(FLOW_RESULTS)/final.odb \
