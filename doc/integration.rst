@@ -161,7 +161,7 @@ Reset             Minimum length                  End
                                                   first falling ``clk`` edge.
 Datapath reset    Timed by the chip, 8 core and   Ended in both domains 1 us after the write frame has left
 (CONTROL[8])      8 capture cycles                ``ring_out``. ``clk`` and ``cap_clk`` must run, ``cap_clk``
-                                                  with a period of at most 20 ns.
+                                                  with a period of at most 16 ns.
 ================  ==============================  ==============================================================
 
 ``rst_n`` should change away from the rising edges of the three input clocks, and the supplies must be stable before

@@ -287,7 +287,7 @@ Writing CONTROL[8] = 1 starts a datapath reset as the ack bit passes station 0. 
 for 8 core cycles (dispatch, engines, BIST controllers, result unit, FIFO read side, order queue, sequence counter)
 and the capture datapath for 8 capture cycles (FIFO write side, overflow flag, closed state). Each side times its own
 reset from a synchronized request, so ``clk`` and ``cap_clk`` must run from the write frame until the reset has ended,
-``cap_clk`` with a period of at most 20 ns. With ``cap_clk`` stopped or slower, blocks from before the reset can be
+``cap_clk`` with a period of at most 16 ns. With ``cap_clk`` stopped or slower, blocks from before the reset can be
 reported again. The ring registers, the settings and the word counter are kept, so blocks after the reset use the
 settings in the ring registers and stay framed. A pending BIST request is cleared. With all clocks running, the reset
 has ended in both domains 1 us after the write frame has left ``ring_out``.
