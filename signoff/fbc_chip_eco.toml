@@ -21,10 +21,30 @@ gds   = "$flow/results/final.gds"
 # Frozen: the final database of the frozen RTL
 # ----------------------------------------------------------------------------
 
+# The old cones' cells (yosys and repair names in the ring) are removed,
+# and the two new registers join ring_clk's tree
 [frozen]
 start  = "build/flow/results/final.odb"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the ECO changes only the ring's cones and the two registers it adds, so the pad ring, pins and outline stay"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_core.u_ring._*_", "u_core.u_ring.fanout*", "u_core.u_ring.status_skip*"]
+reason = "the ECO replaces only the cones of the ring's BIST flags and request, and adds the two status_skip registers"
+
+# The ECO's own bounds: no cell of the frozen database moved or resized
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 200
+
+[[goal]]
+figure = "cells_removed"
+max    = 150
 
 # ----------------------------------------------------------------------------
 # Corners: pad Liberty beside the kit's cells and SRAMs
