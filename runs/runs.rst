@@ -128,6 +128,10 @@ R26    R25's route through the closure stage:    GDS, sign-off    +0.027      0.
        a delay chain taken out, engine 0's       (SIGNOFF PASS)
        live_clk gate on an earlier leaf, six
        hold delay cells (commit 79c79c4)
+R27    ring status ECO on R26's database: the    GDS, sign-off    +0.026      0.0          +0.068      0         0      3,283,062
+       BIST flags taken from no status update    (SIGNOFF PASS)
+       across a datapath reset, 31 hold delay
+       cells (commit 87a316b)
 =====  ========================================  ===============  ==========  ===========  ==========  ========  =====  ==========
 
 WNS and TNS are of core_clk, the only clock that fails at placement besides the result pins, which are judged after
@@ -198,12 +202,16 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
   checks.
 - r26_closure.rst: R26, R25's route through the closure stage (a delay chain on the failing setup paths, a clock
   gate moved off a slow tree net, hold delay cells), its sign-off run (SIGNOFF PASS) and own checks.
+- r27_ring_eco.rst: R27, the ring status ECO on R26's database (the BIST flags taken from no status update across a
+  datapath reset, the test of a reset and start in one write), its sign-off run with the ECO's configuration
+  (SIGNOFF PASS) and own checks.
 
 The placed layout picture, img/placed.png, was written by flow/scripts/save_image.tcl from run P7, and the routed
 picture, img/routed.png, by the same script from run R1 (``make route_image``), img/routed_r5.png from run R5 and
 img/routed_r8.png from run R8 and img/routed_r9.png from run R9, all reduced to 600 pixels, and
-img/routed_r13.png, img/routed_r18.png, img/routed_r19.png, img/routed_r21.png, img/routed_r24.png, img/routed_r25.png and img/routed_r26.png from runs R13, R18, R19, R21, R24, R25 and R26 at 1,200 pixels. Excerpts of the reports are in
+img/routed_r13.png, img/routed_r18.png, img/routed_r19.png, img/routed_r21.png, img/routed_r24.png, img/routed_r25.png, img/routed_r26.png and img/routed_r27.png from runs R13, R18, R19, R21, R24, R25,
+R26 and R27 at 1,200 pixels. Excerpts of the reports are in
 excerpts/, each naming its generator.
 
-runs/signoff.csv holds the main figures of run R26's sign-off run, written by ``signoff run --record``, which the
+runs/signoff.csv holds the main figures of run R27's sign-off run, written by ``signoff run --record``, which the
 check 'record' compares later runs with.

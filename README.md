@@ -7,44 +7,56 @@ signatures as 6-byte records on an 8-bit result port. Two analysis engines, each
 is built flat in IHP SG13G2 inside a 64-pad ring. The specification is in doc/specification.rst and the port, register
 and record definitions are in doc/interface.rst.
 
-![Routed fbc_chip, run R26 (R25's route through the closure stage)](runs/img/routed_r26.png)
+![Routed fbc_chip, run R27 (the ring status ECO on R26's database)](runs/img/routed_r27.png)
 
 ## Status
 
-R26 (runs/r26_closure.rst) is signed off: its sign-off run gave SIGNOFF PASS in every mode and corner. Two own
-checks of the requirements' targets stay open on it, electromigration on one Metal1 rail segment and the trunk
-width of 14 clock nets, and both stand in signoff/pending with their figures. Release 1.0 is run R9
+The design is not signed off. Two own checks of the requirements' targets fail on the latest layout, R27: the
+electromigration check on one VDD Metal1 rail segment (1.062 times the bar) and the trunk-width check on 14 of 1,724
+clock trunk nets. Both stand in signoff/pending with their figures. Besides, no single `make signoff` from a clean
+checkout has been run on the present main: R27 reused the frozen stages of R25 and R26. Release 1.0 is run R9
 (runs/r9_release.rst): one `make signoff NUM_CORES=12` on a clean clone of commit d678ce3, whose sign-off run gave
 SIGNOFF OPEN (not signed off), with antenna, slack, clocks and electrical open.
 
-The latest run is R26 (runs/r26_closure.rst). It is R25's routed database taken through the closure stage, then
-the trunk stage, the final database, the GDS, the whole sign-off run and the own checks, as `make signoff
-NUM_CORES=14` in R25's clone and build folder at commit 79c79c4 (the pending rows of a8bea1b pulled in during the
-GDS step), started at 06:41:06. Every stage up to long_wires kept its content stamp and was R25's. R25
-(runs/r25_peak_window.rst) is the full run from a clean clone and an empty build folder, of the RTL with the BIST
-restart mended, and main holds the same inputs as R25 for every stage up to long_wires.
+The chip as delivered is the ring status ECO on the frozen design. The frozen RTL, bench and scripts build R26's
+database up to the closure stage, and eco/ holds the ECO: the RTL change and the new bench test as patches that
+make applies to a copy in build/eco/source, the cone list taken from that copy's own synthesis (eco/ring_cones.py),
+the layout script on the closure stage's database (eco/ring_eco.tcl) and the make rules (eco/eco.mk).
+signoff/fbc_chip_eco.toml judges it with the chip's own limits, a [frozen] table against the frozen final database
+and the ECO's own bounds. `make signoff` runs the frozen stages, the ECO, the later stages to the GDS in
+build/eco/flow, this sign-off run and the own checks; `make signoff_frozen` judges the frozen database alone. The
+ECO's scripts and patches ran at commits 9c60989 (layout) and 87a316b (sign-off).
 
-The closure stage took out a run of ten single-load buffers (1.2 ns) on R25's 19 failing setup paths, gave engine
-0's live_clk gate its clock from an earlier leaf of the main tree, and put delay cells ahead of six hold endpoints
-(section 3 of the record).
+The ECO mends a datapath reset and a BIST start in one write (CONTROL = 0x0303) made while a BIST runs, which could
+leave the BIST never run. The ring no longer takes the BIST flags, the armed flags or the end of the request from
+the first two status updates after a datapath reset command, and a start that comes with a reset disarms
+(runs/r27_ring_eco.rst, section 1). The bench test mbist_reset_start writes 0x0303 across a running BIST with the
+chip idle and with the word counter left within a block, at a capture clock of 10 ns and then 20 ns. It fails on
+the frozen ring (`make eco_bench_frozen_bad`) and passes on the patched one.
 
-Its sign-off run gave SIGNOFF PASS: 28 checks passed, and lock, frozen, rebuilt, levels, faults and record were not
-applicable (runs/excerpts/r26_signoff.txt). Lock compared nothing there, since the run's clone lay outside the folder
-that holds the locked limits; `signoff run signoff/fbc_chip.toml --only lock` on the same configuration in the main
-working tree passed 2 of 2 items. DRC, LVS (25 of 25), routing, antenna, equivalence (12 of 12 outputs, with scan_en
-and test_mode at 0), gate-level simulation (22 of 22), power (156.7 mW in the peak window) and IR pass. R26 was not
-made by one `make signoff` from a clean clone: its stages up to long_wires are R25's, whose inputs main has not
-changed, and a clean run of main was not made.
+R27 (runs/r27_ring_eco.rst) is the ECO on R26's database: 138 cone cells and two registers built, 127 cells of the
+old cones swept, 9 fanout buffers and 31 hold delay cells, and 2,000 nets routed again with no violation, then the
+trunk stage, the final database, the GDS, the sign-off run and the own checks, as `make eco_gds` and `make
+eco_signoff NUM_CORES=14` in R25's clone and build folder. R26 (runs/r26_closure.rst) is R25's route through the
+closure stage, and R25 (runs/r25_peak_window.rst) the last full run from a clean clone and an empty build folder.
 
-- **core_clk setup:** met in every mode, worst +0.027 ns in func and mbist at the slow corner (R25 -0.403 ns).
-- **Hold:** met in every mode, worst +0.048 ns in shift and +0.066 ns in func and mbist at the fast corner (R25
-  -0.050 ns and -0.002 ns).
-- **Clocks:** every item passes; core_clk port skew in shift at the slow corner 1.003 ns of 1.2 (R25 1.278 ns).
+Its sign-off run gave SIGNOFF PASS: 29 checks passed, and lock, rebuilt, levels, faults and record were not
+applicable (runs/excerpts/r27_signoff.txt). Lock compared nothing there, since the run's clone lay outside the
+folder that holds the locked limits; `make eco_bench` on the same configuration in the main working tree passed lock
+with 2 of 2 items. Frozen (7 of 7: no cell of R26's final database moved or resized, 180 cells added and 127 removed,
+all in the ECO's lists), DRC, LVS (25 of 25), routing, antenna, equivalence with the patched copy's synthesis and with
+the patched RTL (with scan_en and test_mode at 0), gate-level simulation (24 of 24), power (156.7 mW in the peak
+window) and IR pass.
+
+- **core_clk setup:** met in every mode, worst +0.026 ns in func and mbist at the slow corner (R26 +0.027 ns).
+- **Hold:** met in every mode, worst +0.068 ns in shift and +0.072 ns in func and mbist at the fast corner (R26
+  +0.048 ns and +0.066 ns).
+- **Clocks:** every item passes; core_clk port skew in shift at the slow corner 1.003 ns of 1.2.
 - **Electrical:** every item passes (28 of 28).
-- **Own checks on R26's final database:** scan shift through all eight chains, BIST of all twelve SRAMs, the
-  four-state run, IR at the peak window (VDD 1.019% and VSS 0.885%, 1.274% and 1.106% at 1.25 times), the pinout
-  check and the floorplan check pass. Electromigration fails on 1 VDD Metal1 rail segment at 1.062 times the bar
-  (as in R25), and the trunk-width check on 14 of 1,724 trunk nets.
+- **Own checks on R27's final database:** scan shift through all eight chains, BIST of all twelve SRAMs, the
+  four-state run on the patched RTL, IR at the peak window (VDD 1.019% and VSS 0.885%, 1.274% and 1.106% at 1.25
+  times), the pinout check and the floorplan check on the placed database pass. Electromigration fails on 1 VDD
+  Metal1 rail segment at 1.062 times the bar, and the trunk-width check on 14 of 1,724 trunk nets, both as in R26.
 
 R21 (runs/r21_shift_repair_chain.rst), the first routed run with the accumulator clear registered beside the
 columns and the shift-mode repair on the routed wires in the chain, gave -0.633 ns. R19 (runs/r19_scaled_repair.rst) ran R18's route with the repair on the routed wires done again on parasitics scaled
@@ -59,11 +71,13 @@ passed routing, DRC and LVS after its reroute with every clock net drawn again.
 
 The RTL, the reference model and the self-checking bench are complete, and all bench runs pass under the sign-off
 tool with the coverage and mutant bars met. The RTL was frozen (specification 9.7) and the outline derived from the
-scan netlist at 56%, a 2,210 um core in a 2,920 um die. Two RTL changes have been made since, one for the placed
-timing report (run P13) and the accumulator clear copies for R18's routed report (run R20).
+scan netlist at 56%, a 2,210 um core in a 2,920 um die. Three RTL changes have been made since, one for the placed
+timing report (run P13), the accumulator clear copies for R18's routed report (run R20) and the BIST restart of
+R25. The ring status change of R27 is a patch that the ECO applies to a copy, and rtl/ keeps the frozen RTL.
 
 The following table gives the targets of the requirements against the measured results. Figures name the run that
-made them: R26, R25, R24, R21, R19, R18 and R13 are their sign-off runs (`signoff run signoff/fbc_chip.toml -j 14 --record`, build/signoff/full) and their own checks, R9 is the release run's `signoff run signoff/fbc_chip.toml -j 12 --record` (build/signoff/full) and its own
+made them: R27 is the ECO's sign-off run (`signoff run signoff/fbc_chip_eco.toml -j 14 --record`, build/signoff/eco)
+and its own checks, R26, R25, R24, R21, R19, R18 and R13 are their sign-off runs (`signoff run signoff/fbc_chip.toml -j 14 --record`, build/signoff/full) and their own checks, R9 is the release run's `signoff run signoff/fbc_chip.toml -j 12 --record` (build/signoff/full) and its own
 checks, R5 the whole sign-off run of the R5 GDS, R8 the timing sign-off run on the R8 GDS, and P and R runs are
 recorded in runs/.
 
@@ -71,32 +85,32 @@ recorded in runs/.
 |---|---|---|---|---|
 | Capture cycles per block, dense four-pass stream | at most 1,024 | 1,024 | R5, bench workload | met |
 | Longest analysis of one block | at most 2,000 core cycles | 1,984 | R5, bench workload | met |
-| Bench runs on the RTL | all pass | 16 of 16 bench items, with the BIST restart sweep in the mbist run | R26 (R25, R9 likewise) | met |
-| Coverage of lines and branches | 90% | 99.8% lines, 99.4% branches | R5 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (mutants 24, 90 and 103 survive, each proved equivalent by `make mutant_proofs`); R5 29 of 30, 19 of 20 | R26 | met |
-| Gate-level simulation, synthesized and routed netlists | all runs pass | 22 of 22 | R26 (R25, R24, R21, R19, R18, R13, R9 likewise) | met |
+| Bench runs on the RTL | all pass | 17 of 17 bench items on the patched copy, with the reset-and-start run (mbist_reset_start) and the BIST restart sweep in the mbist run; the frozen RTL 16 of 16 | R27 (R26, R25, R9 likewise) | met |
+| Coverage of lines and branches | 90% | 99.8% lines, 99.4% branches | R27 (R5 likewise) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (mutants 24, 90 and 103 survive, each proved equivalent by `make mutant_proofs`, in files that the ECO does not touch); R5 29 of 30, 19 of 20 | R27 (R26 likewise) | met |
+| Gate-level simulation, synthesized and routed netlists | all runs pass | 24 of 24 | R27 (R26, R25, R24, R21, R19, R18, R13, R9 likewise with 22) | met |
 | Standard cells | about 33,000 (sign-off bar 99,000) | 97,628, buffers and ties aside (18,701 registers); 107,450 with them | P13, R5 `size` | planned size corrected, see specification 9.4 |
 | Utilization of the scan netlist | 56% within 2 points (specification 9.7) | 57.0% (1.876 mm2 cells, 0.903 mm2 SRAMs, 2,210 um core, 2,920 um die); 56.0% at freeze (R2) | P13, R5 | met |
 | core_clk setup, placed | WNS no worse than -0.375 ns | -0.373 ns (TNS -7.0 ns, 32 endpoints) | R5 (as R4) | met, 2 ps of margin |
-| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,340 to 2,342 flops (18,739 with a falling-edge head register on each, 4 lock-up latches), 0 and 1 through every register | R26 (R25, R21, R19, R18 likewise), `make scan_shift` | met |
-| Global route | no overflow | 0 | R25, the route that R26 keeps (R24, R21, R17 likewise) | met |
-| Detailed route | no violation | 0 after the first route, the antenna rounds and every repair's reroute, the closure stage's included; sign-off routing item passes | R26 (R25, R24, R21, R19, R18 likewise) | met |
-| core_clk setup, routed, every mode | 0 | +0.027 ns in func and mbist, engine 0's labeler; R25 -0.403 ns, R24 -0.201 ns, R21 -0.633 ns, R19 -0.839 ns, R18 -0.929 ns, R13 -2.061 ns, R9 -3.395 ns | R26 | met |
-| Hold, routed, every mode | 0 | +0.048 ns in shift, +0.066 ns in func and mbist, at the fast corner; R25 -0.050 ns and -0.002 ns, R24 met everywhere (worst +0.057 ns), R21 shift -0.010 ns, R19 -0.431 ns, R13 -2.195 ns | R26 | met |
-| cap_clk setup, routed | 0 | met at sign-off; R18 +1.794 ns, R13 -0.025 ns | R26 (R25, R24, R21, R19 likewise) | met |
-| Scan-in bound, func and mbist | 7.5 ns from each scan-in pad | chain 3 at +0.365 ns in sign-off's setup reports, the tightest; R24 chain 2 at +0.284 ns, R21 -0.416 ns (a shift-mode hold delay cell), R19 +0.101 ns | R26 | met |
-| Constraints of every mode | sdc, constrained, exceptions | pass | R26 (R9 likewise) | met |
-| Clock trees, trunks at twice minimum width | every trunk piece | 14 of 1,724 trunk nets keep a narrow Metal2 piece after the trunk stage; R25 16, R24 18, R21 151 before the stage | R26, `make trunk_width` | open |
-| Antennas | clean | no net over the ratio after two rounds in the route (76 nets, 5), two in the repair (33, 2) and one in the shift-mode repair (9) in R25, none needed after the closure stage's reroute; sign-off antenna item passes | R26 | met |
-| DRC of the GDS | clean | clean (kit's extra rules left out) | R26 (R25, R24, R21, R19, R18, R13, R9 likewise) | met |
-| LVS of the GDS | clean | 25 of 25 items | R26 (R25, R24, R21, R19, R18, R13, R9 likewise) | met |
-| Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.274%, VSS 1.106% at the peak window (at the peak itself 1.019% and 0.885%); R25 the same, R24 1.208% and 0.989% on the whole run's average | R26, `make grid_reports` | met |
-| Electromigration at 1.25 times peak current | under half the LEF DC limit | 1 VDD Metal1 rail segment at 1.062 times the bar (0.187 mA in 0.44 um at 1,782.9, 994.1), at the peak window, where seven sg13g2_buf_16 clock tree buffers stand within 50 um on its two rows beside engine 1's summary SRAM; every other layer passes; R25 the same, R24 1.013 on 2 segments on the whole run's average, R21 1.025 on 7 | R26, `make em` | open |
-| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R26 (R25, R21, R19 likewise), `make bist_netlist` | met |
-| No unknown control output after reset (four-state) | none | none | R26 (R25, R21, R19 likewise), `make xprop` | met |
-| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, six not applicable; lock 2 of 2 in the main working tree; R25 SIGNOFF FAIL, R24 SIGNOFF OPEN | R26 | met |
+| Scan, eight chains through capture and result pins | stitched, shift passes on the final netlist | 8 chains of 2,342 to 2,343 flops (18,741 with a falling-edge head register on each, 4 lock-up latches), 0 and 1 through every register; the ECO's two registers in chains 3 and 4 | R27 (R26, R25, R21, R19, R18 likewise), `make scan_shift` | met |
+| Global route | no overflow | 0 | R25, the route that R26 and R27 keep (R24, R21, R17 likewise) | met |
+| Detailed route | no violation | 0 after the first route, the antenna rounds and every repair's reroute, the closure stage's and the ECO's included; sign-off routing item passes | R27 (R26, R25, R24, R21, R19, R18 likewise) | met |
+| core_clk setup, routed, every mode | 0 | +0.026 ns in func and mbist, engine 0's labeler; R26 +0.027 ns, R25 -0.403 ns, R24 -0.201 ns, R21 -0.633 ns, R19 -0.839 ns, R18 -0.929 ns, R13 -2.061 ns, R9 -3.395 ns | R27 | met |
+| Hold, routed, every mode | 0 | +0.068 ns in shift, +0.072 ns in func and mbist, at the fast corner; R26 +0.048 ns and +0.066 ns, R25 -0.050 ns and -0.002 ns, R24 met everywhere (worst +0.057 ns), R21 shift -0.010 ns, R19 -0.431 ns, R13 -2.195 ns | R27 | met |
+| cap_clk setup, routed | 0 | met at sign-off; R18 +1.794 ns, R13 -0.025 ns | R27 (R26, R25, R24, R21, R19 likewise) | met |
+| Scan-in bound, func and mbist | 7.5 ns from each scan-in pad | chain 3 at +0.365 ns in sign-off's setup reports, the tightest, as in R26; R24 chain 2 at +0.284 ns, R21 -0.416 ns (a shift-mode hold delay cell), R19 +0.101 ns | R27 | met |
+| Constraints of every mode | sdc, constrained, exceptions | pass | R27 (R26, R9 likewise) | met |
+| Clock trees, trunks at twice minimum width | every trunk piece | 14 of 1,724 trunk nets keep a narrow Metal2 piece after the trunk stage; R26 14, R25 16, R24 18, R21 151 before the stage | R27, `make trunk_width` | open |
+| Antennas | clean | no net over the ratio after two rounds in the route (76 nets, 5), two in the repair (33, 2) and one in the shift-mode repair (9) in R25, none needed after the closure stage's and the ECO's reroutes; sign-off antenna item passes | R27 | met |
+| DRC of the GDS | clean | clean (kit's extra rules left out) | R27 (R26, R25, R24, R21, R19, R18, R13, R9 likewise) | met |
+| LVS of the GDS | clean | 25 of 25 items | R27 (R26, R25, R24, R21, R19, R18, R13, R9 likewise) | met |
+| Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.274%, VSS 1.106% at the peak window (at the peak itself 1.019% and 0.885%); R26 and R25 the same, R24 1.208% and 0.989% on the whole run's average | R27, `make grid_reports` | met |
+| Electromigration at 1.25 times peak current | under half the LEF DC limit | 1 VDD Metal1 rail segment at 1.062 times the bar (0.187 mA in 0.44 um at 1,782.9, 994.1), at the peak window, where seven sg13g2_buf_16 clock tree buffers stand within 50 um on its two rows beside engine 1's summary SRAM; every other layer passes; R26 and R25 the same, R24 1.013 on 2 segments on the whole run's average, R21 1.025 on 7 | R27, `make em` | open |
+| Memory BIST on the final netlist, through the ring | all 12 SRAMs pass | 12 of 12, and a stuck bit fails its SRAM alone | R27 (R26, R25, R21, R19 likewise), `make bist_netlist` | met |
+| No unknown control output after reset (four-state) | none | none, on the patched RTL | R27 (R26, R25, R21, R19 likewise), `make xprop` | met |
+| Sign-off in every mode (func, shift, mbist) | SIGNOFF PASS | SIGNOFF PASS of signoff/fbc_chip_eco.toml: 29 checks passed, five not applicable; lock 2 of 2 in the main working tree; R26 SIGNOFF PASS, R25 SIGNOFF FAIL, R24 SIGNOFF OPEN | R27 | met |
 
-R26's `make signoff NUM_CORES=14` in R25's build folder ran from 06:41:06 (runs/r26_closure.rst): 33 min of the closure stage, 2 min of trunk stage and final database, 11 min of GDS, 7 min of routed reports and 71 min of sign-off run; the own checks ran beside its LVS from a second clone. R25's `make signoff NUM_CORES=14` ran from 22:14:28 to the end of its own checks, in four commands split between stages (runs/r25_peak_window.rst): 25 min to the repair on the global route, 95 min of detailed routing, 80 min of repair on the routed wires, 72 min of shift-mode repair, 4 min of the long_wires stage, 12 min to the GDS, 4 min of routed reports and 86 min of sign-off run; the own checks ran beside its LVS from a second clone. R24's `make signoff NUM_CORES=14` ran from 06:00:57 to the end of its own checks, in two commands split at the final stage (runs/r24_weak_stages.rst): 35 min to the repair on the global route, 117 min of detailed routing, 100 min of repair on the routed wires, 88 min of shift-mode repair (the last three beside probes and a CI run), then the trunk stage, the GDS, the sign-off run (about 60 min) and the own checks. R21's second `make signoff NUM_CORES=14` took 3 h 52 min from the repair on the global route on: 77 min of detailed routing, 31 min of repair on the routed wires, 58 min of shift-mode repair, 7 min to the GDS and 58 min of routed reports, sign-off run and own checks; the stages before it took 18 min. R19's took 1 h 54 min from the repair on the routed wires on. R18's took 3 h 6 min from the detailed route on: 80 min of detailed routing with three
+R27's `make eco_gds NUM_CORES=14` and `make eco_signoff NUM_CORES=14` in R25's build folder ran from 10:29:45 (runs/r27_ring_eco.rst): 3 min of copy and synthesis of the patched RTL, 28 min of the ECO script, 2 min of trunk stage and final database, 9 min of GDS, 5 min of routed reports and 78 min of sign-off run; the own checks ran beside it from a second clone. R26's `make signoff NUM_CORES=14` in R25's build folder ran from 06:41:06 (runs/r26_closure.rst): 33 min of the closure stage, 2 min of trunk stage and final database, 11 min of GDS, 7 min of routed reports and 71 min of sign-off run; the own checks ran beside its LVS from a second clone. R25's `make signoff NUM_CORES=14` ran from 22:14:28 to the end of its own checks, in four commands split between stages (runs/r25_peak_window.rst): 25 min to the repair on the global route, 95 min of detailed routing, 80 min of repair on the routed wires, 72 min of shift-mode repair, 4 min of the long_wires stage, 12 min to the GDS, 4 min of routed reports and 86 min of sign-off run; the own checks ran beside its LVS from a second clone. R24's `make signoff NUM_CORES=14` ran from 06:00:57 to the end of its own checks, in two commands split at the final stage (runs/r24_weak_stages.rst): 35 min to the repair on the global route, 117 min of detailed routing, 100 min of repair on the routed wires, 88 min of shift-mode repair (the last three beside probes and a CI run), then the trunk stage, the GDS, the sign-off run (about 60 min) and the own checks. R21's second `make signoff NUM_CORES=14` took 3 h 52 min from the repair on the global route on: 77 min of detailed routing, 31 min of repair on the routed wires, 58 min of shift-mode repair, 7 min to the GDS and 58 min of routed reports, sign-off run and own checks; the stages before it took 18 min. R19's took 1 h 54 min from the repair on the routed wires on. R18's took 3 h 6 min from the detailed route on: 80 min of detailed routing with three
 antenna rounds, 39 min of repair on the routed wires, the GDS, about 45 min of sign-off run and the own checks. R17's stages
 before it ran at 3 and 2 threads in about 55 min. R9 ran commit d678ce3 from a clean clone and an empty build folder as one `make signoff NUM_CORES=12`: 4 h 16 min to
 the GDS (2 h 01 min of detailed routing and 1 h 29 min of antenna rounds) and 46 min of sign-off run; the whole
@@ -109,6 +123,21 @@ commit 91cf81a, R2 the frozen RTL (commit 4252750), R1 the P7 netlist (RTL of co
 
 These were found by reading the RTL against the specification, in the runs or by the checks, and are not yet fixed:
 
+- The test of a datapath reset and BIST start in one write (mbist_reset_start) tries three fixed moments with the
+  chip idle and three with the word counter within a block, at capture clocks of 10 and 20 ns, with clean memories.
+  A moment between them, the phase of the capture clock against the status handshake, a stopped capture clock,
+  fail bits and a write while BIST is requested but not yet running are not tried. On the frozen ring the run's
+  messages at 20 ns depend on what the 10 ns half left behind.
+- The bench's runs take 48 s to 62 s in all with the new run, over the 40 s that the sign-off command names as the
+  point where gate-level simulation and mutants grow slow.
+- The ECO's hold step puts a delay cell ahead of every endpoint under 0.08 ns at the fast corner, read on the wires
+  before the patch. Its 31 delay cells all went to endpoints outside the patch (engine 1's column lines and cluster
+  SRAM, and scan inputs), which raised the worst hold from +0.048 ns to +0.068 ns.
+- The patched copy's synthesis differs from the frozen RTL's in the cells of 18 modules that the patch does not
+  touch, while two syntheses of the same copy in two folders give one netlist; the equivalence check proves the
+  ECO's final netlist against the copy's netlist, and the cause was not looked into.
+- The floorplan check stops on a routed database at its signal-wire item, since it asks a wire for its shapes with a
+  call that the database does not have; it runs on the placed database, which is what CI and the runs give it.
 - If an overflow drops word 1023 of a block, the block stays open until its engine gets another word 0, and records
   and BIST wait until a datapath reset.
 - A datapath reset during BIST leaves the fail bits undefined, and the six done bits are set together at the end, not
@@ -208,7 +237,7 @@ The project needs the tools installed on the `chip` machine image, used where th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it as `make -j3 --output-sync=target ci NUM_CORES=6`): model tests, case files, unit benches, bench, coverage and mutants under `signoff`, the four-state run, the flow through placement and scan stitching, `signoff run --early`, the floorplan and placement checks, shift simulation, the scan enable trace and BIST on the synthesized netlist, each own check with its failing case. CI's run of commit 44f782a from a fresh clone with an empty HOME passed in 629 s |
+| `make ci` | the test command (CI runs it as `make -j3 --output-sync=target ci NUM_CORES=6`): model tests, case files, unit benches, bench, coverage and mutants under `signoff`, the four-state run, the flow through placement and scan stitching, `signoff run --early`, the floorplan and placement checks, shift simulation, the scan enable trace and BIST on the synthesized netlist, each own check with its failing case, and the ECO's bench with its failing case. CI's run of commit 44f782a from a fresh clone with an empty HOME passed in 629 s |
 | `make bench` | `signoff run signoff/fbc_chip.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan and pad ring, macro placement, scan replacement, power grid, global and detailed placement |
 | `make check_floorplan` | utilization, macro orientation and keep-outs, pad sides and routing layers of the placed database |
@@ -220,7 +249,11 @@ The project needs the tools installed on the `chip` machine image, used where th
 | `make pinout pinout_check` | the pad table doc/pinout.rst from the final database, and the pads held against the pin plan of specification section 5 |
 | `make views` | hand-off views from the final database into build/views: GDS, LEF abstract, netlists, Liberty and SPEF at three corners, SDC per mode (doc/views.rst) |
 | `make mutant_proofs` | induction proofs behind the three surviving mutants, two in the labeler and one in the pass control |
-| `make FLOW_BUILD=build/flow signoff` | the whole flow to GDS, `signoff run` on it, then the own checks (scan shift and BIST on the final netlist, four-state run, electromigration, grid reports, trunk widths) |
+| `make signoff` | the frozen flow to the closure stage, the ring status ECO (`make eco_layout`), the stages after it to the GDS in build/eco/flow (`make eco_gds`), `signoff run signoff/fbc_chip_eco.toml` on it, then the own checks (scan shift and BIST on the final netlist, four-state run on the patched RTL, electromigration, grid reports, trunk widths, pinout) |
+| `make signoff_frozen` | the whole frozen flow to GDS, `signoff run signoff/fbc_chip.toml` on it, then the own checks, without the ECO |
+| `make eco_source eco_layout` | the patched copy of rtl/ and tb/ in build/eco/source, its synthesis in build/eco/flow, the cone list and the ECO script on the closure stage's database (build/eco/flow/results/5_4_closure.odb) |
+| `make eco_bench` | `signoff run signoff/fbc_chip_eco.toml --only lock,design,bench` on the patched copy |
+| `make eco_bench_frozen_bad` | the reset-and-start run alone on the patched bench with the frozen ring, which must fail |
 | `make grid_reports EM_RUN=build/signoff/full` | the hand-off electromigration report (worst ten items of each layer, every pad connection) and static IR report of the grid at 1.25 times peak current, from a sign-off run's analysis, in build/checks/grid_em.rpt and grid_ir.rpt |
 | `make cases` | regenerates tests/cases/ from the model |
 
@@ -236,6 +269,7 @@ build/ is made by the flow; it may be a link to a cache folder.
 | tests/ | case files (generated), model tests and unit benches |
 | flow/ | ORFS settings, constraints by mode, scripts of every stage from floorplan to GDS, floorplan check |
 | checks/ | own checks: scan shift, BIST on the netlist, four-state run, electromigration and IR reports of the grid, trunk widths |
-| signoff/ | sign-off configuration, the locked limits and the pending list |
+| eco/ | the ring status ECO: RTL and bench patches, cone list, layout script, make rules and the patched copy's design file |
+| signoff/ | sign-off configurations of the frozen chip and of the ECO, the locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes, pinout, hand-off views and release notes |
 | runs/ | runs table, run records, layout picture and report excerpts |
