@@ -105,7 +105,8 @@ eco_bench_frozen_bad: $(ECO_SOURCE)/applied
 
 signoff: eco_signoff
 
-eco_signoff: eco_gds
+# The frozen final database is the start of the [frozen] table
+eco_signoff: eco_gds $(FLOW_RESULTS)/final.odb
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --record --out $(ECO_SIGNOFF) || status=1; \
 	$(MAKE) -k eco_checks || status=1; \
