@@ -158,6 +158,10 @@ Pinout                                         64 pads against the pin plan, 0 f
 Floorplan (placed database)                    0 failed, utilization of the scan netlist 57.0%
 =============================================  ==========================================================
 
+The own checks of ``make eco_signoff`` itself ran after the sign-off run in R25's clone and gave the same results;
+the command ended at 13:02:06 and exited with an error on the electromigration and trunk-width checks, as it must
+while they fail.
+
 The floorplan check stops on the final database at its signal-wire item, whose odb call exists only for unrouted
 nets, so it ran on the placed database, which the ECO leaves as it is.
 
