@@ -49,6 +49,18 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
 
+# ----------------------------------------------------------------------------
+# The chip as delivered
+# ----------------------------------------------------------------------------
+
+# The ring status ECO on the frozen flow's database (eco/eco.mk). make
+# signoff judges this flow folder and writes this sign-off run, and every
+# hand-off target reads the same two: the views, the grid reports, the
+# pinout table and the own checks of the final database.
+DELIVERED_FLOW    ?= $(BUILD)/eco/flow
+DELIVERED_SIGNOFF ?= $(BUILD)/signoff/eco
+DELIVERED_RESULTS := $(DELIVERED_FLOW)/results
+
 include flow/flow.mk
 include flow/scan.mk
 include checks/checks.mk

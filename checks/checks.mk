@@ -3,7 +3,7 @@
 # ============================================================================
 
 CHECKS_BUILD   := $(BUILD)/checks
-FINAL_ODB      ?= $(FLOW_RESULTS)/final.odb
+FINAL_ODB      ?= $(DELIVERED_RESULTS)/final.odb
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 3 -exit
 
 .PHONY: final_checks final_checks_bad bist_netlist bist_netlist_bad xprop xprop_bad em em_bad \
@@ -71,8 +71,8 @@ xprop_bad:
 # ----------------------------------------------------------------------------
 
 # Current files of a sign-off run, one for each core supply net, and the
-# database that its analysis read
-EM_RUN   ?= $(BUILD)/signoff/full
+# database that its analysis read: by default make signoff's run
+EM_RUN   ?= $(DELIVERED_SIGNOFF)
 EM_DB    ?= $(EM_RUN)/layout/final.odb
 EM_FILES ?= $(EM_RUN)/ir/VDD.current.csv $(EM_RUN)/ir/VSS.current.csv
 TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef

@@ -4,8 +4,8 @@
 
 # PINOUT_RUN names the run whose final database the committed table shows
 PINOUT_BUILD    := $(BUILD)/checks/pinout
-PINOUT_RUN      ?= R9
-FINAL_ODB       ?= $(FLOW_RESULTS)/final.odb
+PINOUT_RUN      ?= R27
+FINAL_ODB       ?= $(DELIVERED_RESULTS)/final.odb
 PINOUT_OPENROAD := timeout 600 openroad -no_init -no_splash -threads 3 -exit
 
 export PINOUT_RUN

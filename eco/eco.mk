@@ -6,16 +6,17 @@
 # here go on a copy of them, the copy is synthesized on its own, and
 # ring_eco.tcl builds the changed cones in the routed database. The ECO's
 # database then takes the stages from trunk_widen to the GDS in a flow
-# folder of its own, and signoff/fbc_chip_eco.toml judges it.
+# folder of its own, the delivered flow folder of the Makefile, and
+# signoff/fbc_chip_eco.toml judges it.
 ECO_BUILD    := $(BUILD)/eco
 ECO_SOURCE   := $(ECO_BUILD)/source
-ECO_FLOW     := $(ECO_BUILD)/flow
+ECO_FLOW     := $(DELIVERED_FLOW)
 ECO_RESULTS  := $(ECO_FLOW)/results
 ECO_REPORTS  := $(ECO_FLOW)/reports
 ECO_LOGS     := $(ECO_FLOW)/logs
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_CONFIG   := signoff/fbc_chip_eco.toml
-ECO_SIGNOFF  ?= $(BUILD)/signoff/eco
+ECO_SIGNOFF  := $(DELIVERED_SIGNOFF)
 
 .PHONY: eco_source eco_synth eco_layout eco_gds eco_bench eco_bench_frozen_bad eco_signoff eco_checks signoff
 
@@ -108,11 +109,10 @@ signoff: eco_signoff
 # The frozen final database is the start of the [frozen] table
 eco_signoff: eco_gds $(FLOW_RESULTS)/final.odb
 	status=0; \
-	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --record --out $(ECO_SIGNOFF) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --record --out $(ECO_SIGNOFF) -D flow=$(ECO_FLOW) || status=1; \
 	$(MAKE) -k eco_checks || status=1; \
 	exit $$status
 
 eco_checks:
 	$(MAKE) -k scan_shift scan_shift_bad final_checks final_checks_bad pinout_check pinout_check_bad \
-	    SCAN_DB=$(ECO_RESULTS)/final.odb FINAL_ODB=$(ECO_RESULTS)/final.odb EM_RUN=$(ECO_SIGNOFF) \
-	    XPROP_RTL=$(ECO_SOURCE)/rtl
+	    SCAN_DB=$(ECO_RESULTS)/final.odb XPROP_RTL=$(ECO_SOURCE)/rtl

@@ -290,5 +290,5 @@ signoff_frozen: $(FLOW_RESULTS)/final.gds route_timing clock_groups
 	status=0; \
 	signoff run signoff/fbc_chip.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) -D flow=$(FLOW_BUILD) || status=1; \
 	$(MAKE) -k scan_shift scan_shift_bad final_checks final_checks_bad SCAN_DB=$(FLOW_RESULTS)/final.odb \
-	    EM_RUN=$(SIGNOFF_OUT) || status=1; \
+	    FINAL_ODB=$(FLOW_RESULTS)/final.odb EM_RUN=$(SIGNOFF_OUT) || status=1; \
 	exit $$status

@@ -1,13 +1,16 @@
 # ============================================================================
-# views.mk : hand-off views of the final chip
+# views.mk : hand-off views of the chip as delivered
 # ============================================================================
+
+# Every input comes from the delivered flow folder, the one that make
+# signoff judges (DELIVERED_RESULTS in the Makefile)
 
 VIEWS          := $(BUILD)/views
 VIEWS_WORK     := $(BUILD)/views_work
 VIEW_CORNERS   := slow typ fast
 VIEW_MODES     := func shift mbist
 VIEWS_OPENROAD := openroad -no_init -no_splash -threads 3 -exit
-VIEWS_ENV      := FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) NUM_CORES=3 \
+VIEWS_ENV      := FLOW_RESULTS=$(abspath $(DELIVERED_RESULTS)) NUM_CORES=3 \
                   VIEWS=$(abspath $(VIEWS)) VIEWS_WORK=$(abspath $(VIEWS_WORK))
 
 VIEW_FILES := $(VIEWS)/fbc_chip.gds $(VIEWS)/fbc_chip.lef $(VIEWS)/fbc_chip.v $(VIEWS)/fbc_chip_pg.v \
@@ -17,24 +20,24 @@ VIEW_FILES := $(VIEWS)/fbc_chip.gds $(VIEWS)/fbc_chip.lef $(VIEWS)/fbc_chip.v $(
 .PHONY: views views_bad
 
 # ----------------------------------------------------------------------------
-# Inputs from the flow
+# Inputs from the delivered flow folder
 # ----------------------------------------------------------------------------
 
-# The flow's results are checked here and never built, so that a missing one
-# fails with its name instead of starting the flow. A stamp changes only
+# The results are checked here and never built, so that a missing one fails
+# with its name instead of starting the flow. A stamp changes only
 # with the checksum of its file.
 define view_input
 $(VIEWS_WORK)/$(1).sum: FORCE
 	@mkdir -p $$(@D)
-	@test -s $(2) || { echo "FAIL  $(2) is missing, the views need it from the flow ($(3))"; exit 1; }
+	@test -s $(2) || { echo "FAIL  $(2) is missing, the views need it from make signoff ($(3))"; exit 1; }
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call view_input,odb,$(FLOW_RESULTS)/final.odb,make final))
-$(eval $(call view_input,gds,$(FLOW_RESULTS)/final.gds,make gds))
-$(eval $(call view_input,spef_slow,$(FLOW_RESULTS)/final_slow.spef,make route_timing))
-$(eval $(call view_input,spef_fast,$(FLOW_RESULTS)/final_fast.spef,make route_timing))
+$(eval $(call view_input,odb,$(DELIVERED_RESULTS)/final.odb,make eco_gds))
+$(eval $(call view_input,gds,$(DELIVERED_RESULTS)/final.gds,make eco_gds))
+$(eval $(call view_input,spef_slow,$(DELIVERED_RESULTS)/final_slow.spef,make eco_gds))
+$(eval $(call view_input,spef_fast,$(DELIVERED_RESULTS)/final_fast.spef,make eco_gds))
 
 # ----------------------------------------------------------------------------
 # Views
@@ -50,7 +53,7 @@ endef
 
 $(VIEWS)/fbc_chip.gds: $(VIEWS_WORK)/gds.sum
 	@mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/final.gds $@
+	cp $(DELIVERED_RESULTS)/final.gds $@
 
 $(VIEWS)/fbc_chip.lef $(VIEWS)/fbc_chip.v $(VIEWS)/fbc_chip_pg.v &: $(VIEWS_WORK)/odb.sum flow/scripts/views.tcl
 	$(call view_session,views,,views,$(VIEWS)/fbc_chip.lef $(VIEWS)/fbc_chip.v $(VIEWS)/fbc_chip_pg.v)
@@ -61,7 +64,7 @@ $(VIEWS)/fbc_chip_%.sdc: $(VIEWS_WORK)/odb.sum flow/scripts/views_sdc.tcl flow/c
 
 $(VIEWS)/fbc_chip_slow.spef $(VIEWS)/fbc_chip_fast.spef: $(VIEWS)/fbc_chip_%.spef: $(VIEWS_WORK)/spef_%.sum
 	@mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/final_$*.spef $@
+	cp $(DELIVERED_RESULTS)/final_$*.spef $@
 
 $(VIEWS)/fbc_chip_typ.spef: $(VIEWS_WORK)/odb.sum flow/scripts/views_spef.tcl
 	$(call view_session,views_spef,,spef_typ,$@)
