@@ -12,8 +12,10 @@ Hand-off Views
 pins and four are the supply nets VDD, VSS, IOVDD and IOVSS. The eight core supply pads share the two core nets and
 the four IO supply pads share the two IO nets, so each supply net is one pin with several ports.
 
-``make views`` writes the views into ``build/views`` from the flow's final database, its GDS and its routed SPEF
-files. None of the views is committed. The target never starts the flow. When one of its four inputs is missing it
+``make views`` writes the views into ``build/views`` from the database that ``make signoff`` judges: the final
+database, GDS and routed SPEF files of the ring status ECO in ``build/eco/flow/results``. The Makefile names this
+folder once (``DELIVERED_FLOW``), for ``make signoff`` and every hand-off target alike. None of the views is
+committed. The target never starts the flow. When one of its four inputs is missing it
 stops with a FAIL line that names the file and the make target that builds it. Every view is read back and checked
 after it is written, and ``make views`` fails on any mismatch.
 

@@ -51,9 +51,17 @@ foreach bterm [$reference_block getBTerms] {
         incr reference_ports
     }
 }
+# A net with no pin, no port and no wire, as the closure stage's buffer
+# removal leaves, has nothing that a netlist could hold, and is counted apart
 set reference_nets 0
+set empty_nets 0
 foreach net [$reference_block getNets] {
-    if {$with_supply || [$net getSigType] ni {POWER GROUND}} {
+    if {!$with_supply && [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && [$net getWire] eq "NULL"} {
+        incr empty_nets
+    } else {
         incr reference_nets
     }
 }
@@ -102,7 +110,7 @@ result [expr {$cell_count == [dict size $reference_cells] && !$unlike}] $view \
 set port_count [llength [$block getBTerms]]
 set net_count  [llength [$block getNets]]
 result [expr {$port_count == $reference_ports && $net_count == $reference_nets}] $view \
-    "$port_count ports and $net_count nets, the database $reference_ports and $reference_nets"
+    "$port_count ports and $net_count nets, the database $reference_ports and $reference_nets (and $empty_nets without pin or wire)"
 
 # ----------------------------------------------------------------------------
 # Mode constraints

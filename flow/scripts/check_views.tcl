@@ -52,15 +52,22 @@ set signal_terms [dict keys [dict filter $terms script {name type} {
 }]]
 
 # Supply nets and the special nets from pads to bond pads carry no routing
-# that the extraction reads
+# that the extraction reads. A net with no pin, no port and no wire, as the
+# closure stage's buffer removal leaves, is in no view, and is counted apart.
 set extracted_nets 0
+set empty_nets 0
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && [$net getWire] eq "NULL"} {
+        incr empty_nets
+    } else {
         incr extracted_nets
     }
 }
-puts [format "INFO  %-14s %.1f x %.1f um, %d ports (%d signal), %d extracted nets" \
-    database $die_width $die_height [dict size $terms] [llength $signal_terms] $extracted_nets]
+puts [format "INFO  %-14s %.1f x %.1f um, %d ports (%d signal), %d extracted nets, %d nets without pin or wire" \
+    database $die_width $die_height [dict size $terms] [llength $signal_terms] $extracted_nets $empty_nets]
 
 # ----------------------------------------------------------------------------
 # Abstract LEF
@@ -295,7 +302,7 @@ foreach corner [dict keys $corners] {
     lassign $counts net_count port_count
     dict set net_counts $corner $net_count
     result [expr {$net_count == $extracted_nets && $port_count == [llength $signal_terms]}] "spef $corner" \
-        "$net_count nets, $port_count ports, the database $extracted_nets nets, [llength $signal_terms] signal ports"
+        "$net_count nets, $port_count ports, the database $extracted_nets nets (and $empty_nets without pin or wire), [llength $signal_terms] signal ports"
 }
 
 puts "\nviews checked: $checked, failures: $failures"

@@ -246,15 +246,15 @@ The project needs the tools installed on the `chip` machine image, used where th
 | `make channel_buffers cts shift_hold global_route grt_repair detail_route final gds` | the back-end stages: buffers beside the SRAMs on nets across them, clock trees with setup and hold repair, hold repair in shift mode, global route with antenna diodes, repair on the global route, detailed route, final database with the strap-to-ring bridges, GDS with seal ring, TopMetal fill by the kit's filler, Metal1 to Metal5 fill and Activ and GatPoly fill in tiles |
 | `make eco` | slew, setup and hold repair on the routed wires, with their parasitics extracted in a session of their own and scaled per corner as sign-off scales them, and the reroute of the changed nets and of every clock net with a non-default rule (5_3_eco.odb). `make eco_shift`: after it, the drivers of pins that the extracted wires put over a slew or capacitance limit sized up, the shift mode's hold repair on the routed wires and the reroute of the changed nets (5_4_eco_shift.odb). `make long_wires`: on the extracted wires after both repairs, each driver on a failing setup path with over 1.0 ns of output slew buffered or sized up, and the changed nets routed again (5_4_long_wires.odb). `make closure`: on the extracted wires, runs of three or more single-load buffers within 40 um on failing setup paths taken out where the hold slack at their end exceeds their fast-corner delay by 0.15 ns, the clock pin of each gate whose registers arrive over 0.95 ns after core_clk's mean moved to an earlier leaf net of the main tree within 200 um, a delay cell ahead of each endpoint under 0.04 ns of hold at the fast corner in the functional and shift modes, and the changed nets routed again (5_4_closure.odb). `make trunk_widen`: the narrow trunk pieces of chains over the trunk-width check's pin access allowance redrawn on the trunk rule where the kit's spacing allows, with no reroute (5_5_trunk_widen.odb), which `make final` reads |
 | `make clock_groups` | clock arrival per sink group (SRAMs, clock gates, free and gated registers, lock-up latches) after the tree and on the routed wires |
-| `make pinout pinout_check` | the pad table doc/pinout.rst from the final database, and the pads held against the pin plan of specification section 5 |
-| `make views` | hand-off views from the final database into build/views: GDS, LEF abstract, netlists, Liberty and SPEF at three corners, SDC per mode (doc/views.rst) |
+| `make pinout pinout_check` | the pad table doc/pinout.rst from the final database that `make signoff` judges (build/eco/flow/results/final.odb), and the pads held against the pin plan of specification section 5 |
+| `make views` | hand-off views into build/views from the final database, GDS and routed SPEF that `make signoff` judges (build/eco/flow/results): GDS, LEF abstract, netlists, Liberty and SPEF at three corners, SDC per mode (doc/views.rst) |
 | `make mutant_proofs` | induction proofs behind the three surviving mutants, two in the labeler and one in the pass control |
-| `make signoff` | the frozen flow to the closure stage, the ring status ECO (`make eco_layout`), the stages after it to the GDS in build/eco/flow (`make eco_gds`), `signoff run signoff/fbc_chip_eco.toml` on it, then the own checks (scan shift and BIST on the final netlist, four-state run on the patched RTL, electromigration, grid reports, trunk widths, pinout) |
-| `make signoff_frozen` | the whole frozen flow to GDS, `signoff run signoff/fbc_chip.toml` on it, then the own checks, without the ECO |
+| `make signoff` | the frozen flow to the closure stage, the ring status ECO (`make eco_layout`), the stages after it to the GDS in build/eco/flow (`make eco_gds`), `signoff run signoff/fbc_chip_eco.toml` on it into build/signoff/eco, then the own checks (scan shift and BIST on the final netlist, four-state run on the patched RTL, electromigration, grid reports, trunk widths, pinout). DELIVERED_FLOW and DELIVERED_SIGNOFF in the Makefile name these two folders once, for this target and for every hand-off target below |
+| `make signoff_frozen` | the whole frozen flow to GDS in build/flow, `signoff run signoff/fbc_chip.toml` on it into build/signoff/full, then the own checks on that database and run, without the ECO |
 | `make eco_source eco_layout` | the patched copy of rtl/ and tb/ in build/eco/source, its synthesis in build/eco/flow, the cone list and the ECO script on the closure stage's database (build/eco/flow/results/5_4_closure.odb) |
 | `make eco_bench` | `signoff run signoff/fbc_chip_eco.toml --only lock,design,bench` on the patched copy |
 | `make eco_bench_frozen_bad` | the reset-and-start run alone on the patched bench with the frozen ring, which must fail |
-| `make grid_reports EM_RUN=build/signoff/full` | the hand-off electromigration report (worst ten items of each layer, every pad connection) and static IR report of the grid at 1.25 times peak current, from a sign-off run's analysis, in build/checks/grid_em.rpt and grid_ir.rpt |
+| `make grid_reports` | the hand-off electromigration report (worst ten items of each layer, every pad connection) and static IR report of the grid at 1.25 times peak current, from the analysis of `make signoff`'s sign-off run (build/signoff/eco: its current and voltage files and the database it read), in build/checks/grid_em.rpt and grid_ir.rpt |
 | `make cases` | regenerates tests/cases/ from the model |
 
 build/ is made by the flow; it may be a link to a cache folder.
