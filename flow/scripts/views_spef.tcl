@@ -4,8 +4,9 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-# The slow and fast files come from the routed reports. The kit's extraction
-# rules hold one process corner, so this is the same extraction as theirs.
+# The slow and fast files come from the routed reports, whose extraction is
+# scaled to 1.12 and 0.88 times the capacitance of the kit's nominal rules, as
+# sign-off scales those corners. This is the same extraction, unscaled.
 read_db [file join $results_dir final.odb]
 
 set start [clock milliseconds]
