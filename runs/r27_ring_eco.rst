@@ -165,7 +165,44 @@ while they fail.
 The floorplan check stops on the final database at its signal-wire item, whose odb call exists only for unrouted
 nets, so it ran on the placed database, which the ECO leaves as it is.
 
-7 Open
+7 Hand-off views
+----------------
+
+Up to commit d2f082a, ``make views``, ``make grid_reports`` and ``make pinout`` read the frozen flow's results and
+sign-off run (build/flow/results, build/signoff/full). The views they handed off were then R26's, whose ring still
+holds the fault that R27 mends; ``make -n views`` at commit 48d3ecb printed ``cp build/flow/results/final.gds
+build/views/fbc_chip.gds``. The Makefile now names the delivered flow folder and sign-off run once
+(``DELIVERED_FLOW``, ``DELIVERED_SIGNOFF``). ``make signoff`` judges that folder, and passes it to ``signoff run``
+with ``-D flow``, and the hand-off targets read it.
+
+In R25's clone, at commit d2f082a, ``make grid_reports`` read build/signoff/eco and gave the figures of section 6.
+``make pinout`` wrote doc/pinout.rst again from the ECO's final database; only the run name in the file changed, and
+``make pinout_check`` passed. The first ``make views`` there failed its netlist and SPEF counts by 9 nets. They are
+9 nets of engine 0's labeler with no pin, port or wire, which R26's closure stage left when it took buffers out and
+which the frozen final database holds too. Commit 98bc03c counts such nets apart in the view checks.
+
+``make eco_signoff NUM_CORES=14`` then ran again on R27's databases at commit 98bc03c, from 14:33 to 15:44. Its
+sign-off run gave SIGNOFF PASS with 29 checks passed and wrote runs/signoff.csv unchanged. Its own checks gave the
+results of section 6, electromigration and trunk width failing, and every failing case failed as it should.
+
+``make views`` at commit 593f2a0, with no view in place, took 4 min 48 s on three threads and passed every check.
+``make views_bad`` saw each of its four faults fail (runs/excerpts/r27_views.txt). The following table shows that
+the views are those of the chip that the sign-off run judged.
+
+=============================================  ==========================================================
+Item                                           R27
+=============================================  ==========================================================
+GDS view, sha256                               b896cb18...4615c94, as build/eco/flow/results/final.gds;
+                                               the frozen final GDS is 63fb86d5...a64
+Slow SPEF view, sha256                         6ab33922...3f5dc4f5, as the ECO's final_slow.spef; the
+                                               frozen flow's is 9f02083b...6d04b
+Netlist views (``fbc_chip.v``,                 both hold ``u_core/u_ring/status_skip[0]`` and ``[1]``
+``fbc_chip_pg.v``)                             (sg13g2_sdfrbpq_1), the ECO's two ring registers
+Netlist view counts                            263,885 cells and 128,313 nets as the database, and 9
+                                               nets without pin or wire apart
+=============================================  ==========================================================
+
+8 Open
 ------
 
 - Electromigration on one VDD Metal1 rail segment at 1.062 times the bar and 14 narrow trunk pieces, both as in

@@ -37,7 +37,9 @@ the frozen ring (`make eco_bench_frozen_bad`) and passes on the patched one.
 R27 (runs/r27_ring_eco.rst) is the ECO on R26's database: 138 cone cells and two registers built, 127 cells of the
 old cones swept, 9 fanout buffers and 31 hold delay cells, and 2,000 nets routed again with no violation, then the
 trunk stage, the final database, the GDS, the sign-off run and the own checks, as `make eco_gds` and `make
-eco_signoff NUM_CORES=14` in R25's clone and build folder. R26 (runs/r26_closure.rst) is R25's route through the
+eco_signoff NUM_CORES=14` in R25's clone and build folder. `make views` there wrote the hand-off views from the
+ECO's final database, GDS and SPEF: the GDS view has the checksum of the ECO's final GDS, and the netlist views hold
+the ring's two new status_skip registers (runs/r27_ring_eco.rst, section 7). R26 (runs/r26_closure.rst) is R25's route through the
 closure stage, and R25 (runs/r25_peak_window.rst) the last full run from a clean clone and an empty build folder.
 
 Its sign-off run gave SIGNOFF PASS: 29 checks passed, and lock, rebuilt, levels, faults and record were not
@@ -136,6 +138,9 @@ These were found by reading the RTL against the specification, in the runs or by
 - The patched copy's synthesis differs from the frozen RTL's in the cells of 18 modules that the patch does not
   touch, while two syntheses of the same copy in two folders give one netlist; the equivalence check proves the
   ECO's final netlist against the copy's netlist, and the cause was not looked into.
+- The final database holds 9 nets of engine 0's labeler with no pin, port or wire, left by R26's closure stage when
+  it took buffers out; the view checks count them apart. `make views_bad` has no failing case for the GDS, netlist
+  and SDC checks of the views.
 - The floorplan check stops on a routed database at its signal-wire item, since it asks a wire for its shapes with a
   call that the database does not have; it runs on the placed database, which is what CI and the runs give it.
 - If an overflow drops word 1023 of a block, the block stays open until its engine gets another word 0, and records
