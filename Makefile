@@ -77,14 +77,15 @@ early: $(FLOW_RESULTS)/3_2_place_detail.odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The own checks of the routed design (em, trunk_width) need the back end and
-# run under make signoff. BIST is simulated here on the synthesized netlist,
+# The own checks of the routed design (em, trunk_width, wide_space) need the
+# back end and run under make signoff; wide_space_bad reads a test pattern
+# of its own. BIST is simulated here on the synthesized netlist,
 # and the pads, fixed from the floorplan on, are checked on the placement.
 # The ECO's bench runs on its patched copy, and its new test on the frozen
 # ring, where it must fail.
 ci: model cases-check unit mutants xprop xprop_bad place check_place check_place_bad check_floorplan \
     check_floorplan_bad early scan_stitch scan_shift scan_shift_bad scan_enable scan_enable_bad eco_bench \
-    eco_bench_frozen_bad
+    eco_bench_frozen_bad wide_space_bad
 	$(MAKE) bist_netlist bist_netlist_bad NETLIST=$(FLOW_RESULTS)/1_synth.v
 	$(MAKE) pinout_check pinout_check_bad FINAL_ODB=$(FLOW_RESULTS)/3_2_place_detail.odb
 

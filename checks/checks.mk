@@ -4,13 +4,15 @@
 
 CHECKS_BUILD   := $(BUILD)/checks
 FINAL_ODB      ?= $(DELIVERED_RESULTS)/final.odb
+FINAL_GDS      ?= $(DELIVERED_RESULTS)/final.gds
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 3 -exit
 
 .PHONY: final_checks final_checks_bad bist_netlist bist_netlist_bad xprop xprop_bad em em_bad \
-        grid_reports grid_reports_bad grid_em grid_ir grid_em_bad grid_ir_bad trunk_width trunk_width_bad
+        grid_reports grid_reports_bad grid_em grid_ir grid_em_bad grid_ir_bad trunk_width trunk_width_bad \
+        wide_space wide_space_bad
 
-final_checks:     bist_netlist xprop em grid_reports trunk_width
-final_checks_bad: bist_netlist_bad xprop_bad em_bad grid_reports_bad trunk_width_bad
+final_checks:     bist_netlist xprop em grid_reports trunk_width wide_space
+final_checks_bad: bist_netlist_bad xprop_bad em_bad grid_reports_bad trunk_width_bad wide_space_bad
 
 # ----------------------------------------------------------------------------
 # Memory BIST on the gate-level netlist
@@ -208,3 +210,31 @@ trunk_width_bad:
 	grep -E '^FAIL  cap_clk ' $(CHECKS_BUILD)/trunk_width_bad.rpt
 	grep -E '^ +0\.200 um wide, 3\.20 um long at .*, chain of [0-9]+ pieces, ([5-9]|[1-9][0-9])\.[0-9]+ um' \
 	    $(CHECKS_BUILD)/trunk_width_bad.rpt
+
+# ----------------------------------------------------------------------------
+# TopMetal2 space beside wide lines (TM2.bR as the kit's rule table states it)
+# ----------------------------------------------------------------------------
+
+# The kit's deck, which sign-off's DRC item runs, does not find two wide
+# TopMetal2 lines side by side (checks/drc/check_wide_space.py), so this
+# check stands in for that case on the final GDS
+wide_space:
+	@mkdir -p $(CHECKS_BUILD)
+	timeout 600 klayout -b -r checks/drc/check_wide_space.py -rd input=$(FINAL_GDS) -rd top=fbc_chip \
+	    > $(CHECKS_BUILD)/wide_space.rpt 2>&1; status=$$?; cat $(CHECKS_BUILD)/wide_space.rpt; exit $$status
+
+# A test pattern of five pairs of lines, two of which break the rule (the
+# two wide lines 3 um apart that the kit's deck misses, and a narrow line
+# beside a wide one), and a GDS that is not there
+wide_space_bad:
+	@mkdir -p $(CHECKS_BUILD)
+	klayout -b -r checks/drc/make_bad_wide_space.py -rd output=$(CHECKS_BUILD)/wide_space_bad.gds
+	! timeout 600 klayout -b -r checks/drc/check_wide_space.py -rd input=$(CHECKS_BUILD)/wide_space_bad.gds \
+	    > $(CHECKS_BUILD)/wide_space_bad.rpt 2>&1
+	cat $(CHECKS_BUILD)/wide_space_bad.rpt
+	test "$$(grep -c '^FAIL  TM2.bR at ' $(CHECKS_BUILD)/wide_space_bad.rpt)" = 2
+	grep -E '^FAIL  TM2.bR at \(50\.00, 11\.50\): 3\.00 um over 100\.00 um' $(CHECKS_BUILD)/wide_space_bad.rpt
+	grep -E '^FAIL  TM2.bR at \(50\.00, 212\.21\): 4\.42 um over 100\.00 um' $(CHECKS_BUILD)/wide_space_bad.rpt
+	! timeout 600 klayout -b -r checks/drc/check_wide_space.py -rd input=$(CHECKS_BUILD)/wide_space_missing.gds \
+	    > $(CHECKS_BUILD)/wide_space_missing.rpt 2>&1
+	grep -E '^FAIL  .*wide_space_missing.gds is missing or empty' $(CHECKS_BUILD)/wide_space_missing.rpt

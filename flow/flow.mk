@@ -73,7 +73,7 @@ $(eval $(call content_stamp,eco_shift,flow/scripts/eco_shift.tcl flow/scripts/ec
 $(eval $(call content_stamp,long_wires,flow/scripts/long_wires.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,closure,flow/scripts/closure.tcl flow/scripts/closure_procs.tcl flow/scripts/closure_shift_hold.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl flow/constraints/fbc_shift.sdc $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,trunk_widen,flow/scripts/trunk_widen.tcl checks/trunk/trunk_nets.tcl $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,final,flow/scripts/final.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
+$(eval $(call content_stamp,final,flow/scripts/final.tcl flow/scripts/ring_space.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,gds,flow/scripts/seal_fill.sh flow/scripts/metal_fill.py flow/scripts/activ_fill.py flow/settings.tcl))
 
 # One stage: script, stamp, previous database, log
@@ -290,5 +290,5 @@ signoff_frozen: $(FLOW_RESULTS)/final.gds route_timing clock_groups
 	status=0; \
 	signoff run signoff/fbc_chip.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) -D flow=$(FLOW_BUILD) || status=1; \
 	$(MAKE) -k scan_shift scan_shift_bad final_checks final_checks_bad SCAN_DB=$(FLOW_RESULTS)/final.odb \
-	    FINAL_ODB=$(FLOW_RESULTS)/final.odb EM_RUN=$(SIGNOFF_OUT) || status=1; \
+	    FINAL_ODB=$(FLOW_RESULTS)/final.odb FINAL_GDS=$(FLOW_RESULTS)/final.gds EM_RUN=$(SIGNOFF_OUT) || status=1; \
 	exit $$status

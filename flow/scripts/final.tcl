@@ -11,6 +11,16 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Space between the two core rings on TopMetal2
+# ----------------------------------------------------------------------------
+
+# The north and south sides of the rings stand 3 um apart, under the 5 um
+# that TM2.bR asks beside a line wider than 5 um; the outer ring's sides move
+# out by 2 um (ring_space.tcl)
+source [file join [file dirname [info script]] ring_space.tcl]
+space_ring_sides [ord::get_db_block] TopMetal2 5.0
+
+# ----------------------------------------------------------------------------
 # Gaps between top straps and the core ring
 # ----------------------------------------------------------------------------
 
