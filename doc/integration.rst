@@ -285,7 +285,8 @@ section 6.2. In R9 a shift simulation of the final netlist passed 0 and 1 throug
 ------------------
 
 The chip is not signed off. R9 gave SIGNOFF OPEN on four checks, slack, electrical, clocks and antenna, and two of
-the project's own checks fail, the clock trunk width and electromigration. DRC and LVS of the GDS are clean, and the
+the project's own checks fail, the clock trunk width and electromigration. DRC of the GDS by the kit's deck and LVS
+are clean; the kit's deck does not find the two spaces of the core rings under TM2.bR in the table below. The
 gate-level simulation of the routed netlist, equivalence, crossings, the IR drop and power pass. The README's Status
 section and the run record of R9 give the whole result. The following table gives what stays open and what it means
 for the board.
@@ -319,6 +320,10 @@ Clock trunk width           183 of 1,793 trunk nets with pieces at       The twi
                             minimum width                                specification, section 3.1, is not met
 Electromigration            Metal1 rails at 1.207 times the bar on 12    The limit of the specification, section
                             segments inside the core                     9.6, is not met on those rails
+TopMetal2 ring space        The core rings' north and south sides,       The kit's rule TM2.bR is broken on those two
+(TM2.bR)                    10 um lines 3.00 um apart over 2,245.44 um   sides. The final stage moves the outer
+                            where 5.0 um is asked; the same rings in     ring's sides out by 2 um from the next
+                            every run from R1 to R27 (P14)               ``make signoff`` on
 ==========================  ===========================================  =============================================
 
 A repair by sizing on R8's routed wires took setup to -0.862 ns and hold to +0.080 ns in a trial (R8e), but its

@@ -50,7 +50,8 @@ Layout          placement, grid, routing, power (171.1 mW) and IR drop pass; 1 a
 Timing          core_clk setup -3.395 ns (slow, on the scan-in paths), hold -0.148 ns (fast, func) and
                 -0.227 ns (fast, shift), recovery -0.610 ns; 105 slew and 15 capacitance pins and 6 clock
                 pins (515 ps) over their limits
-Decks           DRC clean with the kit's extra rules left out, LVS 25 of 25 items
+Decks           DRC clean with the kit's extra rules left out, LVS 25 of 25 items; the kit's deck does not
+                find the core rings' two TopMetal2 sides 3 um apart, which break TM2.bR (README)
 Own checks      scan shift through all eight chains, BIST of all twelve SRAMs, pinout and hand-off views pass
                 on the final database; trunk widths fail on 183 of 1,793 trunk nets
 ==============  ==========================================================================================

@@ -333,8 +333,9 @@ engine in one cycle. ``A_DLY`` is tied to 1 and ``A_BIST_CLK`` to the wrapper's 
 7 Power grid
 ============
 
-Supply enters only at the eight core pads. A core ring on TopMetal1 and TopMetal2 is joined to the pads. TopMetal1
-and TopMetal2 straps cross the core, and the TopMetal1 straps carry the supply down to the Metal1 followpin rails.
+Supply enters only at the eight core pads. A core ring on TopMetal1 and TopMetal2 is joined to the pads: VDD outside
+and VSS inside, each 10 um wide, 3 um apart on the upright TopMetal1 sides and 5 um apart on the TopMetal2 sides,
+the space that the kit's rule TM2.bR asks beside lines wider than 5 um. TopMetal1 and TopMetal2 straps cross the core, and the TopMetal1 straps carry the supply down to the Metal1 followpin rails.
 Metal5 straps over the SRAMs cross their Metal4 supply pins and join the TopMetal1 straps. Signals
 route on Metal1 to Metal5.
 

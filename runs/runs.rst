@@ -35,6 +35,11 @@ P13    third engine round: rule unit search in   detailed place   -0.279      -0
        clusters, labeler merge check and
        lookup, rows registered on arrival
        (commit df463d6)
+P14    core rings' TopMetal2 sides moved to      final stage on   -           -            -           -         -      -
+       5 um apart in the final stage (commit     the placed
+       4aacf1e), against R27's final stage       database, GDS
+                                                 to the TopMetal
+                                                 fill
 R1     P7 without chains: tree, global route,    GDS              -8.193      -16,113      -0.049      0         0      3,038,013
        route repair, detailed route, GDS
 R1s    P7 with stitched chains, tree only        global route     -3.64       -            -0.063      not       -      3,060,757
@@ -202,6 +207,9 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
   checks.
 - r26_closure.rst: R26, R25's route through the closure stage (a delay chain on the failing setup paths, a clock
   gate moved off a slow tree net, hold delay cells), its sign-off run (SIGNOFF PASS) and own checks.
+- p14_ring_space.rst: P14, the core rings' TopMetal2 sides 3 um apart against the kit's rule TM2.bR, which the kit's
+  deck does not find, the final stage that moves the outer ring's sides out by 2 um, and the own check wide_space,
+  on the placed database with R27's final stage and with the new one.
 - r27_ring_eco.rst: R27, the ring status ECO on R26's database (the BIST flags taken from no status update across a
   datapath reset, the test of a reset and start in one write), its sign-off run with the ECO's configuration
   (SIGNOFF PASS) and own checks.
@@ -210,7 +218,8 @@ The placed layout picture, img/placed.png, was written by flow/scripts/save_imag
 picture, img/routed.png, by the same script from run R1 (``make route_image``), img/routed_r5.png from run R5 and
 img/routed_r8.png from run R8 and img/routed_r9.png from run R9, all reduced to 600 pixels, and
 img/routed_r13.png, img/routed_r18.png, img/routed_r19.png, img/routed_r21.png, img/routed_r24.png, img/routed_r25.png, img/routed_r26.png and img/routed_r27.png from runs R13, R18, R19, R21, R24, R25,
-R26 and R27 at 1,200 pixels. Excerpts of the reports are in
+R26 and R27 at 1,200 pixels. img/p14_ring_before.png and img/p14_ring_after.png show the core rings' south side in
+run P14, written by flow/scripts/save_region_image.py. Excerpts of the reports are in
 excerpts/, each naming its generator.
 
 runs/signoff.csv holds the main figures of run R27's sign-off run, written by ``signoff run --record``, which the

@@ -18,6 +18,15 @@ checkout has been run on the present main: R27 reused the frozen stages of R25 a
 (runs/r9_release.rst): one `make signoff NUM_CORES=12` on a clean clone of commit d678ce3, whose sign-off run gave
 SIGNOFF OPEN (not signed off), with antenna, slack, clocks and electrical open.
 
+The delivered GDS of R27 also breaks the kit's rule TM2.bR twice: the two core rings' north and south sides on
+TopMetal2 are 10 um lines 3.00 um apart over 2,245.44 um, at (1,459.92, 339.82) and (1,459.92, 2,578.34), where the
+rule asks for 5.0 um (P14's figures, with R27's final stage). Sign-off's DRC item passes them, since the kit's deck finds a narrow TopMetal2 line beside a
+wide one but not two wide lines side by side (runs/p14_ring_space.rst). The final stage now moves the outer ring's
+north and south sides out by 2 um (flow/scripts/ring_space.tcl), and the own check `make wide_space` takes the rule
+as the kit's rule table states it. Both were run on the placed database of commit 4aacf1e (P14), not on a routed
+one: no `make signoff` has run since, so R27's GDS keeps the two spaces until the next one. The miss stands under Known
+weaknesses as fbc_chip:drc:rule/TM2.bR.
+
 The chip as delivered is the ring status ECO on the frozen design. The frozen RTL, bench and scripts build R26's
 database up to the closure stage, and eco/ holds the ECO: the RTL change and the new bench test as patches that
 make applies to a copy in build/eco/source, the cone list taken from that copy's own synthesis (eco/ring_cones.py),
@@ -104,7 +113,8 @@ recorded in runs/.
 | Constraints of every mode | sdc, constrained, exceptions | pass | R27 (R26, R9 likewise) | met |
 | Clock trees, trunks at twice minimum width | every trunk piece | 14 of 1,724 trunk nets keep a narrow Metal2 piece after the trunk stage; R26 14, R25 16, R24 18, R21 151 before the stage | R27, `make trunk_width` | open |
 | Antennas | clean | no net over the ratio after two rounds in the route (76 nets, 5), two in the repair (33, 2) and one in the shift-mode repair (9) in R25, none needed after the closure stage's and the ECO's reroutes; sign-off antenna item passes | R27 | met |
-| DRC of the GDS | clean | clean (kit's extra rules left out) | R27 (R26, R25, R24, R21, R19, R18, R13, R9 likewise) | met |
+| DRC of the GDS | clean | the kit's deck clean (its extra rules left out); TM2.bR broken by 2 spaces of 3.00 um over 2,245.44 um between the core rings' north and south sides on TopMetal2, which the kit's deck does not find (the same rings from R1 on) | R27 (R26, R25, R24, R21, R19, R18, R13, R9 likewise); the spaces measured in P14 | open |
+| TopMetal2 space beside wide lines (TM2.bR as the kit's rule table states it) | no space under 5.0 um beside a line wider than 5.0 um over more than 50 um | 0 with the ring sides moved by the final stage, 2 (the ring sides above) with the final stage of R27, both on the placed database | P14, `make wide_space` | met on P14; not yet run on a routed database |
 | LVS of the GDS | clean | 25 of 25 items | R27 (R26, R25, R24, R21, R19, R18, R13, R9 likewise) | met |
 | Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.274%, VSS 1.106% at the peak window (at the peak itself 1.019% and 0.885%); R26 and R25 the same, R24 1.208% and 0.989% on the whole run's average | R27, `make grid_reports` | met |
 | Electromigration at 1.25 times peak current | under half the LEF DC limit | 1 VDD Metal1 rail segment at 1.062 times the bar (0.187 mA in 0.44 um at 1,782.9, 994.1), at the peak window, where seven sg13g2_buf_16 clock tree buffers stand within 50 um on its two rows beside engine 1's summary SRAM; every other layer passes; R26 and R25 the same, R24 1.013 on 2 segments on the whole run's average, R21 1.025 on 7 | R27, `make em` | open |
@@ -141,6 +151,13 @@ These were found by reading the RTL against the specification, in the runs or by
 - The final database holds 9 nets of engine 0's labeler with no pin, port or wire, left by R26's closure stage when
   it took buffers out; the view checks count them apart. `make views_bad` has no failing case for the GDS, netlist
   and SDC checks of the views.
+- fbc_chip:drc:rule/TM2.bR: R27's GDS, the delivered one, has the core rings' north and south sides on TopMetal2 as
+  10 um lines 3.00 um apart over 2,245.44 um, at (1,459.92, 339.82) and (1,459.92, 2,578.34), where the kit's rule
+  asks for 5.0 um (the figures are P14's, with R27's final stage on the placed database). The final stage moves the
+  outer ring's two sides out by 2 um from commit 4aacf1e on, which P14 measured on the placed database; no routed
+  database or GDS has been made with it, and the grid's electromigration and IR were not run on it. Sign-off's DRC
+  item runs the kit's deck, which finds a narrow TopMetal2 line beside a wide one but not two wide lines side by
+  side, so it passes either way; `make wide_space` stands in for that case.
 - The floorplan check stops on a routed database at its signal-wire item, since it asks a wire for its shapes with a
   call that the database does not have; it runs on the placed database, which is what CI and the runs give it.
 - If an overflow drops word 1023 of a block, the block stays open until its engine gets another word 0, and records
@@ -225,6 +242,12 @@ These were found by reading the RTL against the specification, in the runs or by
 The sign-off configuration sets decks.extra_rules = false, so the kit's extra DRC rules are left out of every run, as a
 release run leaves them out above 10,000 cells. On R1's GDS they took 2 h 40 min and gave no marker.
 
+Sign-off's DRC item runs the kit's KLayout deck, whose check of TM2.bR does not find two TopMetal2 lines wider than 5
+um side by side under 5 um (on the test pattern of `make wide_space_bad` it finds the narrow line beside a wide one and
+not the two wide lines). The own check `make wide_space` (checks/drc/check_wide_space.py) stands in for that rule on
+the final GDS, with the rule's values read from the kit. It belongs to the own checks of `make signoff`, and its
+failing case runs in `make ci`.
+
 ## Tools
 
 The project needs the tools installed on the `chip` machine image, used where they lie:
@@ -242,23 +265,24 @@ The project needs the tools installed on the `chip` machine image, used where th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it as `make -j3 --output-sync=target ci NUM_CORES=6`): model tests, case files, unit benches, bench, coverage and mutants under `signoff`, the four-state run, the flow through placement and scan stitching, `signoff run --early`, the floorplan and placement checks, shift simulation, the scan enable trace and BIST on the synthesized netlist, each own check with its failing case, and the ECO's bench with its failing case. CI's run of commit 44f782a from a fresh clone with an empty HOME passed in 629 s; `.ci/run` on a fresh clone of commit a3c57f7 with an empty HOME, run here, passed in 876 s |
+| `make ci` | the test command (CI runs it as `make -j3 --output-sync=target ci NUM_CORES=6`): model tests, case files, unit benches, bench, coverage and mutants under `signoff`, the four-state run, the flow through placement and scan stitching, `signoff run --early`, the floorplan and placement checks, shift simulation, the scan enable trace and BIST on the synthesized netlist, each own check with its failing case (that of the TopMetal2 space check on its own test pattern), and the ECO's bench with its failing case. CI's run of commit 44f782a from a fresh clone with an empty HOME passed in 629 s; `.ci/run` on a fresh clone of commit a3c57f7 with an empty HOME, run here, passed in 876 s |
 | `make bench` | `signoff run signoff/fbc_chip.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan and pad ring, macro placement, scan replacement, power grid, global and detailed placement |
 | `make check_floorplan` | utilization, macro orientation and keep-outs, pad sides and routing layers of the placed database |
 | `make scan_stitch scan_shift` | eight scan chains stitched after placement, and shift simulation through every chain |
 | `make scan_enable` | every scan flop's SCE traced to the scan_en pad, the proof behind the scan data bound of the at-speed modes |
-| `make channel_buffers cts shift_hold global_route grt_repair detail_route final gds` | the back-end stages: buffers beside the SRAMs on nets across them, clock trees with setup and hold repair, hold repair in shift mode, global route with antenna diodes, repair on the global route, detailed route, final database with the strap-to-ring bridges, GDS with seal ring, TopMetal fill by the kit's filler, Metal1 to Metal5 fill and Activ and GatPoly fill in tiles |
+| `make channel_buffers cts shift_hold global_route grt_repair detail_route final gds` | the back-end stages: buffers beside the SRAMs on nets across them, clock trees with setup and hold repair, hold repair in shift mode, global route with antenna diodes, repair on the global route, detailed route, final database with the outer core ring's north and south sides moved out to 5 um from the inner one and the strap-to-ring bridges, GDS with seal ring, TopMetal fill by the kit's filler, Metal1 to Metal5 fill and Activ and GatPoly fill in tiles |
 | `make eco` | slew, setup and hold repair on the routed wires, with their parasitics extracted in a session of their own and scaled per corner as sign-off scales them, and the reroute of the changed nets and of every clock net with a non-default rule (5_3_eco.odb). `make eco_shift`: after it, the drivers of pins that the extracted wires put over a slew or capacitance limit sized up, the shift mode's hold repair on the routed wires and the reroute of the changed nets (5_4_eco_shift.odb). `make long_wires`: on the extracted wires after both repairs, each driver on a failing setup path with over 1.0 ns of output slew buffered or sized up, and the changed nets routed again (5_4_long_wires.odb). `make closure`: on the extracted wires, runs of three or more single-load buffers within 40 um on failing setup paths taken out where the hold slack at their end exceeds their fast-corner delay by 0.15 ns, the clock pin of each gate whose registers arrive over 0.95 ns after core_clk's mean moved to an earlier leaf net of the main tree within 200 um, a delay cell ahead of each endpoint under 0.04 ns of hold at the fast corner in the functional and shift modes, and the changed nets routed again (5_4_closure.odb). `make trunk_widen`: the narrow trunk pieces of chains over the trunk-width check's pin access allowance redrawn on the trunk rule where the kit's spacing allows, with no reroute (5_5_trunk_widen.odb), which `make final` reads |
 | `make clock_groups` | clock arrival per sink group (SRAMs, clock gates, free and gated registers, lock-up latches) after the tree and on the routed wires |
 | `make pinout pinout_check` | the pad table doc/pinout.rst from the final database that `make signoff` judges (build/eco/flow/results/final.odb), and the pads held against the pin plan of specification section 5 |
 | `make views` | hand-off views into build/views from the final database, GDS and routed SPEF that `make signoff` judges (build/eco/flow/results): GDS, LEF abstract, netlists, Liberty and SPEF at three corners, SDC per mode (doc/views.rst) |
 | `make mutant_proofs` | induction proofs behind the three surviving mutants, two in the labeler and one in the pass control |
-| `make signoff` | the frozen flow to the closure stage, the ring status ECO (`make eco_layout`), the stages after it to the GDS in build/eco/flow (`make eco_gds`), `signoff run signoff/fbc_chip_eco.toml` on it into build/signoff/eco, then the own checks (scan shift and BIST on the final netlist, four-state run on the patched RTL, electromigration, grid reports, trunk widths, pinout). DELIVERED_FLOW and DELIVERED_SIGNOFF in the Makefile name these two folders once, for this target and for every hand-off target below |
+| `make signoff` | the frozen flow to the closure stage, the ring status ECO (`make eco_layout`), the stages after it to the GDS in build/eco/flow (`make eco_gds`), `signoff run signoff/fbc_chip_eco.toml` on it into build/signoff/eco, then the own checks (scan shift and BIST on the final netlist, four-state run on the patched RTL, electromigration, grid reports, trunk widths, TopMetal2 space beside wide lines, pinout). DELIVERED_FLOW and DELIVERED_SIGNOFF in the Makefile name these two folders once, for this target and for every hand-off target below |
 | `make signoff_frozen` | the whole frozen flow to GDS in build/flow, `signoff run signoff/fbc_chip.toml` on it into build/signoff/full, then the own checks on that database and run, without the ECO |
 | `make eco_source eco_layout` | the patched copy of rtl/ and tb/ in build/eco/source, its synthesis in build/eco/flow, the cone list and the ECO script on the closure stage's database (build/eco/flow/results/5_4_closure.odb) |
 | `make eco_bench` | `signoff run signoff/fbc_chip_eco.toml --only lock,design,bench` on the patched copy |
 | `make eco_bench_frozen_bad` | the reset-and-start run alone on the patched bench with the frozen ring, which must fail |
+| `make wide_space` | TM2.bR as the kit's rule table states it, on the final GDS that `make signoff` judges (build/eco/flow/results/final.gds): every TopMetal2 space under 5.0 um over a run of more than 50 um beside a line wider than 5.0 um; `make wide_space_bad` runs it on a test pattern with two such spaces and on a missing GDS |
 | `make grid_reports` | the hand-off electromigration report (worst ten items of each layer, every pad connection) and static IR report of the grid at 1.25 times peak current, from the analysis of `make signoff`'s sign-off run (build/signoff/eco: its current and voltage files and the database it read), in build/checks/grid_em.rpt and grid_ir.rpt |
 | `make cases` | regenerates tests/cases/ from the model |
 
@@ -273,7 +297,7 @@ build/ is made by the flow; it may be a link to a cache folder.
 | model/ | the reference model and the case generator |
 | tests/ | case files (generated), model tests and unit benches |
 | flow/ | ORFS settings, constraints by mode, scripts of every stage from floorplan to GDS, floorplan check |
-| checks/ | own checks: scan shift, BIST on the netlist, four-state run, electromigration and IR reports of the grid, trunk widths |
+| checks/ | own checks: scan shift, BIST on the netlist, four-state run, electromigration and IR reports of the grid, trunk widths, TopMetal2 space beside wide lines |
 | eco/ | the ring status ECO: RTL and bench patches, cone list, layout script, make rules and the patched copy's design file |
 | signoff/ | sign-off configurations of the frozen chip and of the ECO, the locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes, pinout, hand-off views and release notes |
