@@ -259,13 +259,14 @@ The project needs the tools installed on the `chip` machine image, used where th
 | `openroad` | the project's own floorplan, grid, scan and placement stages (flow/scripts) |
 | Verilator, Icarus Verilog | benches |
 | Python 3 with pytest | reference model and its tests |
+| KLayout (`klayout`) | GDS stream, seal ring and fill, the TopMetal2 space check and its test pattern |
 | IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) | cells, SRAMs, pads |
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it as `make -j3 --output-sync=target ci NUM_CORES=6`): model tests, case files, unit benches, bench, coverage and mutants under `signoff`, the four-state run, the flow through placement and scan stitching, `signoff run --early`, the floorplan and placement checks, shift simulation, the scan enable trace and BIST on the synthesized netlist, each own check with its failing case (that of the TopMetal2 space check on its own test pattern), and the ECO's bench with its failing case. CI's run of commit 44f782a from a fresh clone with an empty HOME passed in 629 s; `.ci/run` on a fresh clone of commit a3c57f7 with an empty HOME, run here, passed in 876 s |
+| `make ci` | the test command (CI runs it as `make -j3 --output-sync=target ci NUM_CORES=6`): model tests, case files, unit benches, bench, coverage and mutants under `signoff`, the four-state run, the flow through placement and scan stitching, `signoff run --early`, the floorplan and placement checks, shift simulation, the scan enable trace and BIST on the synthesized netlist, each own check with its failing case (that of the TopMetal2 space check on its own test pattern), and the ECO's bench with its failing case. CI's run of commit 44f782a from a fresh clone with an empty HOME passed in 629 s; `.ci/run` on a fresh clone of commit 8d69a1c with an empty HOME, run here, passed in 1,486 s |
 | `make bench` | `signoff run signoff/fbc_chip.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan and pad ring, macro placement, scan replacement, power grid, global and detailed placement |
 | `make check_floorplan` | utilization, macro orientation and keep-outs, pad sides and routing layers of the placed database |
