@@ -3,7 +3,8 @@ P14: core ring space on TopMetal2
 
 P14 measures the space between the two core rings on TopMetal2 against the kit's rule TM2.bR, with the final stage
 as R27 ran it and with the final stage that moves the outer ring's north and south sides. It runs both on
-commit 4aacf1e's placed database, since no routed database was at hand; the rings are drawn by the grid stage, and no stage
+commit 4aacf1e's placed database, since no routed database was at hand, and the new one on a detailed route made
+after it; the rings are drawn by the grid stage, and no stage
 after it changes a supply wire before the final stage.
 
 1 Finding
@@ -80,6 +81,16 @@ topmetal2 table on the test pattern gave its one TM2.bR marker on the narrow lin
 wide_space_bad`` passed: its report holds the two FAIL lines, at (50.00, 11.50), 3.00 um, and (50.00, 212.21), 4.42
 um, and the missing GDS failed. Excerpts are in runs/excerpts/p14_ring_space.txt.
 
+A routed database followed. ``make detail_route NUM_CORES=14`` went on in the same build folder at commit fa3c7d9,
+from the scan stitch to the detailed route, from 20:20 to 23:09: 0 violations after two antenna rounds (76 nets, then
+5), as in R25. The repair stages, the closure stage and the trunk stage were not run. A copy of 5_2_route.odb stood in
+for the trunk stage's database in a third flow folder, and make ran the final stage and the whole GDS stage at 14
+threads (694 s, every fill step to final.gds). The final stage moved the same two sides by the same counts and made
+the same two bridges. ``make wide_space`` on that final.gds passed with 0 spaces, on 267 TopMetal2 polygons.
+``signoff run signoff/fbc_chip.toml --only drc`` and ``--only lvs`` on that folder (``-D flow=``, 8 and 6 jobs, each
+with its own ``--out``) started at 23:52 and were stopped unfinished at 00:33, so sign-off's DRC and LVS items were
+not run on the moved ring.
+
 img/p14_ring_before.png and img/p14_ring_after.png show the south side at the VDD pad (x 1,300 to 1,480 um, y 280
 to 360 um) in the two GDS files, with TopMetal1, TopVia2 and TopMetal2 only: the outer ring below the inner one,
 3 um and then 5 um apart, its TopVia2 arrays on the upright VDD straps, and the VDD pad strap into the pad below.
@@ -88,9 +99,12 @@ flow/scripts/save_region_image.py wrote both.
 4 Open
 ------
 
-- No routed database was made with the moved ring: the delivered GDS is still R27's, with the two spaces. The next
-  ``make signoff`` runs the final stage again, and with it the GDS, the routed reports, the sign-off run and the own
+- The routed database of P14 is the detailed route without the repairs, the closure stage, the ECO and the trunk
+  stage, so it is not the delivered chip. The delivered GDS is still R27's, with the two spaces. The next ``make
+  signoff`` runs the final stage again, and with it the GDS, the routed reports, the sign-off run and the own
   checks, ``make wide_space`` among them.
+- Sign-off's DRC and LVS items were not run on a GDS with the moved ring (the runs on the detailed route were stopped
+  unfinished).
 - The move changes the grid's resistance on the two sides by a little: 39 TopMetal1 wires 2 um longer, the
   TopMetal2 sides in the same width. The electromigration and IR figures of the own checks and sign-off's grid and
   IR items were not run on it.

@@ -209,7 +209,7 @@ Each record gives the tool's lines, the diagnosis, the fix and the figures befor
   gate moved off a slow tree net, hold delay cells), its sign-off run (SIGNOFF PASS) and own checks.
 - p14_ring_space.rst: P14, the core rings' TopMetal2 sides 3 um apart against the kit's rule TM2.bR, which the kit's
   deck does not find, the final stage that moves the outer ring's sides out by 2 um, and the own check wide_space,
-  on the placed database with R27's final stage and with the new one.
+  on the placed database with R27's final stage and with the new one, and the new one on a detailed route.
 - r27_ring_eco.rst: R27, the ring status ECO on R26's database (the BIST flags taken from no status update across a
   datapath reset, the test of a reset and start in one write), its sign-off run with the ECO's configuration
   (SIGNOFF PASS) and own checks.

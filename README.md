@@ -23,8 +23,9 @@ TopMetal2 are 10 um lines 3.00 um apart over 2,245.44 um, at (1,459.92, 339.82) 
 rule asks for 5.0 um (P14's figures, with R27's final stage). Sign-off's DRC item passes them, since the kit's deck finds a narrow TopMetal2 line beside a
 wide one but not two wide lines side by side (runs/p14_ring_space.rst). The final stage now moves the outer ring's
 north and south sides out by 2 um (flow/scripts/ring_space.tcl), and the own check `make wide_space` takes the rule
-as the kit's rule table states it. Both were run on the placed database of commit 4aacf1e (P14), not on a routed
-one: no `make signoff` has run since, so R27's GDS keeps the two spaces until the next one. The miss stands under Known
+as the kit's rule table states it. Both were run on the placed database of commit 4aacf1e (P14), and the new final
+stage with `make wide_space` (0 spaces) on a detailed route of commit fa3c7d9 without the repair, closure, ECO and
+trunk stages. No `make signoff` has run since, so R27's GDS keeps the two spaces until the next one. The miss stands under Known
 weaknesses as fbc_chip:drc:rule/TM2.bR.
 
 The chip as delivered is the ring status ECO on the frozen design. The frozen RTL, bench and scripts build R26's
@@ -114,7 +115,7 @@ recorded in runs/.
 | Clock trees, trunks at twice minimum width | every trunk piece | 14 of 1,724 trunk nets keep a narrow Metal2 piece after the trunk stage; R26 14, R25 16, R24 18, R21 151 before the stage | R27, `make trunk_width` | open |
 | Antennas | clean | no net over the ratio after two rounds in the route (76 nets, 5), two in the repair (33, 2) and one in the shift-mode repair (9) in R25, none needed after the closure stage's and the ECO's reroutes; sign-off antenna item passes | R27 | met |
 | DRC of the GDS | clean | the kit's deck clean (its extra rules left out); TM2.bR broken by 2 spaces of 3.00 um over 2,245.44 um between the core rings' north and south sides on TopMetal2, which the kit's deck does not find (the same rings from R1 on) | R27 (R26, R25, R24, R21, R19, R18, R13, R9 likewise); the spaces measured in P14 | open |
-| TopMetal2 space beside wide lines (TM2.bR as the kit's rule table states it) | no space under 5.0 um beside a line wider than 5.0 um over more than 50 um | 0 with the ring sides moved by the final stage, 2 (the ring sides above) with the final stage of R27, both on the placed database | P14, `make wide_space` | met on P14; not yet run on a routed database |
+| TopMetal2 space beside wide lines (TM2.bR as the kit's rule table states it) | no space under 5.0 um beside a line wider than 5.0 um over more than 50 um | 0 with the ring sides moved by the final stage, on the placed database and on a detailed route without the later stages; 2 (the ring sides above) with the final stage of R27 on the placed database | P14, `make wide_space` | met on P14; not yet run on the delivered chip |
 | LVS of the GDS | clean | 25 of 25 items | R27 (R26, R25, R24, R21, R19, R18, R13, R9 likewise) | met |
 | Static IR drop at 1.25 times peak current | at most 2% per rail | VDD 1.274%, VSS 1.106% at the peak window (at the peak itself 1.019% and 0.885%); R26 and R25 the same, R24 1.208% and 0.989% on the whole run's average | R27, `make grid_reports` | met |
 | Electromigration at 1.25 times peak current | under half the LEF DC limit | 1 VDD Metal1 rail segment at 1.062 times the bar (0.187 mA in 0.44 um at 1,782.9, 994.1), at the peak window, where seven sg13g2_buf_16 clock tree buffers stand within 50 um on its two rows beside engine 1's summary SRAM; every other layer passes; R26 and R25 the same, R24 1.013 on 2 segments on the whole run's average, R21 1.025 on 7 | R27, `make em` | open |
@@ -154,8 +155,9 @@ These were found by reading the RTL against the specification, in the runs or by
 - fbc_chip:drc:rule/TM2.bR: R27's GDS, the delivered one, has the core rings' north and south sides on TopMetal2 as
   10 um lines 3.00 um apart over 2,245.44 um, at (1,459.92, 339.82) and (1,459.92, 2,578.34), where the kit's rule
   asks for 5.0 um (the figures are P14's, with R27's final stage on the placed database). The final stage moves the
-  outer ring's two sides out by 2 um from commit 4aacf1e on, which P14 measured on the placed database; no routed
-  database or GDS has been made with it, and the grid's electromigration and IR were not run on it. Sign-off's DRC
+  outer ring's two sides out by 2 um from commit 4aacf1e on, which P14 measured on the placed database and on a
+  detailed route without the later stages; the delivered chip has not been built with it, and the grid's
+  electromigration and IR were not run on it. Sign-off's DRC
   item runs the kit's deck, which finds a narrow TopMetal2 line beside a wide one but not two wide lines side by
   side, so it passes either way; `make wide_space` stands in for that case.
 - The floorplan check stops on a routed database at its signal-wire item, since it asks a wire for its shapes with a
